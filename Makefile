@@ -53,7 +53,8 @@ synth: $(STAMPS)/synth.out
 FLOORPLAN_INPUTS = $(STAMPS)/synth.out flow/config.mk constraints/longclaw_gtc.pins flow/outline.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan.out flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/padding.tcl
-CTS_INPUTS = $(STAMPS)/place.out flow/config.mk flow/post_cts.tcl flow/padding.tcl constraints/longclaw_gtc_func.sdc
+CTS_INPUTS = $(STAMPS)/place.out flow/config.mk flow/cts_pre.tcl flow/post_cts.tcl flow/clock_tree.tcl flow/padding.tcl \
+  constraints/longclaw_gtc_func.sdc
 ROUTE_INPUTS = $(STAMPS)/cts.out flow/config.mk flow/route_setup.tcl flow/padding.tcl
 FINAL_INPUTS = $(STAMPS)/route.out flow/config.mk
 

@@ -62,7 +62,7 @@ export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/padding.tcl
 
 # CLOCK TREE
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/padding.tcl
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
