@@ -1,13 +1,14 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 6
 BUILD = $(CURDIR)/build/flow
+COMMA = ,
 STAMPS = $(BUILD)/stamps
 RESULTS = $(BUILD)/results/sky130hd/longclaw_gtc/base
 RTL ?= $(wildcard $(CURDIR)/rtl/*.sv)
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) RTL="$(RTL)"
 ORFS_IHP = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config_ihp.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) RTL="$(RTL)"
 
-.PHONY: all check synth floorplan global-place place cts route final ihp-synth views FORCE
+.PHONY: all check signoff synth floorplan global-place place cts route final ihp-synth views FORCE
 .SECONDARY:
 all: place
 
@@ -21,6 +22,13 @@ define hash
 	@mkdir -p $(STAMPS)
 	@sha256sum $(2) > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# A stage reads only its own section of flow/config.mk, from its heading to the next one (synthesis also the
+# sections above it), so that a change to a later stage's settings leaves the earlier results in place.
+define settings
+	@mkdir -p $(STAMPS)
+	@sed -n '$(2)p' flow/config.mk > $(STAMPS)/$(1).settings
 endef
 
 # SRAM VIEWS
@@ -38,8 +46,9 @@ $(BUILD)/macros/%.lef: $(SRAM_KIT)/lef/%.lef
 	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
 # SYNTHESIS
-SYNTH_INPUTS = $(RTL) $(wildcard rtl/kit/sky130/*.sv) constraints/longclaw_gtc_func.sdc flow/config.mk $(VIEWS)
+SYNTH_INPUTS = $(RTL) $(wildcard rtl/kit/sky130/*.sv) constraints/longclaw_gtc_func.sdc $(STAMPS)/synth.settings $(VIEWS)
 $(STAMPS)/synth.in: FORCE $(VIEWS)
+	$(call settings,synth,1$(COMMA)/^# FLOORPLAN$$/)
 	$(call hash,$@,$(SYNTH_INPUTS))
 $(STAMPS)/synth.done: $(STAMPS)/synth.in
 	$(ORFS) clean_synth
@@ -50,13 +59,13 @@ $(STAMPS)/synth.out: $(STAMPS)/synth.done
 synth: $(STAMPS)/synth.out
 
 # LATER STAGES
-FLOORPLAN_INPUTS = $(STAMPS)/synth.out flow/config.mk constraints/longclaw_gtc.pins flow/outline.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS = $(STAMPS)/synth.out $(STAMPS)/floorplan.settings constraints/longclaw_gtc.pins flow/outline.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl
-PLACE_INPUTS = $(STAMPS)/floorplan.out flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/padding.tcl
-CTS_INPUTS = $(STAMPS)/place.out flow/config.mk flow/cts_pre.tcl flow/post_cts.tcl flow/clock_tree.tcl flow/padding.tcl \
+PLACE_INPUTS = $(STAMPS)/floorplan.out $(STAMPS)/place.settings flow/scan_stitch.tcl flow/place_repair.tcl flow/padding.tcl
+CTS_INPUTS = $(STAMPS)/place.out $(STAMPS)/cts.settings flow/cts_pre.tcl flow/post_cts.tcl flow/clock_tree.tcl flow/padding.tcl \
   constraints/longclaw_gtc_func.sdc
-ROUTE_INPUTS = $(STAMPS)/cts.out flow/config.mk flow/route_setup.tcl flow/padding.tcl
-FINAL_INPUTS = $(STAMPS)/route.out flow/config.mk
+ROUTE_INPUTS = $(STAMPS)/cts.out $(STAMPS)/route.settings flow/route_setup.tcl flow/padding.tcl
+FINAL_INPUTS = $(STAMPS)/route.out $(STAMPS)/final.settings
 
 floorplan_RESULT = 2_floorplan.odb
 place_RESULT = 3_place.odb
@@ -65,14 +74,19 @@ route_RESULT = 5_route.odb
 final_RESULT = 6_final.odb
 
 $(STAMPS)/floorplan.in: FORCE $(STAMPS)/synth.out
+	$(call settings,floorplan,/^# FLOORPLAN$$/$(COMMA)/^# PLACEMENT$$/)
 	$(call hash,$@,$(FLOORPLAN_INPUTS))
 $(STAMPS)/place.in: FORCE $(STAMPS)/floorplan.out
+	$(call settings,place,/^# PLACEMENT$$/$(COMMA)/^# CLOCK TREE$$/)
 	$(call hash,$@,$(PLACE_INPUTS))
 $(STAMPS)/cts.in: FORCE $(STAMPS)/place.out
+	$(call settings,cts,/^# CLOCK TREE$$/$(COMMA)/^# ROUTING$$/)
 	$(call hash,$@,$(CTS_INPUTS))
 $(STAMPS)/route.in: FORCE $(STAMPS)/cts.out
+	$(call settings,route,/^# ROUTING$$/$(COMMA)$$)
 	$(call hash,$@,$(ROUTE_INPUTS))
 $(STAMPS)/final.in: FORCE $(STAMPS)/route.out
+	$(call settings,final,/^# ROUTING$$/$(COMMA)$$)
 	$(call hash,$@,$(FINAL_INPUTS))
 
 $(STAMPS)/%.done: $(STAMPS)/%.in
@@ -95,7 +109,7 @@ place: $(BUILD)/place_report.txt $(BUILD)/placed.png
 # GDS and the reports of the routed block
 $(STAMPS)/final.done: $(STAMPS)/final.in
 	$(ORFS) do-finish
-	$(ORFS) finish
+	$(ORFS) do-gds
 	@touch $@
 
 # Global placement alone, for CI: scan chains are stitched at its end
@@ -107,6 +121,11 @@ global-place: $(STAMPS)/floorplan.out
 redo-%:
 	rm -f $(STAMPS)/$*.in
 	$(MAKE) $*
+
+# SIGN-OFF
+# Every level from this checkout to GDS and the IHP netlist, then the signoff command and the project's own checks.
+signoff: final ihp-synth
+	NUM_CORES=$(NUM_CORES) sh scripts/signoff.sh
 
 # IHP REFERENCE
 IHP_INPUTS = $(RTL) $(wildcard rtl/kit/ihp/*.sv) constraints/longclaw_gtc_ihp_func.sdc flow/config_ihp.mk

@@ -65,6 +65,10 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/padding.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+
+# The metrics reports time paths from ports, which after the tree count from a register's clock pin
+# (-reference_pin), and took minutes on every stage.
+export SKIP_REPORT_METRICS = 1
 export HOLD_SLACK_MARGIN = 0.15
 
 # ROUTING

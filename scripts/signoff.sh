@@ -1,0 +1,57 @@
+#!/bin/sh
+# Sign-off of the built layout: the signoff command on the block and the IHP reference, then the project's own checks.
+set -u
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+threads=${NUM_CORES:-8}
+results=build/flow/results/sky130hd/longclaw_gtc/base
+ihp_netlist=build/flow/results/ihp-sg13g2/longclaw_gtc/base/1_2_yosys.v
+out=build/signoff_checks
+mkdir -p $out
+
+failures=0
+step() {
+  name=$1
+  shift
+  echo "== $name"
+  if "$@" > $out/$name.log 2>&1; then
+    echo "   pass"
+  else
+    echo "   FAIL ($out/$name.log)"
+    tail -8 $out/$name.log
+    failures=$((failures + 1))
+  fi
+}
+
+# SIGN-OFF COMMAND
+# Exit 0 also for SIGNOFF OPEN, where every failure stands in signoff/pending.
+step signoff signoff run signoff/longclaw_gtc.toml -j $threads --record --out build/signoff/longclaw_gtc
+grep "^SIGNOFF" $out/signoff.log
+
+# The IHP reference is not laid out: the checks that need no layout, and the early run on its netlist.
+step signoff_ihp signoff run signoff/longclaw_gtc_ihp.toml -j $threads --only lock,design,bench,coverage,mutants,gatesim,size \
+  --out build/signoff/longclaw_gtc_ihp
+grep "^SIGNOFF" $out/signoff_ihp.log
+step signoff_ihp_early signoff run signoff/longclaw_gtc_ihp.toml -j $threads --early $ihp_netlist --out build/signoff/longclaw_gtc_ihp.early
+
+# OWN CHECKS
+step scan_shift bash scripts/scan_shift.sh $results/6_final.odb
+step fourstate_reset bash scripts/fourstate_reset.sh
+step strobe_latency bash scripts/strobe_latency.sh
+step floorplan env CHECK_ODB=$results/6_final.odb CHECK_REQUIRE_SCAN=1 openroad -exit scripts/check_floorplan.tcl
+step placed env CHECK_ODB=$results/6_final.odb openroad -exit scripts/check_placed.tcl
+
+# Clock trees at every corner and mode, on the sign-off run's extracted parasitics.
+for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do
+  for mode in func shift; do
+    step clock_tree_${corner}_$mode env CLOCK_ODB=$results/6_final.odb CLOCK_CORNER=$corner CLOCK_MODE=$mode \
+      CLOCK_SPEF=build/signoff/longclaw_gtc/parasitics/$corner.spef openroad -exit scripts/clock_tree_report.tcl
+    grep "^clock_tree: .*insertion" $out/clock_tree_${corner}_$mode.log
+  done
+done
+
+if [ $failures -gt 0 ]; then
+  echo "OWN CHECKS FAIL: $failures steps"
+  exit 1
+fi
+echo "OWN CHECKS PASS"
