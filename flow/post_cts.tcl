@@ -12,7 +12,11 @@ detailed_placement
 # TIMING AFTER THE TREE
 # The port budgets count from the mean clock arrival, which exists only now, so the constraints are read again.
 source $::env(LONGCLAW_SDC)
+
+# Shift paths get hold repair only with scan_en free. Its setup budget against clk_cfg would then bind the clk_core
+# clock gates, in a mode that does not exist: shift runs at 50 ns and is timed by the shift constraints.
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
