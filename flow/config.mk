@@ -73,3 +73,7 @@ export HOLD_SLACK_MARGIN = 0.15
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_setup.tcl
+
+# A few hundred gcells at the mouths of the pool channels stay one or two tracks over after the extra iterations;
+# global routing hands them to the detailed router instead of stopping.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

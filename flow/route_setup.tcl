@@ -6,4 +6,16 @@ set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 set_routing_layers -signal met1-met4
 
+# CLOCK NET RULES
+# The tree builder gives its root nets double width and spacing, which the channels between the pool banks cannot
+# spare: global routing spent its extra iterations taking the rule off one net at a time.
+set rules 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr rules
+  }
+}
+puts "route_setup: non-default rule taken off $rules clock nets"
+
 source $::env(PROJECT_DIR)/flow/padding.tcl

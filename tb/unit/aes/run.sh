@@ -27,6 +27,8 @@ result $? field_constants
 result $? vectors
 
 # BUILDS
+# Earlier builds are removed, so that a failed build cannot leave an old binary to run.
+rm -rf "$out"/obj_unit "$out"/obj_keystream "$out"/obj_six_units "$out"/*.vvp
 rtl="rtl/aes_keystream.sv rtl/aes_round_unit.sv rtl/kit/sky130/clock_gate.sv tb/unit/aes/icg_model.sv"
 flags="--binary --timing --assert -Wno-fatal -j 2"
 timeout 600 verilator $flags --top-module tb_aes_round_unit -Mdir "$out/obj_unit" tb/unit/aes/tb_aes_round_unit.sv $rtl > "$out/build_unit.log" 2>&1
