@@ -112,6 +112,15 @@ $(STAMPS)/final.done: $(STAMPS)/final.in
 	$(ORFS) do-gds
 	@touch $@
 
+# Congestion map of the global route and a picture of the routed layout
+$(BUILD)/congestion.png: $(STAMPS)/route.out flow/congestion_map.tcl flow/congestion_map.py
+	CONGESTION_ODB=$(RESULTS)/5_1_grt.odb CONGESTION_OUT=$(BUILD)/congestion PROJECT_DIR=$(CURDIR) \
+	  openroad -exit flow/congestion_map.tcl > $(BUILD)/congestion.log
+	python3 flow/congestion_map.py $(BUILD)/congestion $@
+$(BUILD)/routed.png: $(STAMPS)/final.out flow/picture_routed.py
+	klayout -zz -r flow/picture_routed.py -rd gds=$(RESULTS)/6_final.gds -rd png=$@
+final: $(BUILD)/congestion.png $(BUILD)/routed.png
+
 # Global placement alone, for CI: scan chains are stitched at its end
 global-place: $(STAMPS)/floorplan.out
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
