@@ -64,7 +64,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth.out $(STAMPS)/floorplan.settings constraints/
 PLACE_INPUTS = $(STAMPS)/floorplan.out $(STAMPS)/place.settings flow/scan_stitch.tcl flow/place_repair.tcl flow/padding.tcl
 CTS_INPUTS = $(STAMPS)/place.out $(STAMPS)/cts.settings flow/cts_pre.tcl flow/post_cts.tcl flow/clock_tree.tcl flow/padding.tcl \
   constraints/longclaw_gtc_func.sdc
-ROUTE_INPUTS = $(STAMPS)/cts.out $(STAMPS)/route.settings flow/route_setup.tcl flow/padding.tcl
+ROUTE_INPUTS = $(STAMPS)/cts.out $(STAMPS)/route.settings flow/global_route.tcl flow/route_setup.tcl flow/padding.tcl
 FINAL_INPUTS = $(STAMPS)/route.out $(STAMPS)/final.settings
 
 floorplan_RESULT = 2_floorplan.odb
@@ -91,6 +91,12 @@ $(STAMPS)/final.in: FORCE $(STAMPS)/route.out
 
 $(STAMPS)/%.done: $(STAMPS)/%.in
 	$(ORFS) do-$*
+	@touch $@
+
+# Routing: the project's global route (flow/global_route.tcl), then the flow's detailed route and fill
+$(STAMPS)/route.done: $(STAMPS)/route.in
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 $(STAMPS)/%.out: $(STAMPS)/%.done
 	$(call hash,$@,$(RESULTS)/$($*_RESULT))

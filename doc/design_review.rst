@@ -186,3 +186,16 @@ run on a routed layout yet.
      - Both SDCs add 0.15 ns of inter-clock uncertainty in both directions for
        setup and hold, published as an integration limit.
      - signoff timing of paths between the clocks
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 70212bf, the RTL of placement 5 and of the first
+routed layout. After freeze an RTL change needs a reason from a report, a
+review or a failing test, and gets the same review as the plan.
+
+One change was tried before freeze and not taken: registering the output
+controller's word-count decodes and forming the key's first SubWord in the
+keystream's request stage removed the two limiting paths of placement 5, but
+its placement was slower on another reassembly path (runs/place_6.rst), and
+the clock-tree repair had already brought placement 5 within 0.08 ns.

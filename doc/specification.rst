@@ -413,6 +413,15 @@ change only on timed clock edges.
      - both lengths
      - both effects
 
+Each clock has one tree from its port, clk_core from the east edge and clk_cfg
+from the north edge, with a strong buffer beside each port. The SRAM clock pins
+hang on the register tree: each gets a buffer of its own, fed from the level
+above the nearest leaf buffer. The branches of the 39 clock gates and the
+whole clk_cfg tree are delayed by buffer chains until every group's mean
+latency at the slow corner is within 0.1 ns of the latest group, so that gated
+and free registers, and the two related clocks, are clocked alike. The mean
+latency is about 5.5 ns at the slow corner.
+
 Scan: eight chains, seven on clk_core and one on clk_cfg, stitched by location
 after global placement. ``scan_en`` forces every clock gate on, and
 ``test_mode`` bypasses the reset synchronizers. The SRAMs are not in the

@@ -72,13 +72,5 @@ export SKIP_REPORT_METRICS = 1
 export HOLD_SLACK_MARGIN = 0.15
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_setup.tcl
-
-# A few hundred gcells at the mouths of the pool channels stay one or two tracks over after the extra iterations;
-# global routing hands them to the detailed router instead of stopping.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-
-# The stock repair after global routing checked about 1,000 nets a minute here (repair_design alone would have
-# taken over an hour), and setup was within 0.08 ns after the tree. Timing is judged on the extracted layout and
-# mended there by ECO.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global routing is the project's own step (flow/global_route.tcl, run by the Makefile), and the flow's detailed
+# routing follows.

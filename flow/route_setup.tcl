@@ -18,4 +18,16 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "route_setup: non-default rule taken off $rules clock nets"
 
+# NET NAMES
+# Verilator cannot build a netlist in which a net and an instance share a name.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "route_setup: $renamed nets renamed apart from instances"
+
 source $::env(PROJECT_DIR)/flow/padding.tcl
