@@ -74,3 +74,7 @@ export HOLD_SLACK_MARGIN = 0.15
 # ROUTING
 # Global routing is the project's own step (flow/global_route.tcl, run by the Makefile), and the flow's detailed
 # routing follows.
+
+# One antenna repair after detailed routing. Each round routes again (about 20 minutes here), and the first round
+# already reported nets that diodes could not mend.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
