@@ -42,6 +42,8 @@ if {[info exists ::env(CLOCK_SPEF)]} {
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
+# Arrivals are read as properties, which crashed here unless the timing graph was built first.
+report_checks -path_delay max -group_path_count 1 -format end > /dev/null
 puts "clock_tree: $::env(CLOCK_ODB), corner $corner, mode $mode ($sdc), parasitics from $parasitics"
 
 set block [ord::get_db_block]

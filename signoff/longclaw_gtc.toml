@@ -52,3 +52,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the block answers only OKAY (00) and SLVERR (10), so the low response bit is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["gem_tkeep[0]"]
+reason = "every beat carries its first byte in bits 7:0, so gem_tkeep[0] is always 1"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is not decoded"
+

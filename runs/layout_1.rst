@@ -1,0 +1,104 @@
+Layout 1: first routed layout and whole sign-off
+================================================
+
+Runs: placement 5 (RTL of 70212bf), the clock tree stage of runs/cts_1.rst,
+then ``flow/global_route.tcl``, the flow's detailed route with one antenna
+round, fill and GDS, each stage started by hand with the committed scripts
+(``do-cts``, ``run RUN_SCRIPT=flow/global_route.tcl``, ``do-5_2_route``
+and the rest, ``do-finish``, ``do-gds``), 12 to 15 threads. Then
+``signoff run signoff/longclaw_gtc.toml --record`` (whole, both modes, three
+corners) and the project's own checks of ``scripts/signoff.sh``.
+
+The synthesized netlist had been deleted from the build folder by a stopped
+run; synthesis was run again into a separate folder and gave a netlist with
+the same SHA-256 as the one placement 5 was built from, and signoff's equiv
+check proves the final netlist equal to it.
+
+Routing
+-------
+
+.. image:: routed.png
+   :width: 300
+
+Global routing left 268 gcells over capacity (met2 105, met3 56, met4 101,
+met1 6) at 28% overall use. They sit at the top edges of the east pool
+column's banks and in the logic strip beside them, where the pool's write
+buses and read data turn into the horizontal channels between the bank rows
+(``runs/congestion.png``, from ``flow/congestion_map.tcl``, dark red). The
+rest of the die is below 80% on met2 to met4.
+
+.. image:: congestion.png
+   :width: 300
+
+Three things in the stock global-route step did not fit this block, and the
+project's own step replaces it:
+
+- The last incremental route after power recovery stops on any overflow, even
+  when the first route was allowed to finish with some (GRT-0116).
+- repair_design on global-route parasitics checked about 1,000 nets a minute
+  (35,000 left after 25 minutes), and repair_timing made fewer than ten moves
+  in five minutes. Timing is therefore not repaired after the tree.
+- Antenna repair at global route re-ran the congestion iterations in each
+  round; the first round placed 3,802 diodes and had not ended after 25
+  minutes.
+
+The clock root nets' double-width rule was also taken off, since global
+routing spent its extra iterations removing it one net at a time. Detailed
+routing reached zero violations in nine iterations (51,203 after the first),
+about 25 minutes. One antenna round found 936 nets, inserted 1,883 diodes and
+routed again to zero violations; 64 nets stay over the ratio. Five rounds,
+the flow's default, would have cost about 20 minutes each.
+
+Sign-off
+--------
+
+Whole run, both modes (func, shift) at ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95. Every miss is a row in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, bench, coverage, equiv, gatesim, crossings
+     - pass (gatesim: 24 of 24 items, the synthesized and final netlists from
+       three random starts and all ones)
+   * - placement, macros, routing, ir, power, lvs, corners, sdc,
+       constrained, exceptions
+     - pass
+   * - structure
+     - fail: three constant outputs and four unread inputs were not listed;
+       they are now listed under ``[[allow]]`` with their reasons
+   * - rtl
+     - fail: 2 of 151 outputs and 487 of 13,262 registers differ from a random
+       RTL start, where synthesis replaced registers without reset by
+       constants or merged them
+   * - antenna
+     - fail: 64 nets, worst ratio 946.7 against 400 (met1)
+   * - slack
+     - fail: setup in func at ss -1.291 ns on 613 of 31,318 endpoints (TNS
+       -242.3 ns); removal and hold in shift from rst_core_n (-0.613 ns and
+       -0.224 ns at ss). Hold in func passes at every corner.
+   * - clocks
+     - fail: 2 of 12,965 clock pins above 150 ps at tt (387 ps at
+       ``u_fec/write_pointer[0]``)
+
+The worst setup path runs from the keystream's ``request_key`` to a unit's
+``round_key``, the path that the RTL trial of runs/place_6.rst shortened::
+
+    setup/func/ss_100C_1v60: -1.2909 ns, u_keystream/request_key[30]$_DFFE_PP_/Q
+      to u_keystream/g_unit[4].u_round/round_key[4]$_DFF_P_/D; 613 of 31318 endpoints miss
+
+In shift mode ``test_mode`` bypasses the reset synchronizers, so rst_core_n
+reaches every reset pin through its buffer tree, and the shift constraints
+give the port a minimum input delay of 0. The fix is either a hold margin on
+that tree or a tester budget for the reset port in the shift constraints.
+
+Not done
+--------
+
+- No ECO has run on the routed database.
+- The SRAM clock buffers of the pool's west column hang on parent nets up to
+  1.1 mm long. On the extracted layout at ss the worst slew in the clk_core
+  tree is 1.075 ns, at the input of bank 0's SRAM clock buffer, and the latest
+  SRAM clock pin is 0.68 ns after the registers' mean (``scripts/clock_tree_report.tcl``).
