@@ -63,9 +63,9 @@ ff_n40C_1v95. Every miss is a row in signoff/pending.
    * - lock, design, size, bench, coverage, equiv, gatesim, crossings
      - pass (gatesim: 24 of 24 items, the synthesized and final netlists from
        three random starts and all ones)
-   * - placement, macros, routing, ir, power, lvs, corners, sdc,
-       constrained, exceptions
-     - pass
+   * - placement, macros, grid, routing, ir, power, drc, lvs, corners,
+       parasitics, sdc, constrained, exceptions, mutants, goals
+     - pass (drc took 32 minutes; power 162.35 mW on the workload)
    * - structure
      - fail: three constant outputs and four unread inputs were not listed;
        they are now listed under ``[[allow]]`` with their reasons
@@ -82,6 +82,17 @@ ff_n40C_1v95. Every miss is a row in signoff/pending.
    * - clocks
      - fail: 2 of 12,965 clock pins above 150 ps at tt (387 ps at
        ``u_fec/write_pointer[0]``)
+   * - electrical
+     - fail: slew over 0.75 ns on 6,656 pins at ss (worst 3.25 ns at a
+       reassembly clock gate's enable), capacitance over Liberty's limit on 55
+       pins; antenna diodes count as load
+   * - frozen, rebuilt, levels, faults, record
+     - not applicable; record wrote 15 figures to runs/signoff.csv
+
+The verdict was ``SIGNOFF FAIL`` with 23 checks passed and rtl, structure,
+antenna, slack, clocks and electrical failed. The structure failure was a
+missing list: with the ``[[allow]]`` entries, ``signoff run ... --only
+structure`` passes (7 of 7 items).
 
 The worst setup path runs from the keystream's ``request_key`` to a unit's
 ``round_key``, the path that the RTL trial of runs/place_6.rst shortened::
@@ -97,7 +108,8 @@ that tree or a tester budget for the reset port in the shift constraints.
 Not done
 --------
 
-- No ECO has run on the routed database.
+- No ECO has run on the routed database. The setup, slew and capacitance
+  misses all need the repair that was skipped after global routing.
 - The SRAM clock buffers of the pool's west column hang on parent nets up to
   1.1 mm long. On the extracted layout at ss the worst slew in the clk_core
   tree is 1.075 ns, at the input of bank 0's SRAM clock buffer, and the latest

@@ -12,7 +12,8 @@ SRAM macros, and the same RTL is synthesized for IHP SG13G2 as a reference.
 
 **The block is not signed off.** It has been placed, clocked, routed and
 streamed to GDS, and one whole `signoff` run has been made on that layout in
-both modes; it fails on setup timing, shift-mode reset timing, antennas, two
+both modes. It passes DRC, LVS, IR drop, equivalence and crossings, and fails on
+setup timing, slew and capacitance, shift-mode reset timing, antennas, two
 clock pins' slew and the RTL comparison, each listed in signoff/pending. The
 block is flat, so flat timing is signoff's own timing check.
 
@@ -37,7 +38,9 @@ Layout figures are from the first routed layout and its whole sign-off run
 | hold, func, every corner | 0 or better | met | runs/layout_1.rst |
 | removal and hold, shift | 0 or better | -0.613 ns and -0.224 ns at ss, from rst_core_n | runs/layout_1.rst |
 | clock-pin slew at tt | at most 150 ps | 387 ps at 2 of 12,965 pins | runs/layout_1.rst |
-| routing, LVS, IR drop, power grid, placement, macros | clean | pass | runs/layout_1.rst |
+| routing, DRC, LVS, IR drop, power grid, placement, macros | clean | pass | runs/layout_1.rst |
+| slew and capacitance | Liberty and 0.75 ns | 6,656 pins over in slew and 55 in capacitance at ss | runs/layout_1.rst |
+| power, workload | reported | 162.35 mW | runs/signoff.csv |
 | antenna | no violation | 64 nets | runs/layout_1.rst |
 | equivalence, final against synthesized netlist | proved | pass | runs/layout_1.rst |
 | clock-domain crossings | listed schemes | pass | runs/layout_1.rst |
@@ -67,6 +70,8 @@ each with its figure, are listed in signoff/pending. The main ones:
   cost about 1.2 ns against the estimate after the tree, and no timing repair
   ran after global routing because the stock repair was too slow on this block.
   No ECO has been run on the routed layout.
+- Slew and capacitance fail on thousands of pins, for the same reason and
+  because the antenna diodes add load.
 - In shift mode rst_core_n reaches the reset pins through the test-mode
   bypass with no minimum input delay, and misses removal and hold.
 - 64 nets break the antenna rule after one repair round.
