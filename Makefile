@@ -8,7 +8,7 @@ RTL ?= $(wildcard $(CURDIR)/rtl/*.sv)
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) RTL="$(RTL)"
 ORFS_IHP = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config_ihp.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) RTL="$(RTL)"
 
-.PHONY: all check signoff synth floorplan global-place place cts route final ihp-synth views FORCE
+.PHONY: all check signoff synth floorplan global-place place cts route final eco ihp-synth views FORCE
 .SECONDARY:
 all: place
 
@@ -117,6 +117,24 @@ $(STAMPS)/final.done: $(STAMPS)/final.in
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	@touch $@
+
+# ECO
+# Slew, capacitance and timing repair of the routed layout on the sign-off command's extraction (flow/eco.tcl),
+# written as the flow variant eco, then the flow's final report and GDS for it. Not yet part of make signoff: its
+# final report stops on VDD connectivity (runs/layout_1.rst).
+ECO_RESULTS = $(BUILD)/results/sky130hd/longclaw_gtc/eco
+ECO_PARASITICS = $(CURDIR)/build/signoff/base_parasitics
+$(STAMPS)/eco.in: FORCE $(STAMPS)/final.out
+	$(call hash,$@,$(STAMPS)/final.out flow/eco.tcl)
+$(STAMPS)/eco.done: $(STAMPS)/eco.in
+	signoff run signoff/longclaw_gtc.toml --only parasitics --out $(ECO_PARASITICS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	@touch $@
+eco: $(STAMPS)/eco.done
 
 # Congestion map of the global route and a picture of the routed layout
 $(BUILD)/congestion.png: $(STAMPS)/route.out flow/congestion_map.tcl flow/congestion_map.py

@@ -108,8 +108,17 @@ that tree or a tester budget for the reset port in the shift constraints.
 Not done
 --------
 
-- No ECO has run on the routed database. The setup, slew and capacitance
-  misses all need the repair that was skipped after global routing.
+- The ECO on the routed database (``make eco``, ``flow/eco.tcl``, variant
+  eco) does not finish yet. On the sign-off run's extraction, repair_design
+  cleared 1,647 slew violations (1,478 cells resized, 76 buffers),
+  repair_timing brought setup at ss from -1.291 ns to -0.254 ns as the
+  resizer estimates it, and 199 hold buffers were added for a 0.1 ns margin.
+  The 12,171 nets touched were routed again to zero DRC violations. An antenna
+  round after that stopped the second detailed route on congested guides
+  (DRT-0352), and without it the flow's final report stopped on VDD
+  connectivity (PSM-0069, ``u_keystream/g_unit[6].u_round/wire1009`` at
+  1497.3, 2641.4 um). Its layout has not been signed off, and the figures
+  above are those of the layout before it.
 - The SRAM clock buffers of the pool's west column hang on parent nets up to
   1.1 mm long. On the extracted layout at ss the worst slew in the clk_core
   tree is 1.075 ns, at the input of bank 0's SRAM clock buffer, and the latest

@@ -69,7 +69,8 @@ each with its figure, are listed in signoff/pending. The main ones:
 - Setup at the slow corner misses by 1.29 ns on 613 endpoints. Routed wires
   cost about 1.2 ns against the estimate after the tree, and no timing repair
   ran after global routing because the stock repair was too slow on this block.
-  No ECO has been run on the routed layout.
+  An ECO on the routed layout (`make eco`) repaired slew and most of setup but
+  stops in its final report on VDD connectivity, so it is not yet signed off.
 - Slew and capacitance fail on thousands of pins, for the same reason and
   because the antenna diodes add load.
 - In shift mode rst_core_n reaches the reset pins through the test-mode
