@@ -105,6 +105,41 @@ reaches every reset pin through its buffer tree, and the shift constraints
 give the port a minimum input delay of 0. The fix is either a hold margin on
 that tree or a tester budget for the reset port in the shift constraints.
 
+Own checks
+----------
+
+The steps of ``scripts/signoff.sh`` were run one by one on this layout; the
+whole ``make signoff`` from a clean checkout has not been run.
+
+- Scan shift, both clocks at 50 ns, on ``5_route.odb``: all eight chains pass
+  (the clk_cfg chain: 1,257 bits arrive after exactly 696 cycles).
+- Four-state reset and strobe latency, on the RTL: pass.
+- Floorplan check on ``6_final.odb``: pass, utilization 45.00% at the
+  floorplan; the routed layout counts 49.2% ((cells + macros) / core).
+- Placement check on ``6_final.odb``: pass (8 macros, supply pins of
+  650,428 instances).
+- Clock-tree report on the sign-off extraction, func and shift alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clk_core insertion min / mean / max (ns), skew
+     - clk_cfg insertion min / mean / max (ns), skew
+   * - ss_100C_1v60
+     - 5.264 / 5.930 / 6.611, 1.347
+     - 5.319 / 5.856 / 6.171, 0.852
+   * - tt_025C_1v80
+     - 2.936 / 3.292 / 3.705, 0.768
+     - 2.916 / 3.216 / 3.390, 0.474
+   * - ff_n40C_1v95
+     - 1.934 / 2.163 / 2.420, 0.486
+     - 1.939 / 2.132 / 2.235, 0.296
+
+The clk_core extremes are SRAM clock pins (the port table's earliest, pool
+bank 0's read clock latest). The report's first run on the SPEF crashed in
+OpenSTA's arrival property; it now builds the timing graph first.
+
 Not done
 --------
 
