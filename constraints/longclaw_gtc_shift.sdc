@@ -42,6 +42,8 @@ set cfg_clock [at_mean_arrival clk_cfg]
 # CORE DOMAIN PORTS
 set core_inputs [get_ports {rx_data[*] gem_tready rst_core_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {us_frame_strobe us_alloc_valid us_alloc_data[*] gem_tvalid gem_tdata[*] gem_tkeep[*] gem_tlast gem_tuser[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# rst_core_n and rst_cfg_n reach the flops' resets directly in shift (test_mode bypass), with the tester's edge at the
+# clock. Removal and hold are met by a delay cell behind each reset port in the layout, not by an exception.
 set_input_delay {*}$core_clock -min 0.0 $core_inputs
 set_input_delay {*}$core_clock -max 20.0 $core_inputs
 set_output_delay {*}$core_clock -min 0.0 $core_outputs

@@ -52,11 +52,16 @@ export MAX_ROUTING_LAYER = met4
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
-export GPL_ROUTABILITY_DRIVEN = 0
 
-# The placer's own timing mode runs repair_design on a copy of the netlist several times; at 100,000 cells one of
-# those runs took over ten minutes. Timing is repaired after placement instead.
-export GPL_TIMING_DRIVEN = 0
+# Both modes are on since the routed layout missed setup and overflowed global routing with them off
+# (runs/layout_1.rst). The timing mode costs minutes at this size.
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+
+# Slew and capacitance are repaired with margin here and after the tree, because global routing runs no repair and
+# the routed layout had 6,656 slew misses at ss (runs/layout_1.rst). The antenna diodes load the nets afterwards.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/padding.tcl
@@ -75,6 +80,6 @@ export HOLD_SLACK_MARGIN = 0.15
 # Global routing is the project's own step (flow/global_route.tcl, run by the Makefile), and the flow's detailed
 # routing follows.
 
-# One antenna repair after detailed routing. Each round routes again (about 20 minutes here), and the first round
-# already reported nets that diodes could not mend.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# Antennas are repaired at global routing (flow/global_route.tcl), by layer changes first and diodes after, so the
+# detailed router's loop is left with few. Each of its rounds routes again (about 20 minutes here).
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

@@ -18,8 +18,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # ANTENNAS
-# Found here and repaired by the detailed router's loop. Repaired here, each round's incremental route ran the
-# congestion iterations again: the first round placed 3,802 diodes and had not ended after 25 minutes.
+# Layer changes first, then diodes, with a 30% margin on the ratio. The detailed router's loop takes what is left.
+repair_antennas -iterations 5 -ratio_margin 30
+global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 write_guides $::env(RESULTS_DIR)/route.guide

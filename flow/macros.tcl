@@ -8,6 +8,11 @@ set core_x [expr {[$core xMin] / 1000.0}]
 set core_y [expr {[$core yMin] / 1000.0}]
 set channel 60.0
 
+# The read data of each bank leaves its north edge into the channel above, where the next row's write bus and
+# address enter, and the turns there overflowed global routing at 60 um (runs/layout_1.rst). The channels between
+# rows are therefore wider than the rest.
+set row_channel 100.0
+
 proc macros_of {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -42,7 +47,7 @@ set y [expr {$core_y + $channel}]
 foreach {west east} $pool {
   place_aligned $west [expr {$core_x + $channel}] $y MY
   set top [place_aligned $east [expr {$core_x + 2 * $channel + $pool_width}] $y R0]
-  set y [expr {$top + $channel}]
+  set y [expr {$top + $row_channel}]
 }
 
 set fec_width [expr {[[[lindex $fec_delay 0] getMaster] getWidth] / 1000.0}]

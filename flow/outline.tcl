@@ -1,4 +1,4 @@
-# OUTLINE FROM CELL AND MACRO AREA
+# OUTLINE
 # Utilization counts standard cells and macros over the core, with flops at the size of their scan twins and without
 # the buffers that the floorplan step removes.
 set block [ord::get_db_block]
@@ -20,17 +20,14 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-set utilization 0.45
-set aspect 1.6
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# The outline was fixed at RTL freeze: 45% starting utilization at 1.6:1 gave this core, 22 sites and 4 rows inside
+# the die for the pins and the strap ends. Congestion and timing are solved inside it.
 set site_width 0.46
 set row_height 2.72
-set core_width [expr {$site_width * round(sqrt($core_area / $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_width * $aspect / $row_height)}]
-
-# The core sits 22 sites and 4 rows inside the die, room for the pins and the strap ends.
 set margin_x [expr {22 * $site_width}]
 set margin_y [expr {4 * $row_height}]
+set core_width [expr {4464 * $site_width}]
+set core_height [expr {1208 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
