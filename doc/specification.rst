@@ -413,6 +413,15 @@ change only on timed clock edges.
      - both lengths
      - both effects
 
+In shift the tester drives the reset ports on the clock edge, since the port
+budgets allow no minimum input delay, and the reset reaches the flops through
+the ``test_mode`` bypass with no flop in between. A delay cell therefore follows
+each reset port's input buffer in the layout (one
+``sky130_fd_sc_hd__dlygate4sd3_1``, about 1.0 ns at ss and 0.35 ns at ff). It
+covers removal at ss, which was 0.61 ns short without it, and hold at ff,
+which was 0.15 ns short (layout 1). In func the port reaches only the first
+synchronizer stage, on a path bounded to 6.43 ns.
+
 Each clock has one tree from its port, clk_core from the east edge and clk_cfg
 from the north edge, with a strong buffer beside each port. The SRAM clock pins
 hang on the register tree: each gets a buffer of its own, fed from the level

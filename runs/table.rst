@@ -1,10 +1,11 @@
 Runs
 ====
 
-Setup figures are at ss_100C_1v60 and hold at ff_n40C_1v95, in the func mode,
-with placement parasitics. Area is the standard-cell area without taps.
-Overflow and DRC counts need global and detailed routing, which no run has
-reached.
+Setup figures are at ss_100C_1v60 and hold at ff_n40C_1v95, in the func mode.
+Placement and clock-tree runs use the flow's estimated parasitics, and routed
+runs the sign-off extraction. Area is the standard-cell area without taps.
+Overflow is counted in gcells after global routing, and DRC after detailed
+routing.
 
 .. list-table::
    :header-rows: 1
@@ -81,3 +82,39 @@ reached.
      - not run
      - 1,141,559
      - place_5.rst
+   * - placement 6 (RTL trial, not taken)
+     - detailed placement
+     - -1.546
+     - -144.6
+     - +0.108
+     - not run
+     - not run
+     - not recorded
+     - place_6.rst
+   * - clock tree 1 (placement 5)
+     - clock tree and repair
+     - -0.077
+     - not recorded
+     - +0.150
+     - not run
+     - not run
+     - not recorded
+     - cts_1.rst
+   * - layout 1 (placement 5, clock tree 1)
+     - GDS and sign-off
+     - -1.291
+     - -242.3
+     - passes (shift: -0.224 at ss)
+     - 268
+     - 0
+     - 1,219,691
+     - layout_1.rst
+   * - ECO 1 on layout 1
+     - ECO routed, final report stopped (PSM-0069)
+     - -0.254 (estimate on the extraction)
+     - not recorded
+     - not measured
+     - not run
+     - 0
+     - not recorded
+     - layout_1.rst
