@@ -19,7 +19,7 @@ report_worst_slack -min -digits 3
 
 # ANTENNAS
 # Layer changes first, then diodes, with a 30% margin on the ratio. The detailed router's loop takes what is left.
-repair_antennas -iterations 5 -ratio_margin 30
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
