@@ -53,10 +53,11 @@ export MAX_ROUTING_LAYER = met4
 # PLACEMENT
 export PLACE_DENSITY = 0.50
 
-# Both modes are on since the routed layout missed setup and overflowed global routing with them off
-# (runs/layout_1.rst). The timing mode costs minutes at this size.
+# The routability mode is on, since global routing overflowed without it (runs/layout_1.rst). The timing mode stays
+# off: its first buffering of a copy of the netlist, at an overflow of 0.635, had not ended after 22 minutes on
+# 82,179 nets (runs/place_7.rst). Setup is repaired after placement and after the tree instead.
 export GPL_ROUTABILITY_DRIVEN = 1
-export GPL_TIMING_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 0
 
 # Slew and capacitance are repaired with margin here and after the tree, because global routing runs no repair and
 # the routed layout had 6,656 slew misses at ss (runs/layout_1.rst). The antenna diodes load the nets afterwards.
