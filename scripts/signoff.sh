@@ -50,6 +50,13 @@ for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do
   done
 done
 
+# Half-cycle SRAM reads and the delineation loop at the slow and fast corners, on the same extraction.
+for corner in ss_100C_1v60 ff_n40C_1v95; do
+  step known_risks_$corner env NUM_CORES=$threads RISK_ODB=$results/6_final.odb RISK_CORNER=$corner \
+    RISK_SPEF=build/signoff/longclaw_gtc/parasitics/$corner.spef openroad -exit scripts/known_risks.tcl
+  grep "^known_risks: .*\(u_sram\|loop\|half-cycle reads:\)" $out/known_risks_$corner.log
+done
+
 if [ $failures -gt 0 ]; then
   echo "OWN CHECKS FAIL: $failures steps"
   exit 1

@@ -100,6 +100,15 @@ switch $fault {
     $tie setLocation {*}[$flop getLocation]
     $tie setPlacementStatus PLACED
   }
+  sram_read_open {
+    # Pool bank 2 has its read data pins left open, so no path starts there
+    set inst [find_inst *g_bank*2*u_sram]
+    foreach iterm [$inst getITerms] {
+      if {[string match dout1* [[$iterm getMTerm] getName]]} {
+        $iterm disconnect
+      }
+    }
+  }
   cells_removed {
     # Half of the standard cells of the floorplan are removed, so utilization drops
     set count 0

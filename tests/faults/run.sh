@@ -100,6 +100,18 @@ else
   failed=$((failed + 1))
 fi
 
+# KNOWN RISKS
+# Pool bank 2 with its read data open must leave the half-cycle table without a path
+if [ -f "$cts" ] && [ -d build/flow/macros ]; then
+  env RISK_ODB="$cts" RISK_CORNER=ss_100C_1v60 openroad -exit scripts/known_risks.tcl > "$work/known_risks_clean.log" 2>&1
+  damage sram_read_open "$cts"
+  expect_failure sram_read_open "no timed path from the read data of u_reassembly/g_bank\\[2\\]" "$work/known_risks_clean.log" \
+    env RISK_ODB="$work/sram_read_open.odb" RISK_CORNER=ss_100C_1v60 openroad -exit scripts/known_risks.tcl
+else
+  echo "FAIL sram_read_open: no database after clock tree synthesis ($cts) or no SRAM views (make views)"
+  failed=$((failed + 1))
+fi
+
 # STROBE LATENCY
 # Flywheel strobes dropped, so a corrupted PSync gives none
 mkdir -p "$work/no_flywheel/kit"
