@@ -1,55 +1,373 @@
 Integration notes
 =================
 
-These notes list what the SoC must provide around ``longclaw_gtc`` and what it
-can rely on. Ports and registers are in the interface document, formats and
-units in the specification.
+``longclaw_gtc`` is a flat hard block of the ONU SoC with eight SRAM macros,
+its datapath ports on the east edge and its control, reset and scan ports on
+the north edge. It runs on two related clocks and one supply. These notes give
+what the SoC must provide around it and what it can rely on. Ports and
+registers are in the interface document, formats and unit behaviour in the
+specification.
+
+Measured figures are collected in one table at the end, each with the run that
+made it. Today that is layout 1 (runs/layout_1.rst), the layout of RTL 70212bf.
+The block is not signed off yet, and signoff/pending lists every open miss.
 
 Clocks
 ------
 
-- clk_cfg is clk_core divided by two in the SoC clock controller, with rising
-  edges aligned at the block's ports. Paths between the two clocks are timed
-  inside the block as ordinary synchronous paths.
-- The block's Liberty view gives the insertion delay of both clock trees. The
-  SoC must balance its two branches so that the skew between the clk_core and
-  clk_cfg ports stays within 0.15 ns at every corner. Both block SDCs carry
-  this as inter-clock uncertainty for setup and hold in both directions, so it
-  is an integration limit, not a margin.
-- While ``test_mode`` is high the SoC must bypass the divider, so that both
-  ports shift at the 50 ns scan clock.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period (func)
+     - period (shift)
+     - source
+   * - ``clk_core``
+     - east edge, northmost pin
+     - 12.86 ns (77.76 MHz)
+     - 50 ns
+     - SerDes recovered word clock
+   * - ``clk_cfg``
+     - north edge, westmost pin
+     - 25.72 ns (38.88 MHz)
+     - 50 ns
+     - clk_core divided by two in the SoC clock controller
+
+- clk_cfg must be clk_core divided by two, with its rising edges aligned to
+  every other rising edge of clk_core at the block's ports. The block times
+  every path between the two clocks as an ordinary synchronous path and has
+  no synchronizer between them, so a free-running or unrelated clk_cfg is not
+  allowed.
+- Each clock has its own tree inside the block. The Liberty models give the
+  insertion delay of both. The SoC must balance its two branches so that the
+  skew between the clk_core and clk_cfg ports stays within 0.15 ns at every
+  corner. Both SDCs add this allowance to the clock uncertainty of every path
+  between the clocks (setup 0.39 + 0.15 ns, hold 0.05 + 0.15 ns), so it is a
+  limit for the SoC and not a margin it may use up.
+- While ``test_mode`` is high the SoC must bypass its divider and drive
+  clk_cfg from the scan clock, so that both ports shift at 50 ns with aligned
+  edges. A divided clk_cfg would shift at 100 ns, which the shift constraints
+  do not cover.
 
 Resets
 ------
 
-- ``rst_core_n`` and ``rst_cfg_n`` may assert and release at any time. Each is
-  taken through two flops of its own clock, so it acts two cycles after it
-  changes and needs that clock running.
-- Minimum length: 4 clk_core cycles for ``rst_core_n`` and 4 clk_cfg cycles
-  for ``rst_cfg_n``. The effect of each reset alone is in the specification.
-- Software must write the Port-ID table and set CTRL.table_enable after every
-  control reset, and the table is not cleared by any reset.
+``rst_core_n`` and ``rst_cfg_n`` are active low and may change at any time.
+Each is sampled by two flops of its own clock, so the internal reset asserts
+and releases on a clock edge within two cycles of the port, and needs its
+clock running. Inside the block the wire from each port to its synchronizer
+is held to 6.43 ns (set_max_delay), so the release lands in a known cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect of this reset alone
+   * - ``rst_core_n``
+     - 4 clk_core cycles
+     - Frame sync returns to HUNT. Pipelines, pool, contexts, counters and
+       the PLOAM FIFO are emptied, the key switch is disarmed and slot 0
+       becomes the active key. Registers and table contents are kept.
+       ``gem_tvalid``, ``us_alloc_valid`` and ``us_frame_strobe`` stay low,
+       and AXI4-Lite accesses to the table, PLOAM FIFO, counters and
+       interrupt status answer SLVERR.
+   * - ``rst_cfg_n``
+     - 4 clk_cfg cycles
+     - Registers are cleared (table disabled, Alloc-IDs, keys and ONU-ID
+       invalid), and the AXI4-Lite ready outputs and interrupts are low. The
+       datapath keeps running and accepts nothing.
+
+Both resets together have both effects, in any order of release. Software
+must then:
+
+- wait for STATUS.core_ready after a core reset before it touches the table,
+  the PLOAM FIFO or the counters,
+- write the Port-ID table and set CTRL.table_enable after every control
+  reset, since no reset clears the table memory and lookups reject until the
+  enable is set.
+
+Ports and budgets
+-----------------
+
+Every input is assumed to be driven by sky130_fd_sc_hd__buf_4 and every output
+to drive 20 fF. Budgets count from the mean arrival of the clock at the
+block's registers, which the Liberty models include, and the minimum input
+and output delays are 0 ns. The specification's limits are in
+signoff/longclaw_gtc.limits.toml and the constraints in constraints/.
+
+.. list-table:: Port budgets in the func mode
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - budget
+   * - SerDes word
+     - ``rx_data[31:0]``
+     - clk_core
+     - input 5.1 ns
+   * - frame strobe, allocation records
+     - ``us_frame_strobe``, ``us_alloc_valid``, ``us_alloc_data[55:0]``
+     - clk_core
+     - output 7.0 ns
+   * - GEM stream
+     - ``gem_tvalid``, ``gem_tready``, ``gem_tdata[31:0]``, ``gem_tkeep[3:0]``,
+       ``gem_tlast``, ``gem_tuser[11:0]``
+     - clk_core
+     - input and output 5.8 ns
+   * - AXI4-Lite, interrupts
+     - ``cfg_*``, ``irq_ploam``, ``irq_event``
+     - clk_cfg
+     - input and output 12.9 ns
+   * - scan chains 0 to 6
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - clk_core
+     - input and output 5.144 ns (40% of the period)
+   * - scan chain 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - clk_cfg
+     - input and output 10.288 ns (40% of the period)
+   * - scan controls
+     - ``scan_en``, ``test_mode``
+     - both
+     - input 5.144 ns on clk_core and 10.288 ns on clk_cfg
+   * - resets
+     - ``rst_core_n``, ``rst_cfg_n``
+     - none
+     - asynchronous
+
+In the shift mode every port has 20 ns (40% of 50 ns) against its own clock.
+No path runs combinationally from an input to an output: every ready, valid
+and response output is registered.
+
+In the func mode ``scan_en`` and ``test_mode`` must be held at 0. The block is
+timed with them constant, so they must not toggle while the SoC is in
+functional operation.
+
+Pin order
+---------
+
+Pins are placed from constraints/longclaw_gtc.pins. A bus runs from its most
+significant bit, which is northmost on the east edge and westmost on the north
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer, pin size
+     - order
+   * - east, north to south
+     - met3, 1.0 x 0.3 um, about 14.3 um pitch
+     - ``clk_core``, ``rx_data``, ``us_frame_strobe``, ``us_alloc_valid``,
+       ``us_alloc_data``, ``gem_tvalid``, ``gem_tready``, ``gem_tdata``,
+       ``gem_tkeep``, ``gem_tlast``, ``gem_tuser``
+   * - north, west to east
+     - met2, 0.28 x 1.0 um, about 12.3 um pitch
+     - ``clk_cfg``, ``rst_cfg_n``, ``rst_core_n``, ``cfg_awvalid``,
+       ``cfg_awready``, ``cfg_awaddr``, ``cfg_wvalid``, ``cfg_wready``,
+       ``cfg_wdata``, ``cfg_wstrb``, ``cfg_bvalid``, ``cfg_bready``,
+       ``cfg_bresp``, ``cfg_arvalid``, ``cfg_arready``, ``cfg_araddr``,
+       ``cfg_rvalid``, ``cfg_rready``, ``cfg_rdata``, ``cfg_rresp``,
+       ``irq_ploam``, ``irq_event``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+
+The east order is the PON MAC hub's. The west and south edges have no signal
+pins.
 
 Data
 ----
 
-- ``rx_data`` is sampled on clk_core with no backpressure: one word a cycle,
+- ``rx_data`` is sampled on clk_core with no backpressure, one word a cycle,
   bit 31 first on the line.
-- ``us_frame_strobe`` has a fixed latency of three cycles from the word that
-  carries the last PSync byte, in every state. The ONU response time is
-  calibrated against it.
-- ``gem_tready`` may stall the GEM stream. Frames wait in the 12 KB pool; when
-  the pool or the contexts run out, incomplete frames are dropped and counted.
+- ``us_frame_strobe`` is high for one cycle exactly three cycles after the
+  cycle in which ``rx_data`` carries the last PSync byte, in every state. The
+  ONU response time is calibrated against it.
+- ``gem_tready`` may stall the GEM stream for any time. Frames wait in the
+  12 KB pool, and when the pool or the contexts run out, incomplete frames
+  are dropped and counted.
 
-Physical
---------
+Power
+-----
 
-- Pins: SerDes word, frame strobe, allocation records and GEM stream on the
-  east edge in the PON MAC hub's order (north to south: clk_core, rx_data,
-  us_frame_strobe, us_alloc_valid, us_alloc_data, GEM stream); clk_cfg,
-  resets, AXI4-Lite, interrupts and scan on the north edge.
-- Power: vccd1 and vssd1 on met5 strap ends at the west and east edges.
-  Signals use met1 to met4 only. Static IR drop inside the block is held to
-  3% of 1.8 V with 6 mW assumed in each SRAM.
-- The SRAM timing in every figure rests on the macros' typical-only Liberty
-  with a 10% derate, so half-cycle read paths are estimates.
+The block has one supply, VDD and VSS at 1.8 V, on a grid of its own
+(flow/pdn.tcl):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch
+     - use
+   * - met1
+     - horizontal
+     - 0.48 um
+     - cell rows
+     - standard-cell rails
+   * - met4
+     - vertical
+     - 1.6 um
+     - 27.14 um
+     - straps over the whole core, macros included
+   * - met5
+     - horizontal
+     - 3.0 um
+     - 27.2 um
+     - straps from the west to the east die edge, crossing every SRAM and
+       reaching its met4 supply pins
+
+Each met5 strap end on the west and east die edges is a supply pin, 4 um long
+(flow/supply_pins.tcl). VDD straps are centred at
+y = 38.08 + 27.2 k um and VSS straps at y = 24.48 + 27.2 k um from the die's
+south edge, so the SoC feeds the block by continuing its own met5 straps at
+the same positions into both edges. Sign-off takes every strap end as an ideal
+source, so the block's measured drop assumes that the SoC holds each end at
+the nominal voltage.
+
+The block's static IR drop is limited to 3% per rail with 6 mW assumed in each
+SRAM. The drop of the SoC grid up to the strap ends adds to the block's own,
+so the SoC may use what the block leaves of the 3% (its share is worked out
+below the figures at the end).
+
+Routing layers
+--------------
+
+Signals inside the block use met1 to met4 only, and met5 carries only the
+supply straps. The SoC should not route across the block, since its signals
+fill met1 to met4 and its straps cross the whole width on met5. The SoC
+reaches the signal pins on met3 from the east and on met2 from the north.
+
+Scan
+----
+
+Full scan with eight chains, stitched by location after placement. The SRAMs
+are not in the chains, but their read-capture flops are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+   * - 0 to 6
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - clk_core
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - clk_cfg
+
+- In shift, ``scan_en`` and ``test_mode`` are high and both clocks run at
+  50 ns with aligned edges. ``scan_en`` forces every clock gate on.
+- ``test_mode`` bypasses the reset synchronizers, so both reset ports then
+  drive the flops' reset pins directly and must be held high while shifting.
+- No chain crosses clocks, so the chains need no lockup latch. Their lengths
+  differ, since clk_cfg has far fewer flops than clk_core.
+- Only the func and shift modes are timed. Capture with ``test_mode`` high and
+  ``scan_en`` low is not a constrained mode.
+- In layout 1, ``rst_core_n`` misses removal and hold in the shift mode,
+  because the shift constraints give it a minimum input delay of 0 and the
+  bypass reaches the reset pins without the synchronizer. Until that is
+  closed, the tester should change ``rst_core_n`` only while both clocks are
+  stopped.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views to views/: the GDS, an abstract LEF, the
+netlist, the SPEF, the SDC and one Liberty model for each of ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95, all for the func mode.
+
+- Time setup with the ss model and hold with the ss and ff models, each corner
+  in an analysis of its own.
+- The models time each port against the block's clock port, with the clock
+  trees inside the block included, so the SoC adds no insertion delay of its
+  own for the block.
+- The models cover the func mode only. Shift is timed inside the block
+  against the 20 ns port budgets above, which the tester and the SoC's scan
+  wiring must meet.
+- The abstract LEF gives the outline, the signal pins and the met5 supply
+  pins. An abstract written by OpenROAD carries no antenna figures on its
+  pins, so an SoC net that ends on a block input can break the antenna rule in
+  the GDS while the router's own check passes. The SoC should give those pins
+  a gate area in its copy of the LEF, as the block's flow does for the SRAMs
+  (0.06 um2), or check the antenna rule on its GDS.
+
+Estimates
+---------
+
+The sky130 SRAM macros have only a typical (tt, 1.8 V, 25 C) Liberty view. The
+block uses it at every corner with a 10% derate, so every figure that passes
+through a macro is an estimate:
+
+- the half-cycle read paths from each macro's read data into the FEC, the
+  Port-ID table and the reassembly (doc/known_risks.rst),
+- setup and hold of the macros' address, data and enable pins, and their
+  minimum period and pulse width,
+- SRAM power, and so the block's power and its IR drop.
+
+No port arc passes through a macro, because every SRAM read is registered
+inside its wrapper, so the port budgets and the Liberty models' arcs do not
+rest on the SRAM view.
+
+Figures of the current layout
+-----------------------------
+
+.. list-table:: Layout 1 (runs/layout_1.rst, RTL 70212bf)
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - die
+     - 2073.68 x 3307.52 um
+     - sign-off run of layout 1
+   * - mean clock arrival at the registers, clk_core, ss / tt / ff
+     - 5.648 / 3.135 / 2.060 ns
+     - sign-off run of layout 1, clocks check
+   * - mean clock arrival at the registers, clk_cfg, ss / tt / ff
+     - 5.577 / 3.063 / 2.030 ns
+     - sign-off run of layout 1, clocks check
+   * - port registers against their clock's mean, ss
+     - clk_core 0.433 ns (limit 0.5), clk_cfg 0.189 ns (limit 0.772)
+     - sign-off run of layout 1, clocks check
+   * - east pins, north to south
+     - y = 3208.58 (``clk_core``) to 1191.02 um (``gem_tuser[0]``)
+     - 6_final.def of layout 1
+   * - north pins, west to east
+     - x = 248.63 (``clk_cfg``) to 1825.05 um (``scan_out[0]``)
+     - 6_final.def of layout 1
+   * - supply pins
+     - 120 VDD and 121 VSS straps, a pin at each end
+     - 6_final.def of layout 1
+   * - static IR drop, VDD
+     - 3.05 mV (0.170%) at pool bank 5 (estimate)
+     - sign-off run of layout 1, ir check
+   * - static IR drop, VSS
+     - 2.83 mV (0.157%) at pool bank 3 (estimate)
+     - sign-off run of layout 1, ir check
+   * - SRAM power in that analysis
+     - 7.5 mW (Port-ID table), 9.0 mW (FEC delay), 10.3 mW (each pool bank),
+       all above the 6 mW assumed (estimate)
+     - sign-off run of layout 1, workload activity at tt
+   * - block power, workload at tt
+     - 162.35 mW, 78.39 mW of it in the SRAMs (estimate)
+     - sign-off run of layout 1, power check
+   * - scan chain lengths
+     - chains 0 to 6: 1,752 to 1,753 flops; chain 7: 696 flops
+     - scripts/scan_trace.tcl on 6_final.odb of layout 1
+   * - worst half-cycle read, setup at ss
+     - 1.311 ns, pool bank 0 (estimate)
+     - scripts/known_risks.tcl on layout 1, doc/known_risks.rst
+   * - setup at ss, func
+     - -1.291 ns on 613 endpoints (not met)
+     - sign-off run of layout 1
+   * - removal and hold of ``rst_core_n`` in shift, ss
+     - -0.613 ns and -0.224 ns (not met)
+     - sign-off run of layout 1
+
+With 0.170% of drop in the block in layout 1, the SoC grid may drop up to
+2.83% at the strap ends before the sum reaches the 3% limit.
