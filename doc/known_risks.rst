@@ -14,7 +14,18 @@ database with the func constraints and the parasitics of its sign-off run::
 
 The session matches sign-off: its worst setup path at ss is the keystream path
 of -1.291 ns, and at ff the pool bank 0 read of 4.009 ns, both as in the
-layout 1 record.
+sign-off run of layout 1.
+
+The script fails when the database does not hold eight macros or the 15 loop
+registers, when a macro's read data starts no timed path, and when a read
+misses setup or hold or the loop misses setup at ss. The fault
+``sram_read_open`` of tests/faults/run.sh leaves the read data of pool bank 2
+open. On the clock-tree database of layout 1 it gave::
+
+    known_risks: FAIL no timed path from the read data of u_reassembly/g_bank[2].u_bank/u_sram
+    KNOWN RISKS FAIL (1 failures)
+
+while the same database without the fault passed.
 
 Half-cycle SRAM reads
 ---------------------
