@@ -1,7 +1,4 @@
 # ESTIMATED AGAINST EXTRACTED TIMING
-# Run from the project's root:
-#   CORRELATION_DB=6_final.odb CORRELATION_SPEF=ss_100C_1v60.spef CORRELATION_OUT=build/correlation \
-#   CORRELATION_RC="$FLOW_HOME/platforms/sky130hd/setRC.tcl flow/wire_rc.tcl" openroad -exit flow/correlation.tcl
 # Without CORRELATION_SPEF the paths of an earlier run with it (CORRELATION_PATHS) are timed on the estimates only,
 # so that a database from before routing can be compared on the same endpoints.
 package require json
@@ -162,13 +159,10 @@ set results {}
 
 if {$spef ne ""} {
   # EXTRACTION
-  # read_spef crashed after report_wire_length in one session, so the extraction is read first.
-  puts "correlation: reading $spef"
   read_spef $spef
 
   # ROUTED LENGTH BY LAYER
   report_wire_length -net * -detailed_route -verbose -file $out/wire_length.csv
-  puts "correlation: lengths written"
   set stream [open $out/wire_length.csv]
   set columns [split [string trim [gets $stream]]]
   set layers [lrange $columns 5 end]
@@ -200,16 +194,13 @@ if {$spef ne ""} {
   # EXTRACTED RC BY NET
   set scene [sta::cmd_scene]
   set extracted {}
-  puts "correlation: [dict size $routed] nets"
   dict for {name fields} $routed {
     set net [sta::find_net $name]
     if {$net eq "NULL"} { set net [sta::find_net [escaped $name]] }
     if {$net eq "NULL"} { error "net $name of the routed database is not in the timing network" }
     dict set extracted $name [list [$net wire_capacitance $scene max] [rsz::sum_parasitic_network_resist $net]]
   }
-  puts "correlation: extracted RC read"
   puts $report "\nextraction: [worst_slack]"
-  puts "correlation: slack read"
 
   # Worst setup endpoints, register and port checks alike; recovery and the reset ports' max delay are left out.
   # Path ends are freed by the next search, so the endpoints are taken first and reported after.
