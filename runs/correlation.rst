@@ -242,9 +242,13 @@ Not checked
 - The figures come from layout 1 and were judged on the same layout. A new
   placement will detour differently, so the residual 0.55 ns is not a
   prediction for the next layout.
-- Only the slow corner was fitted. ``set_wire_rc`` without ``-corner`` applies
-  the maximum-RC figures to the fast corner too, and hold with them was not
-  compared with the ff extraction.
+- Only the slow corner is in ``flow/wire_rc.tcl``. ``set_wire_rc`` without
+  ``-corner`` applies the maximum-RC figures to the fast corner too, and hold
+  with them was not compared with the ff extraction. The same script on the
+  ff_n40C_1v95 extraction (fit only, 5 endpoints) gives per Steiner um a
+  signal R of 1.824e-3 kohm/um and C of 1.735e-4 pF/um, a clock C of
+  1.601e-4, and met3 and met4 clock resistance of about 4.9e-5 after the
+  detour. These would serve a ``-corner fast`` set, untried.
 - The flow has not been run with the new figures. The larger estimates give
   the repair after placement and after the tree more to do, and their run
   time and cell count are not known.
