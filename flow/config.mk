@@ -53,6 +53,10 @@ export MAX_ROUTING_LAYER = met4
 # PLACEMENT
 export PLACE_DENSITY = 0.50
 
+# Wire RC fitted to the sign-off extraction of layout 1 (runs/correlation.rst), in place of the platform's
+# met1 and met3 figures, which put the worst paths 1.2 ns short of the extraction.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/wire_rc.tcl
+
 # The routability mode is on, since global routing overflowed without it (runs/layout_1.rst). The timing mode stays
 # off: its first buffering of a copy of the netlist, at an overflow of 0.635, had not ended after 22 minutes on
 # 82,179 nets (runs/place_7.rst). Setup is repaired after placement and after the tree instead.
