@@ -27,15 +27,31 @@ foreach path [list $::env(CLOCK_ODB) $sdc $cell_lib] {
 
 # DESIGN AND TIMING
 # The SRAMs have a typical view only, which serves at every corner.
-read_db $::env(CLOCK_ODB)
 read_liberty $cell_lib
 foreach lib [lsort [glob $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_*_TT_1p8V_25C.lib]] {
   read_liberty $lib
 }
+read_db $::env(CLOCK_ODB)
+if {[info exists ::env(CLOCK_SPEF)]} {
+  # The tree builder escapes the slashes in the names it makes under a clock gate, and the extraction writes them
+  # plain. Names are made alike in this session, or those nets go without parasitics.
+  set block [ord::get_db_block]
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    if {[regsub -all {\\/} [$object getName] / plain]} {
+      $object rename $plain
+    }
+  }
+}
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_SPEF)]} {
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(CLOCK_SPEF)] 1]
   read_spef $::env(CLOCK_SPEF)
+  sta::set_path_divider /
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  puts "clock_tree: [string trim $annotation]"
   set parasitics "SPEF $::env(CLOCK_SPEF)"
 } else {
   source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
