@@ -3,9 +3,8 @@
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # The tree builder puts SRAM clock pins and clock gates on a tree of their own, balanced only coarsely against the
-# registers. The SRAM clock pins are taken off the clock net before the tree; afterwards each gets a buffer of its own
-# beside the pin, fed from the input net of the register-tree leaf buffer nearest to it, so that an SRAM is clocked
-# like the flops around it.
+# registers. The SRAM clock pins are taken off the clock net before the tree and get branches of their own afterwards
+# (::sram_clock_attach).
 
 proc ::sram_clock_pins {} {
   set found {}
@@ -55,36 +54,6 @@ proc ::is_clock_gate {master} {
   return [expr {[$master findMTerm GCLK] ne "NULL"}]
 }
 
-# Leaf buffers of the tree below a net: clock buffers whose output reaches a register clock pin directly.
-proc ::clock_leaf_buffers {root} {
-  set leaves {}
-  set nets [list $root]
-  set seen {}
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[dict exists $seen [$net getId]]} continue
-    dict set seen [$net getId] 1
-    set leaf 0
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal]} continue
-      set master [[$load getInst] getMaster]
-      if {[::is_clock_buffer $master]} {
-        foreach out [[$load getInst] getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
-        }
-      } elseif {![::is_clock_gate $master] && ![$master isBlock]} {
-        set leaf 1
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$leaf && $driver ne "NULL" && [::is_clock_buffer [[$driver getInst] getMaster]]} {
-      lappend leaves [$driver getInst]
-    }
-  }
-  return $leaves
-}
-
 proc ::center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -97,38 +66,116 @@ proc ::core_point {x y} {
   return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 
-proc ::sram_clock_attach {} {
+# A chain of buffers from a tap buffer to a load pin: one beside the tap, so that the tap's net sees a short wire,
+# then one every spacing microns on the straight line to the load, the last beside it.
+proc ::clock_chain {load from to spacing cell prefix} {
+  lassign $from fx fy
+  lassign $to tx ty
+  set distance [expr {abs($tx - $fx) + abs($ty - $fy)}]
+  set count [expr {max(1, int(ceil($distance / ($spacing * 1000.0))))}]
+  for {set i $count} {$i >= 0} {incr i -1} {
+    set x [expr {$fx + ($tx - $fx) * $i / $count}]
+    set y [expr {$fy + ($ty - $fy) * $i / $count}]
+    insert_buffer -buffer_cell $cell -net [::sta_net [$load getNet]] -load_pins [list [::sta_pin $load]] \
+      -location [::core_point $x $y] -buffer_name ${prefix}_$::clock_chain_count -net_name ${prefix}_net_$::clock_chain_count
+    incr ::clock_chain_count
+    set buffer [[[$load getNet] getFirstOutput] getInst]
+    set load [$buffer findITerm A]
+  }
+}
+set ::clock_chain_count 0
+
+# Buffers of a clock's register tree, each with its output's late arrival at the slow corner. Buffers that lead
+# only to clock gates or to nothing are left out.
+proc ::clock_tree_buffers {clock} {
+  set parent {}
+  set live {}
+  set nets [list [list [[[ord::get_db_block] findBTerm $clock] getNet] ""]]
+  set seen {}
+  while {[llength $nets] > 0} {
+    lassign [lindex $nets 0] net driver
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set inst [$load getInst]
+      set master [$inst getMaster]
+      if {[::is_clock_buffer $master]} {
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        dict set parent $inst $driver
+        lappend nets [list [$output getNet] $inst]
+      } elseif {![::is_clock_gate $master] && ![$master isBlock] && $driver ne ""} {
+        for {set up $driver} {$up ne "" && ![dict exists $live $up]} {set up [dict get $parent $up]} {
+          dict set live $up 1
+        }
+      }
+    }
+  }
+  set found {}
+  foreach inst [dict keys $live] {
+    lappend found [list $inst [get_property [::sta_pin [$inst findITerm X]] arrival_max_rise]]
+  }
+  return $found
+}
+
+# SRAM clock branches
+# Each SRAM clock pin gets a chain of buffers sized for its distance, tapped from the register tree's buffer whose
+# arrival plus the chain's estimated delay comes closest to the register mean less a lead. The lead is kept because
+# an early SRAM clock helps the half-cycle read path and the hold at the SRAM's own inputs, and costs only the setup
+# at those inputs, which has more than 9 ns. The estimate misses by up to 0.4 ns, so the taps aim a margin earlier
+# still, and ::clock_balance delays the early pins to the lead.
+proc ::sram_clock_attach {{lead 0.3} {margin 0.3} {spacing 600} {stage 0.42} {cell sky130_fd_sc_hd__clkbuf_16}} {
   set block [ord::get_db_block]
-  set index 0
+  set ::sram_clock_lead $lead
+  estimate_parasitics -placement
+  set means [::clock_group_means slow]
+  # arrivals read as properties need the timing graph built first
+  report_worst_slack -max -digits 3
+  set taps {}
+  set branches {}
   foreach saved $::sram_clock_saved {
     lassign $saved inst_name pin_name net_name
+    if {![dict exists $taps $net_name]} {
+      dict set taps $net_name [::clock_tree_buffers $net_name]
+    }
+    set target [expr {[lindex [dict get $means [list $net_name free]] 0] - $lead - $margin}]
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
     lassign [::center [$iterm getBBox]] px py
     set best ""
-    set best_distance 1e18
-    foreach leaf [::clock_leaf_buffers [$block findNet $net_name]] {
-      lassign [::center [$leaf getBBox]] lx ly
-      set distance [expr {abs($lx - $px) + abs($ly - $py)}]
-      if {$distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
+    set best_error 1e9
+    foreach tap [dict get $taps $net_name] {
+      lassign $tap buffer arrival
+      lassign [::center [$buffer getBBox]] bx by
+      set distance [expr {abs($bx - $px) + abs($by - $py)}]
+      set stages [expr {max(1, int(ceil($distance / ($spacing * 1000.0)))) + 1}]
+      set error [expr {abs($arrival + $stages * $stage - $target)}]
+      if {$error < $best_error} {
+        set best $buffer
+        set best_error $error
+        set best_stages $stages
+        set best_distance [expr {$distance / 1000.0}]
       }
     }
     if {$best eq ""} {
-      error "sram_clock: no leaf buffer below $net_name for $inst_name/$pin_name"
+      error "sram_clock: no tree buffer below $net_name for $inst_name/$pin_name"
     }
-    # the leaf buffer's input net feeds the SRAM's own buffer
-    set parent ""
-    foreach it [$best getITerms] {
-      if {[$it isInputSignal] && [$it getNet] ne "NULL"} { set parent [$it getNet] }
-    }
-    $iterm connect $parent
-    set pin [::sta_pin $iterm]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [::sta_net $parent] -load_pins [list $pin] \
-      -location [::core_point $px $py] -buffer_name clkbuf_sram_$index -net_name clknet_sram_$index
-    puts [format "sram_clock: %s/%s buffered from %s (leaf %s %.0f um away)" $inst_name $pin_name [$parent getName] \
-      [$best getName] [expr {$best_distance / 1000.0}]]
-    incr index
+    lappend branches [list $iterm $best $px $py]
+    puts [format "sram_clock: %s/%s from %s, %d buffers over %.0f um, estimated %.2f ns from the target" $inst_name \
+      $pin_name [$best getName] $best_stages $best_distance $best_error]
+  }
+
+  # The pins are connected first and the parasitics estimated again: a pin connected in the database after the
+  # estimate stops the next insert_buffer (EST-0104).
+  foreach branch $branches {
+    lassign $branch iterm buffer
+    $iterm connect [[$buffer findITerm X] getNet]
+  }
+  estimate_parasitics -placement
+  foreach branch $branches {
+    lassign $branch iterm buffer px py
+    ::clock_chain $iterm [::center [$buffer getBBox]] [list $px $py] $spacing $cell clkbuf_sram
   }
 }
 
@@ -149,7 +196,8 @@ proc ::clock_port_buffers {} {
 }
 
 # BALANCE
-# The group of a register clock pin: the clock gate above it, else the clock's free tree.
+# The group of a register clock pin: the clock gate above it, else the clock's free tree. Each SRAM clock pin is a
+# group of its own, named after the pin.
 proc ::clock_group_of {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
@@ -172,8 +220,11 @@ proc ::clock_group_means {corner} {
     dict for {pin corners} $data {
       if {![dict exists $corners $corner]} continue
       set iterm [sta::sta_to_db_pin $pin]
-      if {[[[$iterm getInst] getMaster] isBlock]} continue
-      set key [list $clock [::clock_group_of $iterm]]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set key [list $clock "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      } else {
+        set key [list $clock [::clock_group_of $iterm]]
+      }
       dict lappend sums $key [dict get $corners $corner]
     }
   }
@@ -187,9 +238,10 @@ proc ::clock_group_means {corner} {
 }
 
 # Delay each clock gate's branch, by buffers in front of the gate, and each clock's free register tree, by buffers
-# in front of its root, until every group's mean latency at the slow corner is within 0.1 ns of the latest group of
-# either clock as the tree builder left it: the two clocks are related (clk_cfg is timed against clk_core both ways), so their trees are balanced
-# against each other too.
+# in front of its root, until every group's mean latency at the slow corner is within 0.1 ns of the clk_core free
+# registers' mean as the tree builder left it, and each SRAM clock pin to within 0.1 ns of that mean less the lead of
+# ::sram_clock_attach. The two clocks are related (clk_cfg is timed against clk_core both ways), so clk_cfg is
+# brought to the same latency. A group later than its target is reported and left.
 proc ::clock_balance {{step_cell sky130_fd_sc_hd__clkbuf_2} {rounds 10}} {
   set block [ord::get_db_block]
   set count 0
@@ -198,23 +250,23 @@ proc ::clock_balance {{step_cell sky130_fd_sc_hd__clkbuf_2} {rounds 10}} {
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
     set means [::clock_group_means slow]
-    # The target is the latest group before any buffer is added, and stays: buffers load the nets above them, so
-    # a target taken again each round would creep upward.
+    # The target is taken before any buffer is added, and stays: buffers load the nets above them, so a target
+    # taken again each round would creep upward.
     if {$round == 0} {
-      set target 0.0
-      dict for {key value} $means { set target [expr {max($target, [lindex $value 0])}] }
+      set target [lindex [dict get $means {clk_core free}] 0]
     }
-    # measured delay per buffer from the last round
+    # measured delay per buffer from the last round, for each group and on average
     set gained {}
+    set sum 0.0
     dict for {key inserted} $previous {
       if {$inserted > 0 && [dict exists $means $key] && [dict exists $::clock_balance_before $key]} {
-        lappend gained [expr {([lindex [dict get $means $key] 0] - [dict get $::clock_balance_before $key]) / $inserted}]
+        set gain [expr {([lindex [dict get $means $key] 0] - [dict get $::clock_balance_before $key]) / $inserted}]
+        dict set gained $key [expr {max(0.05, $gain)}]
+        set sum [expr {$sum + $gain}]
       }
     }
-    if {[llength $gained] > 0} {
-      set sum 0.0
-      foreach g $gained { set sum [expr {$sum + $g}] }
-      set step [expr {max(0.05, $sum / [llength $gained])}]
+    if {[dict size $gained] > 0} {
+      set step [expr {max(0.05, $sum / [dict size $gained])}]
     }
     set ::clock_balance_before {}
     set previous {}
@@ -223,11 +275,14 @@ proc ::clock_balance {{step_cell sky130_fd_sc_hd__clkbuf_2} {rounds 10}} {
       lassign $key clock group
       lassign $value mean sinks
       dict set ::clock_balance_before $key $mean
-      set deficit [expr {$target - $mean}]
+      set sram [expr {$group ne "free" && [$block findInst $group] eq "NULL"}]
+      set deficit [expr {$target - $sram * $::sram_clock_lead - $mean}]
       puts [format "clock_balance: round %d %s %-55s %5d sinks mean %.3f ns, %.3f ns behind" $round $clock $group $sinks $mean $deficit]
       if {$deficit <= 0.1} continue
-      # insertion point: the clock gate's CLK pin, or the input of the free tree's root
-      if {$group ne "free"} {
+      # insertion point: the SRAM clock pin, the clock gate's CLK pin, or the input of the free tree's root
+      if {$sram} {
+        set pin_iterm [[$block findInst [file dirname $group]] findITerm [file tail $group]]
+      } elseif {$group ne "free"} {
         set pin_iterm [[$block findInst $group] findITerm CLK]
       } elseif {[$block findInst clkbuf_regs_0_$clock] ne "NULL"} {
         set pin_iterm [[$block findInst clkbuf_regs_0_$clock] findITerm A]
@@ -235,9 +290,9 @@ proc ::clock_balance {{step_cell sky130_fd_sc_hd__clkbuf_2} {rounds 10}} {
         # the port buffer: the one load of the port's net
         set pin_iterm [lindex [[[$block findBTerm $clock] getNet] getITerms] 0]
       }
-      set k [expr {max(1, int($deficit / $step))}]
+      set k [expr {max(1, int($deficit / ([dict exists $gained $key] ? [dict get $gained $key] : $step)))}]
       if {$round == 0} { set k [expr {max(1, $k / 2)}] }
-      lassign [::center [[$pin_iterm getInst] getBBox]] x y
+      lassign [::center [$pin_iterm getBBox]] x y
       for {set i 0} {$i < $k} {incr i} {
         insert_buffer -buffer_cell $step_cell -net [::sta_net [$pin_iterm getNet]] -load_pins [list [::sta_pin $pin_iterm]] \
           -location [::core_point $x $y] -buffer_name clkbuf_balance_$count -net_name clknet_balance_$count

@@ -1,5 +1,6 @@
 # Clock tree trial on the placed database: the tree with the arguments in CTS_TRIAL_ARGS and the additions of
-# flow/clock_tree.tcl, then timing with placement parasitics and each clock's register latencies. No repair.
+# flow/clock_tree.tcl (CTS_TRIAL_SRAM: arguments of ::sram_clock_attach, may be empty), then timing with placement
+# parasitics and each clock's register latencies. No repair.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 source $::env(PROJECT_DIR)/flow/clock_tree.tcl
@@ -10,13 +11,13 @@ clock_tree_synthesis {*}$::env(CTS_TRIAL_ARGS)
 set ::clock_tree_built 1
 source $::env(LONGCLAW_SDC)
 ::clock_port_buffers
-::sram_clock_attach
+::sram_clock_attach {*}$::env(CTS_TRIAL_SRAM)
 if {$::env(CTS_TRIAL_BALANCE)} { ::clock_balance }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 source $::env(LONGCLAW_SDC)
 estimate_parasitics -placement
-puts "TRIAL $::env(CTS_TRIAL_ARGS) balance $::env(CTS_TRIAL_BALANCE)"
+puts "TRIAL $::env(CTS_TRIAL_ARGS) balance $::env(CTS_TRIAL_BALANCE) sram $::env(CTS_TRIAL_SRAM)"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
