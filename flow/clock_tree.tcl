@@ -179,6 +179,60 @@ proc ::sram_clock_attach {{lead 0.3} {margin 0.3} {spacing 600} {stage 0.42} {ce
   }
 }
 
+# STRAY SINKS
+# The tree builder leaves a few register clock pins on inner nets of the tree, which also drive buffers of the next
+# level over hundreds of microns (u_fec/write_pointer[0]: 387 ps of slew at tt on layout 1). Each such pin is moved to
+# the output net of the nearest buffer on its net, one level down, where the registers around it are clocked.
+proc ::clock_stray_sinks {} {
+  set moved 0
+  foreach clock {clk_core clk_cfg} {
+    set nets [list [[[ord::get_db_block] findBTerm $clock] getNet]]
+    set seen {}
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {[dict exists $seen [$net getId]]} continue
+      dict set seen [$net getId] 1
+      set buffers {}
+      set strays {}
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        if {[::is_clock_buffer $master] && [$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL"} {
+          lappend buffers $inst
+          lappend nets [[$inst findITerm X] getNet]
+        } elseif {![::is_clock_gate $master] && ![$master isBlock]} {
+          lappend strays $load
+        }
+      }
+      if {[llength $buffers] == 0} continue
+      foreach stray $strays {
+        lassign [::center [[$stray getInst] getBBox]] sx sy
+        set best ""
+        set best_distance 1e18
+        foreach buffer $buffers {
+          lassign [::center [$buffer getBBox]] bx by
+          set distance [expr {abs($bx - $sx) + abs($by - $sy)}]
+          if {$distance < $best_distance} {
+            set best $buffer
+            set best_distance $distance
+          }
+        }
+        $stray disconnect
+        $stray connect [[$best findITerm X] getNet]
+        puts [format "clock_stray: %s moved from %s to %s (%.0f um)" [[$stray getInst] getName] [$net getName] \
+          [[[$best findITerm X] getNet] getName] [expr {$best_distance / 1000.0}]]
+        incr moved
+      }
+    }
+  }
+  puts "clock_stray: $moved register clock pins moved off inner nets of the tree"
+
+  # pins connected in the database after an estimate stop the next insert_buffer (EST-0104)
+  estimate_parasitics -placement
+}
+
 # CLOCK PORT BUFFERS
 # A strong buffer beside each clock port, so that the port's driver sees a short wire.
 proc ::clock_port_buffers {} {
@@ -248,6 +302,9 @@ proc ::clock_balance {{step_cell sky130_fd_sc_hd__clkbuf_2} {rounds 10}} {
   set step 0.25
   set previous {}
   for {set round 0} {$round < $rounds} {incr round} {
+    # Each round is measured on legal placement: the buffers of one chain are stacked where they were inserted, and
+    # spreading them later put clk_cfg 0.4 ns behind its balance.
+    if {$round > 0} { detailed_placement }
     estimate_parasitics -placement
     set means [::clock_group_means slow]
     # The target is taken before any buffer is added, and stays: buffers load the nets above them, so a target

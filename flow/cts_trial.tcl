@@ -10,10 +10,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 clock_tree_synthesis {*}$::env(CTS_TRIAL_ARGS)
 set ::clock_tree_built 1
 source $::env(LONGCLAW_SDC)
+::clock_stray_sinks
 ::clock_port_buffers
 ::sram_clock_attach {*}$::env(CTS_TRIAL_SRAM)
-if {$::env(CTS_TRIAL_BALANCE)} { ::clock_balance }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+if {$::env(CTS_TRIAL_BALANCE)} { ::clock_balance }
 detailed_placement
 source $::env(LONGCLAW_SDC)
 estimate_parasitics -placement

@@ -1,8 +1,9 @@
 # AFTER THE CLOCK TREE
-# Port buffers, SRAM clock pins on the register tree and the balance of clock-gate branches and of the two clocks
-# (flow/clock_tree.tcl), then timing repair.
+# Register clock pins off the tree's inner nets, port buffers, SRAM clock branches and the balance of clock-gate
+# branches, SRAM clock pins and the two clocks (flow/clock_tree.tcl), then timing repair.
 set ::clock_tree_built 1
 source $::env(LONGCLAW_SDC)
+::clock_stray_sinks
 ::clock_port_buffers
 ::sram_clock_attach
 ::clock_balance
