@@ -414,13 +414,57 @@ change only on timed clock edges.
      - both effects
 
 Each clock has one tree from its port, clk_core from the east edge and clk_cfg
-from the north edge, with a strong buffer beside each port. The SRAM clock pins
-hang on the register tree: each gets a buffer of its own, fed from the level
-above the nearest leaf buffer. The branches of the 39 clock gates and the
-whole clk_cfg tree are delayed by buffer chains until every group's mean
-latency at the slow corner is within 0.1 ns of the latest group, so that gated
-and free registers, and the two related clocks, are clocked alike. The mean
-latency is about 5.5 ns at the slow corner.
+from the north edge, with a strong buffer beside each port. The trees are built
+to the budget below, at ss_100C_1v60 with placement parasitics; the extracted
+layout reads about 0.45 ns later (runs/layout_1.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget at ss_100C_1v60
+   * - clk_core free registers, mean insertion
+     - 5.5 ns at most
+   * - clk_cfg registers, mean insertion
+     - within 0.1 ns of clk_core's, at the balance
+   * - clock-gate branches, mean insertion
+     - 0.1 ns below to 0.3 ns above the clk_core free mean
+   * - SRAM clock pins
+     - 0.2 to 0.4 ns before the clk_core free mean
+   * - derate share of a path between the clocks
+     - 0.55 ns at most
+   * - clock-pin slew
+     - 150 ps at tt_025C_1v80, 0.75 ns at ss_100C_1v60 on every tree pin
+
+We derived the budget as follows.
+
+- Insertion. The clk_core port sits at the north-east corner, and the farthest
+  sinks (the pool's read-capture flops beside bank 0) are about 4.6 mm of wire
+  away. A buffered clock wire costs about 0.42 ns per 600 um stage of
+  clkbuf_16 at ss, so the farthest sink cannot be reached in less than about
+  4.3 ns with the port buffer and a leaf level. The tree builder's register tree
+  spends 0.35 to 0.45 ns on each of its levels and reaches every register in
+  about 5.4 ns. Without sink clustering it reaches them in 4.8 ns, but 287 clock
+  pins then exceed 150 ps at tt (runs/cts_2.rst), so the clustered tree is kept
+  and the budget is 5.5 ns.
+- Derate share. The 5% derates take 5% of the launch branch and 5% of the
+  capture branch below the point where the two part. The two clocks share no
+  part, so a path between them loses 0.05 x (5.5 + 5.5) = 0.55 ns. Between two
+  free clk_core registers the common part reaches the root of the register
+  tree (about 2.4 ns), and the loss is about 0.3 ns.
+- Balance. clk_cfg has 696 registers in the north band and reaches them in
+  about 2.3 ns, so it is delayed by a buffer chain at its root to the clk_core
+  mean. The clock gates hang on a separate tree of the tree builder's, whose
+  branches come out up to 0.3 ns after the free registers. Those are left late,
+  because padding every other group up to them would add the same amount to
+  every path between the clocks. Earlier branches get buffers in front of the
+  gate.
+- SRAM clocks. Each SRAM clock pin gets a chain of clkbuf_16 every 600 um from
+  the register-tree buffer whose arrival fits, and is padded to 0.3 ns before
+  the register mean. Read data leaves the SRAM after the falling edge of its
+  clock and is captured on the next rising edge, so an early SRAM clock adds to
+  that half-cycle path and to the hold margin at the SRAM's own inputs. It
+  costs setup at those inputs, which have more than 9 ns of slack.
 
 Scan: eight chains, seven on clk_core and one on clk_cfg, stitched by location
 after global placement. ``scan_en`` forces every clock gate on, and

@@ -81,3 +81,12 @@ reached.
      - not run
      - 1,141,559
      - place_5.rst
+   * - clock trees 2 (placement 5, ea4c358)
+     - clock tree with repair
+     - -0.039
+     - -0.039
+     - +0.150
+     - not run
+     - not run
+     - 1,216,534
+     - cts_2.rst
