@@ -1,5 +1,5 @@
 Clock trees 2: SRAM branches, stray sinks and a balance to the register mean
-===========================================================================
+============================================================================
 
 Runs: trials with ``flow/cts_trial.tcl`` on placement 5 (``3_place.odb`` of
 layout 1, tree only, no repair, placement parasitics), then ``do-cts`` with the
