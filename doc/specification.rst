@@ -415,7 +415,7 @@ change only on timed clock edges.
 
 Each clock has one tree from its port, clk_core from the east edge and clk_cfg
 from the north edge, with a strong buffer beside each port. The trees are built
-to the budget below, at ss_100C_1v60 with placement parasitics; the extracted
+to the budget below, at ss_100C_1v60 with placement parasitics. The extracted
 layout reads about 0.45 ns later (runs/layout_1.rst).
 
 .. list-table::
@@ -456,9 +456,9 @@ We derived the budget as follows.
   about 2.3 ns, so it is delayed by a buffer chain at its root to the clk_core
   mean. The clock gates hang on a separate tree of the tree builder's, whose
   branches come out up to 0.3 ns after the free registers. Those are left late,
-  because padding every other group up to them would add the same amount to
-  every path between the clocks. Earlier branches get buffers in front of the
-  gate.
+  because padding every other group up to them would add latency, and with it
+  derate, to every path of the block. Earlier branches get buffers in front of
+  the gate.
 - SRAM clocks. Each SRAM clock pin gets a chain of clkbuf_16 every 600 um from
   the register-tree buffer whose arrival fits, and is padded to 0.3 ns before
   the register mean. Read data leaves the SRAM after the falling edge of its
