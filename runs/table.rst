@@ -118,3 +118,12 @@ routing.
      - 0
      - not recorded
      - layout_1.rst
+   * - clock trees 2 (placement 5, ea4c358)
+     - clock tree with repair
+     - -0.039
+     - -0.039
+     - +0.150
+     - not run
+     - not run
+     - 1,216,534
+     - cts_2.rst
