@@ -64,12 +64,10 @@ set_output_delay {*}$cfg_clock -max 12.9 $cfg_outputs
 
 # SCAN
 # Held by case analysis here; their budgets are 40% of the period of the domain they feed.
-set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$core_clock -max 5.144 [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$core_clock -max 5.144 [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$cfg_clock -min 0.0 -add_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$cfg_clock -max 10.288 -add_delay [get_ports {scan_en test_mode}]
-set_input_delay {*}$cfg_clock -min 0.0 [get_ports {scan_in[7]}]
-set_input_delay {*}$cfg_clock -max 10.288 [get_ports {scan_in[7]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core_clock -max 5.144 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$cfg_clock -min 0.0 [get_ports {scan_out[7]}]

@@ -33,7 +33,7 @@ set core_clock [at_mean_arrival clk_core]
 set cfg_clock [at_mean_arrival clk_cfg]
 
 # CORE DOMAIN PORTS
-set core_inputs [get_ports {rx_data[*] gem_tready rst_core_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_inputs [get_ports {rx_data[*] gem_tready rst_core_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_outputs [get_ports {us_frame_strobe us_alloc_valid us_alloc_data[*] gem_tvalid gem_tdata[*] gem_tkeep[*] gem_tlast gem_tuser[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_clock -min 0.0 $core_inputs
 set_input_delay {*}$core_clock -max 20.0 $core_inputs
@@ -41,7 +41,7 @@ set_output_delay {*}$core_clock -min 0.0 $core_outputs
 set_output_delay {*}$core_clock -max 20.0 $core_outputs
 
 # CONTROL DOMAIN PORTS
-set cfg_inputs [get_ports {cfg_awvalid cfg_awaddr[*] cfg_wvalid cfg_wdata[*] cfg_wstrb[*] cfg_bready cfg_arvalid cfg_araddr[*] cfg_rready rst_cfg_n scan_in[7]}]
+set cfg_inputs [get_ports {cfg_awvalid cfg_awaddr[*] cfg_wvalid cfg_wdata[*] cfg_wstrb[*] cfg_bready cfg_arvalid cfg_araddr[*] cfg_rready rst_cfg_n}]
 set cfg_outputs [get_ports {cfg_awready cfg_wready cfg_bvalid cfg_bresp[*] cfg_arready cfg_rvalid cfg_rdata[*] cfg_rresp[*] irq_ploam irq_event scan_out[7]}]
 set_input_delay {*}$cfg_clock -min 0.0 $cfg_inputs
 set_input_delay {*}$cfg_clock -max 20.0 $cfg_inputs

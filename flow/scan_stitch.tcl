@@ -1,6 +1,7 @@
 # SCAN CHAINS
-# Seven chains on clk_core and one on clk_cfg, so that no chain crosses clocks. Each domain's flops are cut into
-# chains by location, and each chain is ordered along a serpentine path so that scan wires stay short.
+# Eight chains of equal length. Chains 0 to 6 hold clk_core flops only. Chain 7 takes the rest of clk_core and then
+# every clk_cfg flop, through one lock-up latch at the crossing. Each chain follows a serpentine path so that scan
+# wires stay short.
 set block [ord::get_db_block]
 
 # The clock port that a clock pin leads back to, through buffers, inverters and clock gates
@@ -41,9 +42,17 @@ foreach inst [$block getInsts] {
   lappend flops($source) [list $inst $x $y $falling]
 }
 
-# The first stage of a reset synchronizer samples an asynchronous input, so it must never drive a scan output.
+# The first stage of a reset synchronizer samples an asynchronous input, so it must never drive a scan output or
+# sit beside the lock-up latch, where its output would reach a second cell. It trades places with its neighbour.
 proc is_first_stage {inst} {
   return [string match *stage1* [$inst getName]]
+}
+
+proc away_from_end {members} {
+  if {[llength $members] > 1 && [is_first_stage [lindex $members end]]} {
+    set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+  }
+  return $members
 }
 
 # Serpentine order: bands of rows, alternately west to east and east to west
@@ -60,16 +69,34 @@ proc serpentine {entries band} {
   return [lmap entry $sorted {lindex $entry 3}]
 }
 
-set die_height [[$block getDieArea] dy]
-set chains {}
-set ordered [serpentine $flops(clk_core) [expr {$die_height / 70}]]
-set count [llength $ordered]
-for {set chain 0} {$chain < 7} {incr chain} {
-  set first [expr {$chain * $count / 7}]
-  set last [expr {($chain + 1) * $count / 7 - 1}]
-  lappend chains $chain [lrange $ordered $first $last]
+set band [expr {[[$block getDieArea] dy] / 70}]
+set core_order [serpentine $flops(clk_core) $band]
+set cfg_order [serpentine $flops(clk_cfg) $band]
+set total [expr {[llength $core_order] + [llength $cfg_order]}]
+if {[llength $cfg_order] >= $total / 8} {
+  error "[llength $cfg_order] clk_cfg flops do not fit in the one chain that crosses clocks"
 }
-lappend chains 7 [serpentine $flops(clk_cfg) [expr {$die_height / 70}]]
+set chains {}
+for {set chain 0} {$chain < 7} {incr chain} {
+  set first [expr {$chain * $total / 8}]
+  set last [expr {($chain + 1) * $total / 8 - 1}]
+  lappend chains $chain [away_from_end [lrange $core_order $first $last]]
+}
+set core_tail [away_from_end [lrange $core_order [expr {7 * $total / 8}] end]]
+
+# The clk_cfg part runs in whichever direction starts nearer the last clk_core flop.
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set crossing_flop [lindex $core_tail end]
+if {[distance $crossing_flop [lindex $cfg_order end]] < [distance $crossing_flop [lindex $cfg_order 0]]} {
+  set cfg_order [lreverse $cfg_order]
+}
+set cfg_order [lreverse [away_from_end [lreverse [away_from_end $cfg_order]]]]
+lappend chains 7 [concat $core_tail $cfg_order]
+set crossing_index [llength $core_tail]
 
 # The net on a flop's Q, made if Q drives nothing (a flop used only through Q_N)
 proc q_net {inst} {
@@ -81,9 +108,6 @@ proc q_net {inst} {
 }
 
 foreach {chain members} $chains {
-  if {[is_first_stage [lindex $members end]]} {
-    set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
-  }
   set scan_port [$block findBTerm "scan_in\[$chain\]"]
   set scan_in [$scan_port getNet]
   if {$scan_in eq "NULL"} {
@@ -93,6 +117,24 @@ foreach {chain members} $chains {
   [[lindex $members 0] findITerm SCD] connect $scan_in
   for {set i 1} {$i < [llength $members]} {incr i} {
     [[lindex $members $i] findITerm SCD] connect [q_net [lindex $members [expr {$i - 1}]]]
+  }
+
+  # Lock-up latch from clk_core into clk_cfg. It is clocked like the launching flop and opens while that clock is
+  # low, so the bit crosses half a cycle late and holds against any skew between the two trees.
+  if {$chain == 7} {
+    set launch [lindex $members [expr {$crossing_index - 1}]]
+    set capture [lindex $members $crossing_index]
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__dlxtn_1] "scan_lockup_$chain"]
+    set latch_net [odb::dbNet_create $block "scan_lockup_$chain"]
+    [$latch findITerm D] connect [q_net $launch]
+    [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
+    [$latch findITerm Q] connect $latch_net
+    [$capture findITerm SCD] disconnect
+    [$capture findITerm SCD] connect $latch_net
+    $latch setLocation {*}[$launch getLocation]
+    $latch setPlacementStatus PLACED
+    puts [format "Scan chain %d: lock-up latch after %s (clk_core), before %s (clk_cfg)" $chain \
+      [$launch getName] [$capture getName]]
   }
 
   # scan_out is tied low in the RTL: drop the tie cell and drive the port through a buffer from the last flop
@@ -113,7 +155,7 @@ foreach {chain members} $chains {
   $buffer setLocation {*}[$last getLocation]
   $buffer setPlacementStatus PLACED
   puts [format "Scan chain %d: %d flops on %s, from %s to %s" $chain [llength $members] \
-    [expr {$chain < 7 ? "clk_core" : "clk_cfg"}] [[lindex $members 0] getName] [[lindex $members end] getName]]
+    [expr {$chain < 7 ? "clk_core" : "clk_core and clk_cfg"}] [[lindex $members 0] getName] [[lindex $members end] getName]]
 }
 
 # SCAN ENABLE TREE

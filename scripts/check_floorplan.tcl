@@ -341,6 +341,16 @@ dict for {master count} $plain {
   fail "$count instances of $master have no scan input"
 }
 
+# Chains 0 to 6 stay on clk_core. Chain 7 starts on clk_core and passes into clk_cfg through a lock-up latch on the
+# launching clock, as scan_in[7] and scan_out[7] are constrained.
+set domains {0 clk_core 1 clk_core 2 clk_core 3 clk_core 4 clk_core 5 clk_core 6 clk_core 7 {clk_core clk_cfg}}
+set latches {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm GCLK] eq "NULL" && ([$master findMTerm GATE] ne "NULL" || [$master findMTerm GATE_N] ne "NULL")} {
+    dict set latches $inst 0
+  }
+}
 if {![is_stitched] && !$require_scan} {
   puts "floorplan: NOTE the database is before scan stitching (no scan_in port reaches a scan input); chains not checked"
   incr notes
@@ -348,7 +358,7 @@ if {![is_stitched] && !$require_scan} {
   set chained {}
   set lengths {}
   for {set chain 0} {$chain < 8} {incr chain} {
-    lassign [trace_chain $chain] members inversions problem
+    lassign [trace_chain $chain] members inversions problem lockups
     if {$problem ne ""} {
       fail $problem
       continue
@@ -357,44 +367,63 @@ if {![is_stitched] && !$require_scan} {
       dict set chained $inst $chain
     }
 
-    set clock [expr {$chain < 7 ? "clk_core" : "clk_cfg"}]
-    set wrong_clock {}
-    foreach inst $members {
-      set source [clock_port $inst]
-      if {$source ne $clock} {
-        lappend wrong_clock "[$inst getName] on '$source'"
+    # Clock domains along the chain, and a lock-up latch at each crossing and nowhere else
+    set crossings {}
+    set sequence [clock_port [lindex $members 0]]
+    for {set index 1} {$index < [llength $members]} {incr index} {
+      set clock [clock_port [lindex $members $index]]
+      if {$clock ne [lindex $sequence end]} {
+        lappend sequence $clock
+        dict set crossings $index 1
       }
     }
-    if {[llength $wrong_clock] > 0} {
-      fail "chain $chain has [llength $wrong_clock] flops not on $clock, first [lindex $wrong_clock 0]"
+    if {$sequence ne [dict get $domains $chain]} {
+      fail "chain $chain runs through clocks '$sequence', expected '[dict get $domains $chain]'"
     }
+    foreach entry $lockups {
+      lassign $entry latch index
+      dict incr latches $latch
+      set launch [lindex $members [expr {$index - 1}]]
+      if {![dict exists $crossings $index]} {
+        fail "chain $chain has lock-up latch [$latch getName] inside one clock domain"
+      } elseif {[clock_port $latch] ne [clock_port $launch]} {
+        fail "lock-up latch [$latch getName] is on '[clock_port $latch]', its launching flop [$launch getName] on '[clock_port $launch]'"
+      }
+      dict unset crossings $index
+    }
+    foreach index [dict keys $crossings] {
+      fail "chain $chain passes from [[lindex $members [expr {$index - 1}]] getName] to [[lindex $members $index] getName] without a lock-up latch"
+    }
+
     set last [lindex $members end]
     if {[string match *reset*stage1* [$last getName]]} {
       fail "chain $chain ends on the reset synchronizer's first stage [$last getName]"
     }
     lappend lengths [llength $members]
-    puts "floorplan: chain $chain on $clock, [llength $members] flops, $inversions inversions, from [[lindex $members 0] getName] to [$last getName]"
+    puts "floorplan: chain $chain on $sequence, [llength $members] flops, [llength $lockups] lock-up latches, $inversions inversions, from [[lindex $members 0] getName] to [$last getName]"
   }
 
   set unchained [expr {[llength $flops] - [dict size $chained]}]
   if {$unchained != 0} {
     fail "$unchained scan flops are on no chain"
   }
-  # No chain crosses clocks, so balance is judged among the seven clk_core chains. The clk_cfg chain holds
-  # every clk_cfg flop; its length against the others is printed and stands in the pending list.
-  if {[llength $lengths] == 8} {
-    set core_lengths [lrange $lengths 0 6]
-    set shortest [tcl::mathfunc::min {*}$core_lengths]
-    set longest [tcl::mathfunc::max {*}$core_lengths]
-    puts [format "floorplan: clk_core chains %d to %d flops, longest %.1f%% over the shortest" $shortest $longest \
-      [expr {100.0 * ($longest - $shortest) / max($shortest, 1)}]]
-    if {$longest > 1.10 * $shortest} {
-      fail "clk_core chains are not balanced within 10% ($shortest to $longest flops)"
+  dict for {latch uses} $latches {
+    if {$uses != 1} {
+      fail "latch [$latch getName] ([[$latch getMaster] getName]) is not a lock-up latch of one chain"
     }
-    set cfg_length [lindex $lengths 7]
-    set core_mean [expr {[tcl::mathop::+ {*}$core_lengths] / 7.0}]
-    puts [format "floorplan: NOTE clk_cfg chain %d flops, %.1f%% of the clk_core chains' mean" $cfg_length \
-      [expr {100.0 * $cfg_length / $core_mean}]]
+  }
+  puts "floorplan: [dict size $latches] latches"
+
+  # Balance: every chain within 10% of the mean
+  if {[llength $lengths] == 8} {
+    set mean [expr {[tcl::mathop::+ {*}$lengths] / 8.0}]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    puts [format "floorplan: chains %d to %d flops against a mean of %.1f (%+.1f%% to %+.1f%%)" $shortest $longest $mean \
+      [expr {100.0 * ($shortest - $mean) / $mean}] [expr {100.0 * ($longest - $mean) / $mean}]]
+    if {$shortest < 0.9 * $mean || $longest > 1.1 * $mean} {
+      fail [format "chains are not balanced within 10%% of their mean %.1f (%d to %d flops)" $mean $shortest $longest]
+    }
   }
 }
 
