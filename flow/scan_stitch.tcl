@@ -125,7 +125,7 @@ foreach {chain members} $chains {
     set launch [lindex $members [expr {$crossing_index - 1}]]
     set capture [lindex $members $crossing_index]
     set latch [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__dlxtn_1] "scan_lockup_$chain"]
-    set latch_net [odb::dbNet_create $block "scan_lockup_$chain"]
+    set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_net"]
     [$latch findITerm D] connect [q_net $launch]
     [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
     [$latch findITerm Q] connect $latch_net
@@ -169,7 +169,7 @@ foreach {chain members} $chains {
   for {set first 0} {$first < [llength $members]} {incr first 48} {
     set part [lrange $members $first [expr {$first + 47}]]
     set buffer [odb::dbInst_create $block $leaf_master "scan_enable_leaf_$group"]
-    set net [odb::dbNet_create $block "scan_enable_leaf_$group"]
+    set net [odb::dbNet_create $block "scan_enable_leaf_${group}_net"]
     foreach flop $part {
       set pin [$flop findITerm SCE]
       $pin disconnect
@@ -186,7 +186,7 @@ for {set first 0} {$first < [llength $leaves]} {incr first 16} {
   set part [lrange $leaves $first [expr {$first + 15}]]
   set index [expr {$first / 16}]
   set buffer [odb::dbInst_create $block $trunk_master "scan_enable_trunk_$index"]
-  set net [odb::dbNet_create $block "scan_enable_trunk_$index"]
+  set net [odb::dbNet_create $block "scan_enable_trunk_${index}_net"]
   foreach leaf $part {
     [$leaf findITerm A] connect $net
   }
