@@ -400,7 +400,7 @@ if {![is_stitched] && !$require_scan} {
       fail "chain $chain ends on the reset synchronizer's first stage [$last getName]"
     }
     lappend lengths [llength $members]
-    puts "floorplan: chain $chain on $sequence, [llength $members] flops, [llength $lockups] lock-up latches, $inversions inversions, from [[lindex $members 0] getName] to [$last getName]"
+    puts "floorplan: chain $chain on $sequence, [llength $members] flops and [llength $lockups] lock-up [expr {[llength $lockups] == 1 ? "latch" : "latches"}], $inversions inversions, from [[lindex $members 0] getName] to [$last getName]"
   }
 
   set unchained [expr {[llength $flops] - [dict size $chained]}]

@@ -20,17 +20,26 @@ source [file join [file dirname [info script]] scan_trace.tcl]
 # CHAINS
 set chains [open $output/chains.txt w]
 set problems 0
+set chained 0
 for {set chain 0} {$chain < 8} {incr chain} {
-  lassign [trace_chain $chain] members inversions problem
+  lassign [trace_chain $chain] members inversions problem lockups
   if {$problem ne ""} {
     puts "scan_shift: $problem"
     incr problems
     continue
   }
+  incr chained [llength $members]
   puts $chains "$chain [llength $members] $inversions"
-  puts "scan_shift: chain $chain traced, [llength $members] flops, $inversions inversions"
+  puts "scan_shift: chain $chain traced, [llength $members] flops and [llength $lockups] lock-up [expr {[llength $lockups] == 1 ? "latch" : "latches"}], $inversions inversions"
 }
 close $chains
+
+# A flop left off every chain would not be shifted, and the simulation could not tell.
+set unchained [expr {[llength [scan_flops]] - $chained}]
+if {$problems == 0 && $unchained != 0} {
+  puts "scan_shift: $unchained scan flops are on no chain"
+  incr problems
+}
 if {$problems > 0} {
   exit 1
 }

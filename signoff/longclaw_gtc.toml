@@ -51,7 +51,7 @@ reason = "asynchronous reset ports, each taken through two flops of its own cloc
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+reason = "scan chains and their lock-up latch are stitched after global placement; the RTL ties scan_out low"
 
 # STRUCTURE
 [[allow]]
@@ -69,3 +69,7 @@ what = "unread_input"
 names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]"]
 reason = "registers are 32-bit words, so the byte offset within a word is not decoded"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latch where scan chain 7 passes from clk_core into clk_cfg; it is open while clk_core is low and lies only on the shift path"

@@ -100,6 +100,45 @@ switch $fault {
     $tie setLocation {*}[$flop getLocation]
     $tie setPlacementStatus PLACED
   }
+  chain_short {
+    # Chain 6 starts at its 400th flop, so 399 flops leave the chains and chain 6 is far below the mean
+    lassign [trace_chain 6] members
+    set scan_input [[[lindex $members 0] findITerm SCD] getNet]
+    [[lindex $members 0] findITerm SCD] disconnect
+    [[lindex $members 399] findITerm SCD] connect $scan_input
+  }
+  lockup_missing {
+    # The lock-up latch of chain 7 is bypassed: the clk_cfg flop takes the clk_core flop's Q directly
+    set latch [find_inst scan_lockup_7]
+    set capture_net [[$latch findITerm Q] getNet]
+    set launch_net [[$latch findITerm D] getNet]
+    foreach iterm [$capture_net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        $iterm connect $launch_net
+      }
+    }
+    odb::dbInst_destroy $latch
+  }
+  lockup_wrong_clock {
+    # The lock-up latch of chain 7 is clocked from the capturing clk_cfg flop instead of the launching one
+    set latch [find_inst scan_lockup_7]
+    foreach iterm [[[$latch findITerm Q] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        set capture [$iterm getInst]
+      }
+    }
+    [$latch findITerm GATE_N] connect [[$capture findITerm CLK] getNet]
+  }
+  lockup_closed {
+    # The lock-up latch of chain 7 never opens, so nothing passes into the clk_cfg part
+    set latch [find_inst scan_lockup_7]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1] fault_tie]
+    set high [odb::dbNet_create $block fault_high]
+    [$tie findITerm HI] connect $high
+    [$latch findITerm GATE_N] connect $high
+    $tie setLocation {*}[$latch getLocation]
+    $tie setPlacementStatus PLACED
+  }
   cells_removed {
     # Half of the standard cells of the floorplan are removed, so utilization drops
     set count 0

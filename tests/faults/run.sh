@@ -59,7 +59,8 @@ fi
 if [ -f "$placed" ] && [ -f "$results/2_floorplan.odb" ]; then
   CHECK_ODB=$placed openroad -exit scripts/check_floorplan.tcl > "$work/floorplan_clean.log" 2>&1
   clean=$work/floorplan_clean.log
-  for fault in macro_at_edge pins_swapped pool_not_mirrored chain_cut chain_ends_on_synchronizer cells_removed; do
+  for fault in macro_at_edge pins_swapped pool_not_mirrored chain_cut chain_ends_on_synchronizer chain_short lockup_missing \
+      lockup_wrong_clock cells_removed; do
     damage $fault "$([ $fault = cells_removed ] && echo "$results/2_floorplan.odb" || echo "$placed")"
   done
   expect_failure macro_at_edge "side faces .* less than 40 um" "$clean" \
@@ -72,6 +73,12 @@ if [ -f "$placed" ] && [ -f "$results/2_floorplan.odb" ]; then
     floorplan CHECK_ODB="$work/chain_cut.odb" CHECK_FLOORPLAN_ODB="$results/2_floorplan.odb"
   expect_failure chain_ends_on_synchronizer "ends on the reset synchronizer" "$clean" \
     floorplan CHECK_ODB="$work/chain_ends_on_synchronizer.odb" CHECK_FLOORPLAN_ODB="$results/2_floorplan.odb"
+  expect_failure chain_short "not balanced within 10%" "$clean" \
+    floorplan CHECK_ODB="$work/chain_short.odb" CHECK_FLOORPLAN_ODB="$results/2_floorplan.odb"
+  expect_failure lockup_missing "chain 7 passes from .* without a lock-up latch" "$clean" \
+    floorplan CHECK_ODB="$work/lockup_missing.odb" CHECK_FLOORPLAN_ODB="$results/2_floorplan.odb"
+  expect_failure lockup_wrong_clock "scan_lockup_7 is on 'clk_cfg'" "$clean" \
+    floorplan CHECK_ODB="$work/lockup_wrong_clock.odb" CHECK_FLOORPLAN_ODB="$results/2_floorplan.odb"
   expect_failure cells_removed "not within one point of 45" "$clean" \
     floorplan CHECK_ODB="$placed" CHECK_FLOORPLAN_ODB="$work/cells_removed.odb"
   sed -e 's/^export MAX_ROUTING_LAYER = met4/export MAX_ROUTING_LAYER = met5/' flow/config.mk > "$work/config_met5.mk"
@@ -82,6 +89,11 @@ if [ -f "$placed" ] && [ -f "$results/2_floorplan.odb" ]; then
   damage scan_enable_tied "$placed"
   expect_failure scan_enable_tied "chain 1, .* bits wrong" - \
     env SCAN_BUILD="$work/scan_shift" scripts/scan_shift.sh "$work/scan_enable_tied.odb"
+  damage lockup_closed "$placed"
+  expect_failure lockup_closed "chain 7, .* bits wrong" - \
+    env SCAN_BUILD="$work/scan_shift" scripts/scan_shift.sh "$work/lockup_closed.odb"
+  expect_failure scan_flops_unchained "399 scan flops are on no chain" - \
+    env SCAN_BUILD="$work/scan_shift" scripts/scan_shift.sh "$work/chain_short.odb"
 else
   echo "FAIL floorplan faults: no placed database in $results"
   failed=$((failed + 1))
