@@ -17,7 +17,11 @@ Clocks
   this as inter-clock uncertainty for setup and hold in both directions, so it
   is an integration limit, not a margin.
 - While ``test_mode`` is high the SoC must bypass the divider, so that both
-  ports shift at the 50 ns scan clock.
+  ports shift at the 50 ns scan clock with rising edges aligned. Scan chain 7
+  passes from clk_core into clk_cfg through a lock-up latch, which tolerates
+  skew between the two ports of up to half the shift period.
+- ``scan_in[7:0]`` are timed on clk_core, ``scan_out[6:0]`` on clk_core and
+  ``scan_out[7]`` on clk_cfg.
 
 Resets
 ------

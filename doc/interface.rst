@@ -96,7 +96,8 @@ registers. No path runs combinationally from an input to an output.
      - both
      - north
      - 40% of the period
-     - scan shift enable, test mode, chain inputs
+     - scan shift enable and test mode (timed on both clocks), chain inputs
+       (timed on clk_core)
    * - ``scan_out[7:0]``
      - out
      - both

@@ -422,13 +422,42 @@ latency at the slow corner is within 0.1 ns of the latest group, so that gated
 and free registers, and the two related clocks, are clocked alike. The mean
 latency is about 5.5 ns at the slow corner.
 
-Scan: eight chains, seven on clk_core and one on clk_cfg, stitched by location
-after global placement. ``scan_en`` forces every clock gate on, and
-``test_mode`` bypasses the reset synchronizers. The SRAMs are not in the
-chains; their read-capture flops are. No chain crosses clocks, so the clk_cfg
-chain holds all 696 clk_cfg flops while each clk_core chain holds about 1,736;
-the seven clk_core chains are balanced within 10%. Balancing the clk_cfg chain
-with them would need a chain that crosses clocks through a lockup latch.
+Scan: eight chains of equal length, stitched by location after global
+placement. ``scan_en`` forces every clock gate on, and ``test_mode`` bypasses
+the reset synchronizers. The SRAMs are not in the chains; their read-capture
+flops are. Every flop is on exactly one chain, and every chain must stay within
+10% of the mean length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - flops
+     - clocks
+   * - 0 to 6
+     - ``scan_in[0:6]``, ``scan_out[0:6]``
+     - one eighth of all scan flops each
+     - clk_core
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - the remaining clk_core flops, then every clk_cfg flop
+     - clk_core, then clk_cfg
+
+The clk_cfg domain is too small for a chain of its own (696 flops against a
+mean of about 1,620), so chain 7 passes from clk_core into clk_cfg. In shift
+both ports carry the same 50 ns clock on aligned edges, and the crossing goes
+through a lock-up latch (``scan_lockup_7``, sky130_fd_sc_hd__dlxtn_1). The
+latch is clocked like the launching clk_core flop and is open while that clock
+is low, so the bit reaches the clk_cfg flop half a cycle after it was launched.
+The latch adds no shift cycle, and the crossing holds against skew between the
+two trees of up to half the shift period. ``scan_in[7]`` is constrained on
+clk_core and ``scan_out[7]`` on clk_cfg, as the flops at the chain's ends are.
+
+Each chain follows a serpentine path through bands of rows, so scan wires stay
+short. The first stage of a reset synchronizer never ends a chain and never
+sits next to the lock-up latch. A two-level buffer tree (48 flops a leaf, 16
+leaves a trunk) carries ``scan_en``.
 
 Memories
 --------

@@ -81,3 +81,12 @@ reached.
      - not run
      - 1,141,559
      - place_5.rst
+   * - scan 1, balanced chains
+     - global placement
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - not measured
+     - scan_1.rst

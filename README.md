@@ -46,8 +46,8 @@ Layout figures are from the first routed layout and its whole sign-off run
 | clock-domain crossings | listed schemes | pass | runs/layout_1.rst |
 | frame strobe latency | at most 4 cycles, constant | 3 cycles at every bit offset and sync state (RTL) | scripts/strobe_latency.sh |
 | no control output unknown after reset | four-state simulation | passes on the RTL | scripts/fourstate_reset.sh |
-| scan shift through every chain, both clocks at 50 ns | all chains | 8 chains pass on the routed database before fill (5_route) | scripts/scan_shift.sh |
-| scan chains | 8, balanced within 10% | 7 clk_core chains of 1,735 to 1,736 flops; the clk_cfg chain has 696 | runs/place_2.rst |
+| scan shift through every chain, both clocks at 50 ns | all chains | 8 balanced chains pass on the global placement; layout 1 passed with the older chains | runs/scan_1.rst |
+| scan chains | 8, balanced within 10% | 8 chains of 1,620 to 1,621 flops, chain 7 into clk_cfg through one lock-up latch (global placement) | runs/scan_1.rst |
 
 Figures that rest on the SRAMs' typical-only Liberty views (with a 10% derate)
 are estimates.
@@ -79,8 +79,6 @@ each with its figure, are listed in signoff/pending. The main ones:
 - The design is about twice the planned 41,000 cells, because G.984.3 restarts
   the keystream at every GEM fragment and seven AES round units are needed for
   back-to-back one-byte fragments (doc/design_review.rst, second round, case 1).
-- The clk_cfg domain has 696 flops, so its scan chain cannot be balanced with
-  the seven clk_core chains within 10% without a chain that crosses clocks.
 
 ## Layout of the repository
 
