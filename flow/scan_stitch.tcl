@@ -94,6 +94,8 @@ set crossing_flop [lindex $core_tail end]
 if {[distance $crossing_flop [lindex $cfg_order end]] < [distance $crossing_flop [lindex $cfg_order 0]]} {
   set cfg_order [lreverse $cfg_order]
 }
+
+# A first stage in the clk_cfg part keeps off both its ends: the chain's end and the latch's output.
 set cfg_order [lreverse [away_from_end [lreverse [away_from_end $cfg_order]]]]
 lappend chains 7 [concat $core_tail $cfg_order]
 set crossing_index [llength $core_tail]
