@@ -110,12 +110,58 @@ Checks on the placed database:
      - scan shift
      - chain 7, length 1621: 106 of 200 bits wrong, first at cycle 1621
 
+After the clock tree
+--------------------
+
+``make cts NUM_CORES=4`` then ran on from the same global placement
+(detailed placement, repair and the clock tree), and the chains came out
+unchanged. The tree builder took the latch's ``GATE_N`` as a sink of the
+clk_core register tree (net ``clknet_leaf_134_clk_core_regs``). On
+``4_cts.odb``:
+
+- Floorplan and scan targets: pass, with the same lengths and the one latch.
+- Scan shift: all eight chains pass.
+- structure and crossings: pass, with the build-only configuration pointed at
+  ``4_cts.odb``.
+
+The crossing in the shift mode, from an OpenROAD session of our own
+(``constraints/longclaw_gtc_shift.sdc``, propagated clocks, placement
+parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - setup slack, ss
+     - hold slack, ss
+     - setup slack, ff
+     - hold slack, ff
+   * - ``u_core_reset/stage2`` to the latch
+     - 23.415 ns
+     - 0.763 ns
+     - 24.233 ns
+     - 0.214 ns
+   * - latch to ``u_cfg_reset/stage2``
+     - 23.286 ns
+     - 24.500 ns
+     - 23.970 ns
+     - 24.803 ns
+
+The hold into clk_cfg starts at the falling edge of clk_core, when the latch
+opens, so it has half the shift period of margin against the two trees' skew::
+
+    25.000   25.000   clock clk_core (fall edge)
+     0.000   29.980 v scan_lockup_7/GATE_N (sky130_fd_sc_hd__dlxtn_1)
+     0.471   30.451 v scan_lockup_7/Q (sky130_fd_sc_hd__dlxtn_1)
+
 Not checked
 -----------
 
-- Timing of the crossing in shift mode (latch setup and hold against the two
-  trees' skew) needs the clock tree, and the whole sign-off run needs the
-  routed layout. Neither has been run with these chains.
+- The routed layout and the whole sign-off run have not been built with these
+  chains, so the crossing's slack above rests on placement parasitics.
+- structure and crossings ran on placed databases, not on a final netlist.
 - The shift simulation has no delays, so a latch of the wrong polarity would
   pass it. The trace follows only sky130_fd_sc_hd__dlxtn cells, so such a latch
   breaks the chain in the trace instead.
+- The IHP SDCs have the same change for ``scan_in[7]``. The IHP synthesis and
+  its early run were not repeated, and the IHP reference has no scan chains.

@@ -82,7 +82,7 @@ reached.
      - 1,141,559
      - place_5.rst
    * - scan 1, balanced chains
-     - global placement
+     - clock tree
      - not measured
      - not measured
      - not measured
