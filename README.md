@@ -46,8 +46,8 @@ Layout figures are from the first routed layout and its whole sign-off run
 | clock-domain crossings | listed schemes | pass | runs/layout_1.rst |
 | frame strobe latency | at most 4 cycles, constant | 3 cycles at every bit offset and sync state (RTL) | scripts/strobe_latency.sh |
 | no control output unknown after reset | four-state simulation | passes on the RTL | scripts/fourstate_reset.sh |
-| scan shift through every chain, both clocks at 50 ns | all chains | 8 balanced chains pass on the global placement; layout 1 passed with the older chains | runs/scan_1.rst |
-| scan chains | 8, balanced within 10% | 8 chains of 1,620 to 1,621 flops, chain 7 into clk_cfg through one lock-up latch (global placement) | runs/scan_1.rst |
+| scan shift through every chain, both clocks at 50 ns | all chains | 8 balanced chains pass after global placement and after the clock tree; layout 1 passed with the older chains | runs/scan_1.rst |
+| scan chains | 8, balanced within 10% | 8 chains of 1,620 to 1,621 flops, chain 7 into clk_cfg through one lock-up latch (after the clock tree) | runs/scan_1.rst |
 
 Figures that rest on the SRAMs' typical-only Liberty views (with a 10% derate)
 are estimates.
