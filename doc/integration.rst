@@ -49,6 +49,10 @@ Clocks
   clk_cfg from the scan clock, so that both ports shift at 50 ns with aligned
   edges. A divided clk_cfg would shift at 100 ns, which the shift constraints
   do not cover.
+- Scan chain 7 passes from clk_core into clk_cfg through a lock-up latch,
+  which tolerates skew between the two ports of up to half the shift period.
+- ``scan_in[7:0]`` are timed on clk_core, ``scan_out[6:0]`` on clk_core and
+  ``scan_out[7]`` on clk_cfg.
 
 Resets
 ------

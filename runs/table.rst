@@ -127,3 +127,12 @@ routing.
      - not run
      - 1,216,534
      - cts_2.rst
+   * - scan 1, balanced chains
+     - clock tree
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - not measured
+     - scan_1.rst
