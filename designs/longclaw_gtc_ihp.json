@@ -20,6 +20,7 @@
     "rtl/gem_hec_decoder.sv",
     "rtl/gem_delineator.sv",
     "rtl/port_table.sv",
+    "rtl/aes_field_pkg.sv",
     "rtl/aes_round_unit.sv",
     "rtl/aes_keystream.sv",
     "rtl/page_allocator.sv",

@@ -114,7 +114,9 @@ module aes_keystream #(
   logic [UNIT_BITS-1:0] dispatch_unit;
   logic [127:0]         request_state;
   logic [127:0]         request_key;
+  logic [31:0]          request_word;  // first round's SubWord of request_key
   logic [127:0]         slot_key;
+  logic [127:0]         field_key;
   logic [45:0]          crypto_counter;
 
   // A frame's first payload word comes words after its dl_sof, so the registered slot already holds the
@@ -164,13 +166,20 @@ module aes_keystream #(
   // The low 16 bits never carry, since word index plus block index stays below 65,536.
   assign crypto_counter = {dl_sfc, counter_now};
   assign slot_key = active_slot ? key1 : key0;
+  assign field_key = to_field(slot_key);
 
   always_ff @(posedge clk) begin
     if (block_request) begin
       fragment_counter <= counter_now + 16'd1;
       request_state <= to_field({crypto_counter, crypto_counter, crypto_counter[45:10]} ^ slot_key);
-      request_key <= to_field(slot_key);
     end
+  end
+
+  // The key registers load every cycle, so that no enable select sits on their long way to the units.
+  // A unit reads them only in the cycle after a request, when they still hold that request's key.
+  always_ff @(posedge clk) begin
+    request_key <= field_key;
+    request_word <= aes_field_pkg::substitute_word(field_key[31:0]);
   end
 
   // ROUND UNITS
@@ -185,6 +194,7 @@ module aes_keystream #(
       .load       (load_copy[16 * unit +: 16]),
       .load_state (request_state),
       .load_key   (request_key),
+      .load_word  (request_word),
       .ready      (unit_ready[unit]),
       .block      (unit_block[128 * unit +: 128])
     );

@@ -6,67 +6,20 @@ module aes_round_unit (
   input  logic [15:0]  load,           // copies of one strobe, copy c selecting bits 8c+7:8c
   input  logic [127:0] load_state,     // text XOR key, field basis
   input  logic [127:0] load_key,       // field basis
+  input  logic [31:0]  load_word,      // substitute_word of load_key[31:0]
   output logic         ready,
   output logic [127:0] block           // field basis
 );
 
+  import aes_field_pkg::*;
+
   // FIELD
-  // GF(2^8) is held as high * y + low over GF(2^4) modulo x^4 + x + 1, with y^2 = y + 0xB.
-  // The S-box affine map, MixColumns and the return to the field basis fold into MIX1 (x1),
-  // MIX2 (x2) and MIX3 (x3). Byte i of a matrix selects the input bits of output bit i.
-  localparam logic [63:0] MIX1 = 64'h8884d23b08c8b88d;
+  // MIX2 (x2) and MIX3 (x3) fold MixColumns into the S-box output map MIX1 of the package.
   localparam logic [63:0] MIX2 = 64'h5976f0280d44a283;
   localparam logic [63:0] MIX3 = 64'hd1f22213058c1a0e;
-  localparam logic [7:0]  AFFINE = 8'h8d;     // 0x63 in the field basis
 
   // Round constants 0x36 down to 0x01 in the field basis, byte r for round r + 1.
   localparam logic [79:0] FIELD_CONSTANTS = 80'haf38d64d994726295801;
-
-  function automatic logic [3:0] multiply(input logic [3:0] a, input logic [3:0] b);
-    logic [6:0] product;
-    product[0] = a[0] & b[0];
-    product[1] = (a[1] & b[0]) ^ (a[0] & b[1]);
-    product[2] = (a[2] & b[0]) ^ (a[1] & b[1]) ^ (a[0] & b[2]);
-    product[3] = (a[3] & b[0]) ^ (a[2] & b[1]) ^ (a[1] & b[2]) ^ (a[0] & b[3]);
-    product[4] = (a[3] & b[1]) ^ (a[2] & b[2]) ^ (a[1] & b[3]);
-    product[5] = (a[3] & b[2]) ^ (a[2] & b[3]);
-    product[6] = a[3] & b[3];
-    multiply = {product[3] ^ product[6], product[2] ^ product[5] ^ product[6], product[1] ^ product[4] ^ product[5], product[0] ^ product[4]};
-  endfunction
-
-  // Inverse of high * y + low is (high * y + high + low) / (high^2 * 0xB + high * low + low^2).
-  function automatic logic [7:0] invert(input logic [7:0] value);
-    logic [3:0] high;
-    logic [3:0] low;
-    logic [3:0] norm;
-    logic [3:0] norm_inverse;
-    high = value[7:4];
-    low = value[3:0];
-    norm[3] = high[0] ^ high[1] ^ high[2] ^ high[3] ^ low[3];
-    norm[2] = high[2] ^ high[3] ^ low[1] ^ low[3];
-    norm[1] = high[0] ^ high[1] ^ high[2] ^ low[2];
-    norm[0] = high[0] ^ high[3] ^ low[0] ^ low[2];
-    norm = norm ^ multiply(high, low);
-    case (norm)
-      4'h0: norm_inverse = 4'h0;
-      4'h1: norm_inverse = 4'h1;
-      4'h2: norm_inverse = 4'h9;
-      4'h3: norm_inverse = 4'he;
-      4'h4: norm_inverse = 4'hd;
-      4'h5: norm_inverse = 4'hb;
-      4'h6: norm_inverse = 4'h7;
-      4'h7: norm_inverse = 4'h6;
-      4'h8: norm_inverse = 4'hf;
-      4'h9: norm_inverse = 4'h2;
-      4'ha: norm_inverse = 4'hc;
-      4'hb: norm_inverse = 4'h5;
-      4'hc: norm_inverse = 4'ha;
-      4'hd: norm_inverse = 4'h4;
-      4'he: norm_inverse = 4'h3;
-      default: norm_inverse = 4'h8;
-    endcase
-    invert = {multiply(high, norm_inverse), multiply(high ^ low, norm_inverse)};
-  endfunction
 
   logic         gated_clk;
   logic [10:1]  stage;               // bit r while round r finishes
@@ -80,6 +33,7 @@ module aes_round_unit (
   logic [127:0] key_prefix;
   logic [31:0]  key_word;
   logic [31:0]  key_substituted;
+  logic [31:0]  round_substituted;
   logic [127:0] next_key;
   logic [127:0] inverted;
   logic [127:0] mixed;
@@ -123,15 +77,15 @@ module aes_round_unit (
     end
   end
 
-  for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_key_sbox
-    logic [7:0] key_inverted;
-    assign key_inverted = invert(key_in[8 * byte_index +: 8]);
-    for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_bit
-      assign key_substituted[8 * ((byte_index + 1) % 4) + bit_index] = ^(key_inverted & MIX1[8 * bit_index +: 8]) ^ AFFINE[bit_index];
-    end
+  // The first round's SubWord comes in with the key, so the S-boxes see only the round key register.
+  assign round_substituted = substitute_word(round_key[31:0]);
+
+  for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_key_word
+    assign key_substituted[8 * byte_index +: 8] = load[byte_index] ? load_word[8 * byte_index +: 8] : round_substituted[8 * byte_index +: 8];
   end
 
   assign key_word = key_substituted ^ {round_constant, 24'h000000};
+
   assign key_prefix[127:96] = key_in[127:96];
   assign key_prefix[95:64] = key_in[127:96] ^ key_in[95:64];
   assign key_prefix[63:32] = key_in[127:96] ^ key_in[95:64] ^ key_in[63:32];

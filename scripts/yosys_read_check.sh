@@ -188,19 +188,21 @@ fi
 # The checks that an assertion fires are left out, because Yosys reads the RTL without assertions.
 if [[ " $units " == *" aes "* ]]; then
   directory=$out/aes
+  package="rtl/aes_field_pkg.sv"
   rtl="rtl/aes_keystream.sv rtl/aes_round_unit.sv rtl/kit/sky130/clock_gate.sv"
   mkdir -p "$directory/work/build/aes"
   (cd tb/unit/aes && timeout 60 python3 gen_keystream.py "$root/$directory/work/build/aes/vectors") > /dev/null
   result $? "aes vectors"
-  yosys_read "$directory/aes_round_unit.v" aes_round_unit "" $rtl
+  yosys_read "$directory/aes_round_unit.v" aes_round_unit "" $package $rtl
   result $? "aes aes_round_unit yosys read"
-  yosys_read "$directory/aes_keystream.v" aes_keystream "AES_UNITS=7" $rtl
+  yosys_read "$directory/aes_keystream.v" aes_keystream "AES_UNITS=7" $package $rtl
   result $? "aes aes_keystream yosys read"
+  # The package goes with the testbench, since the round unit's testbench forms its load word with it.
   both "aes round" "$directory/round" tb_aes_round_unit "--assert" "$rtl" "$directory/aes_round_unit.v" \
-    "tb/unit/aes/icg_model.sv tb/unit/aes/tb_aes_round_unit.sv"
+    "$package tb/unit/aes/icg_model.sv tb/unit/aes/tb_aes_round_unit.sv"
   runs "aes round" "$directory/round" "^BENCH PASS$" "+test=fips"
   both "aes keystream" "$directory/keystream" tb_aes_keystream "--assert" "$rtl" "$directory/aes_keystream.v" \
-    "tb/unit/aes/icg_model.sv tb/unit/aes/tb_aes_keystream.sv"
+    "$package tb/unit/aes/icg_model.sv tb/unit/aes/tb_aes_keystream.sv"
   for test in fragments burst switch invalid; do
     for variant in rtl yosys; do
       (cd "$directory/work" && run "../keystream/$variant/run_$test.log" "^BENCH PASS$" \

@@ -82,7 +82,7 @@ def main():
     assert len(FROM) == 256
     for x in range(256):
         assert to_field(SBOX[x]) == to_field(_linear(FROM[invert_field(to_field(x))])) ^ to_field(0x63)
-    text = Path(sys.argv[1]).read_text() + Path(sys.argv[2]).read_text()
+    text = "".join(Path(name).read_text() for name in sys.argv[1:])
     errors = 0
     for name, value in constants().items():
         found = re.search(rf"localparam logic \[\d+:0\]\s+{name} = \d+'h([0-9a-f]+);", text)

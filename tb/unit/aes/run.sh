@@ -21,7 +21,7 @@ result() {
 # GOLDEN AND VECTORS
 (cd tb/unit/aes && timeout 60 python3 check_aes_golden.py)
 result $? golden
-(cd tb/unit/aes && timeout 60 python3 field_basis.py ../../../rtl/aes_round_unit.sv ../../../rtl/aes_keystream.sv)
+(cd tb/unit/aes && timeout 60 python3 field_basis.py ../../../rtl/aes_field_pkg.sv ../../../rtl/aes_round_unit.sv ../../../rtl/aes_keystream.sv)
 result $? field_constants
 (cd tb/unit/aes && timeout 60 python3 gen_keystream.py "../../../$out/vectors")
 result $? vectors
@@ -29,9 +29,9 @@ result $? vectors
 # BUILDS
 # Earlier builds are removed, so that a failed build cannot leave an old binary to run.
 rm -rf "$out"/obj_unit "$out"/obj_keystream "$out"/obj_six_units "$out"/*.vvp
-rtl="rtl/aes_keystream.sv rtl/aes_round_unit.sv rtl/kit/sky130/clock_gate.sv tb/unit/aes/icg_model.sv"
+rtl="rtl/aes_field_pkg.sv rtl/aes_keystream.sv rtl/aes_round_unit.sv rtl/kit/sky130/clock_gate.sv tb/unit/aes/icg_model.sv"
 flags="--binary --timing --assert -Wno-fatal -j 2"
-timeout 600 verilator $flags --top-module tb_aes_round_unit -Mdir "$out/obj_unit" tb/unit/aes/tb_aes_round_unit.sv $rtl > "$out/build_unit.log" 2>&1
+timeout 600 verilator $flags --top-module tb_aes_round_unit -Mdir "$out/obj_unit" $rtl tb/unit/aes/tb_aes_round_unit.sv > "$out/build_unit.log" 2>&1
 result $? build_unit
 timeout 600 verilator $flags --top-module tb_aes_keystream -Mdir "$out/obj_keystream" tb/unit/aes/tb_aes_keystream.sv $rtl > "$out/build_keystream.log" 2>&1
 result $? build_keystream
@@ -52,7 +52,7 @@ for test in fragments burst switch invalid; do
 done
 
 # Four-state runs, where an unknown control output after reset fails the compare.
-timeout 300 iverilog -g2012 -gsupported-assertions -o "$out/unit_4state.vvp" tb/unit/aes/tb_aes_round_unit.sv $rtl > "$out/build_unit_4state.log" 2>&1
+timeout 300 iverilog -g2012 -gsupported-assertions -o "$out/unit_4state.vvp" $rtl tb/unit/aes/tb_aes_round_unit.sv > "$out/build_unit_4state.log" 2>&1
 result $? build_unit_4state
 timeout 300 iverilog -g2012 -gsupported-assertions -o "$out/keystream_4state.vvp" tb/unit/aes/tb_aes_keystream.sv $rtl > "$out/build_keystream_4state.log" 2>&1
 result $? build_keystream_4state

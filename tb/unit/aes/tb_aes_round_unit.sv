@@ -7,6 +7,7 @@ module tb_aes_round_unit;
   logic         load = 1'b0;
   logic [127:0] load_state = '0;
   logic [127:0] load_key = '0;
+  logic [31:0]  load_word = '0;
   logic         ready;
   logic [127:0] block;
   int           errors = 0;
@@ -18,6 +19,7 @@ module tb_aes_round_unit;
     .load      ({16{load}}),
     .load_state (load_state),
     .load_key  (load_key),
+    .load_word (load_word),
     .ready     (ready),
     .block     (block)
   );
@@ -39,12 +41,14 @@ module tb_aes_round_unit;
     int cycles;
     load_state = convert(text ^ cipher_key, TO_FIELD);
     load_key = convert(cipher_key, TO_FIELD);
+    load_word = aes_field_pkg::substitute_word(load_key[31:0]);
     load = 1'b1;
     @(posedge clk);
     #1;
     load = 1'b0;
     load_state = 'x;
     load_key = 'x;
+    load_word = 'x;
     cycles = 1;
     while (!ready && cycles < 20) begin
       @(posedge clk);
