@@ -78,6 +78,7 @@ module gem_reassembly (
   logic [3:0]                     queue_write;
   logic [3:0]                     queue_read;
   logic [4:0]                     queue_fill;
+  logic [4:0]                     queue_fill_next;
 
   // RELEASE OF DROPPED CHAINS
   logic [REASM_CONTEXTS-1:0] chain_pick;
@@ -186,12 +187,12 @@ module gem_reassembly (
   logic                      chain_step;
   logic [7:0]                pick_count;
 
-  // context read port
+  // context read ports
+  logic [REASM_CONTEXTS-1:0] head_select;
   logic [REASM_CONTEXTS-1:0] read_select;
   logic [11:0]               read_port;
   logic [7:0]                read_head;
   logic [13:0]               read_length;
-  logic [23:0]               read_held;
 
   // lookup
   logic [REASM_CONTEXTS-1:0] port_equal;
@@ -492,9 +493,10 @@ module gem_reassembly (
     end
   end
 
-  assign queue_head  = queue_entry[queue_read];
-  assign frame_valid = queue_fill != 5'd0;
-  assign take_vector = {REASM_CONTEXTS{frame_take}} & (16'd1 << queue_head);
+  assign queue_head      = queue_entry[queue_read];
+  assign head_select     = 16'd1 << queue_head;
+  assign take_vector     = {REASM_CONTEXTS{frame_take}} & head_select;
+  assign queue_fill_next = queue_fill + {4'd0, complete} - {4'd0, frame_take};
 
   always_ff @(posedge clk) begin
     if (complete) begin
@@ -507,36 +509,48 @@ module gem_reassembly (
       queue_write <= 4'd0;
       queue_read  <= 4'd0;
       queue_fill  <= 5'd0;
+      frame_valid <= 1'b0;
     end else begin
       queue_write <= queue_write + {3'd0, complete};
       queue_read  <= queue_read + {3'd0, frame_take};
-      queue_fill  <= queue_fill + {4'd0, complete} - {4'd0, frame_take};
+      queue_fill  <= queue_fill_next;
+      frame_valid <= queue_fill_next != 5'd0;
     end
   end
 
-  // CONTEXT READ PORT
-  // The output controller has the port in the cycle it takes a frame, then a chain release, then a mark move.
-  assign read_select = frame_take ? (16'd1 << queue_head) : ((chain_picked & ~chain_valid) ? chain_pick : move_first);
+  // CONTEXT READ PORTS
+  // The output controller reads the queue head on a port of its own, so frame_take stays out of every
+  // read select. The second port serves a chain release, then a mark move, and both wait while a frame
+  // is taken, as they did on the shared port.
+  always_comb begin
+    frame_port   = '0;
+    frame_head   = '0;
+    frame_length = '0;
+    frame_tail   = '0;
+    for (int c = 0; c < REASM_CONTEXTS; c++) begin
+      if (head_select[c]) begin
+        frame_port   = frame_port | context_port[c];
+        frame_head   = frame_head | context_head[c];
+        frame_length = frame_length | context_length[c];
+        frame_tail   = frame_tail | context_held[c];
+      end
+    end
+  end
+
+  assign read_select = (chain_picked & ~chain_valid) ? chain_pick : move_first;
 
   always_comb begin
     read_port   = '0;
     read_head   = '0;
     read_length = '0;
-    read_held   = '0;
     for (int c = 0; c < REASM_CONTEXTS; c++) begin
       if (read_select[c]) begin
         read_port   = read_port | context_port[c];
         read_head   = read_head | context_head[c];
         read_length = read_length | context_length[c];
-        read_held   = read_held | context_held[c];
       end
     end
   end
-
-  assign frame_port   = read_port;
-  assign frame_head   = read_head;
-  assign frame_length = read_length;
-  assign frame_tail   = read_held;
 
   // CHAIN RELEASE
   // A dropped context is picked in one cycle and its head and page count loaded in the next, when its pages

@@ -47,6 +47,9 @@ module gem_stream_out (
   logic        link_pending;
   logic [3:0]  current_word;
   logic [11:0] words_left;
+  logic        words_zero;             // words_left decodes, kept beside the count
+  logic        words_one;
+  logic        words_many;             // more than 16
   logic [1:0]  tail_count;
   logic [23:0] tail_bytes;
   logic [11:0] current_port;
@@ -99,8 +102,8 @@ module gem_stream_out (
 
   // ISSUE
   assign issue      = current_valid & ~in_flight[2];
-  assign pool_beat  = words_left != 12'd0;
-  assign last_beat  = pool_beat ? (words_left == 12'd1 && tail_count == 2'd0) : 1'b1;
+  assign pool_beat  = ~words_zero;
+  assign last_beat  = pool_beat ? (words_one && tail_count == 2'd0) : 1'b1;
   assign frame_take = frame_valid & (~current_valid | (issue & last_beat));
 
   always_comb begin
@@ -116,11 +119,11 @@ module gem_stream_out (
   end
 
   assign pool_address  = {current_page[4:0], current_word};
-  assign page_release  = issue & pool_beat & (current_word == 4'd15 || words_left == 12'd1);
+  assign page_release  = issue & pool_beat & (current_word == 4'd15 || words_one);
 
   // NEXT PAGE
   // The link is fetched at the start of a page that has a successor, long before its word 15 is issued.
-  assign more_pages    = words_left > 12'd16;
+  assign more_pages    = words_many;
   assign link_page     = current_page;
   assign link_request  = current_valid & ~next_ready & ~link_pending & more_pages;
 
@@ -170,12 +173,18 @@ module gem_stream_out (
       current_page <= frame_head;
       current_word <= 4'd0;
       words_left   <= frame_length[13:2];
+      words_zero   <= frame_length[13:2] == 12'd0;
+      words_one    <= frame_length[13:2] == 12'd1;
+      words_many   <= frame_length[13:2] > 12'd16;
       tail_count   <= frame_length[1:0];
       tail_bytes   <= frame_tail & tail_mask;
       current_port <= frame_port;
     end else if (issue && pool_beat) begin
       current_word <= current_word + 4'd1;
       words_left   <= words_left - 12'd1;
+      words_zero   <= words_one;
+      words_one    <= words_left == 12'd2;
+      words_many   <= words_left > 12'd17;
       if (current_word == 4'd15) begin
         current_page <= next_page;
       end
