@@ -113,6 +113,23 @@ else
   failed=$((failed + 1))
 fi
 
+# Strobe output buffer of the final netlist cut from its flop and the port tied low
+netlist=${FAULT_NETLIST:-$results/6_final.v}
+if [ -f "$netlist" ]; then
+  sed -e 's/\.X(us_frame_strobe))/.X(us_frame_strobe_cut))/' \
+      -e 's/^endmodule$/  assign us_frame_strobe = 1'"'"'b0;\nendmodule/' "$netlist" > "$work/strobe_stuck.v"
+  if grep -q "us_frame_strobe_cut" "$work/strobe_stuck.v"; then
+    expect_failure strobe_stuck "HUNT, no strobe" - \
+      env STROBE_NETLIST="$work/strobe_stuck.v" STROBE_BUILD="$work/strobe_stuck" scripts/strobe_latency.sh --netlist 0 0
+  else
+    echo "FAIL strobe_stuck: the netlist has no buffer that drives us_frame_strobe"
+    failed=$((failed + 1))
+  fi
+else
+  echo "FAIL strobe_stuck: $netlist is missing"
+  failed=$((failed + 1))
+fi
+
 # FOUR-STATE RESET
 # Reset synchronizers that never assert leave every control register unknown
 mkdir -p "$work/no_reset/kit"
