@@ -143,6 +143,21 @@ def sync():
     traffic(16)
     s.frame(cut=False)
     s.pending.clear()
+
+    # line dark after a loss: five missed PSyncs, three frames without one, then FEC back in step
+    for missed in range(8):
+        errors = symbol_errors(s, 2, 8, 4) + symbol_errors(s, 100, 3)
+        if missed < 3:
+            traffic(8)
+            s.frame(cut=False, psync_flips=0x00FF0000, symbol_errors=errors)
+            s.pending.clear()
+        else:
+            s.frame(fill=False, psync_flips=0x00FF0000, symbol_errors=errors)
+    s.frame(fill=False)
+    s.frame(fill=False)
+    traffic(16)
+    s.frame(cut=False, symbol_errors=symbol_errors(s, 0, 8, 4) + symbol_errors(s, 152, 7))
+    s.pending.clear()
     s.tail()
     return s
 
@@ -319,6 +334,18 @@ def reset_core():
     s.frame(allocations=[Allocation(0x55, 1, 500, 600)], ploam=ploam(ONU, 0x33, b"after"))
     traffic(20)
     s.frame(cut=False)
+    s.pending.clear()
+
+    # second core reset among one-byte encrypted fragments of a frame whose key slot is not valid
+    s.at(W * 6 - 1200, reg.WRITE, reg.KEY_CTRL, 0)
+    s.at(W * 6 + 5000, reg.RESET_CORE, data=4)
+    s.at(W * 7 + 5000, reg.WRITE, reg.KEY_CTRL, 1)
+    spec = s.frame(fill=False)
+    while s.space(spec) >= 6:
+        s.place(spec, s.make(0x0F0, 1, encrypt=True, expect=False))
+    s.frame(fill=False)
+    traffic(20)
+    s.frame(cut=False, ploam=ploam(ONU, 0x34, b"after-2"))
     s.pending.clear()
     s.tail()
     return s
