@@ -114,6 +114,12 @@ whole ``make signoff`` from a clean checkout has not been run.
 - Scan shift, both clocks at 50 ns, on ``5_route.odb``: all eight chains pass
   (the clk_cfg chain: 1,257 bits arrive after exactly 696 cycles).
 - Four-state reset and strobe latency, on the RTL: pass.
+- Strobe latency on the final netlist ``6_final.v`` (``scripts/strobe_latency.sh
+  --netlist``, cell functions from the typical Liberty, OpenRAM SRAM models,
+  random start of unreset flops): 3 cycles for all 224 expected strobes, 32 bit
+  offsets by seven sync situations, 2,177,928 cycles in 2 min 22 s after a
+  5 min Verilator build. The same run on a copy whose strobe output buffer was
+  cut from its flop fails with ``offset 0, HUNT, no strobe``.
 - Floorplan check on ``6_final.odb``: pass, utilization 45.00% at the
   floorplan; the routed layout counts 49.2% ((cells + macros) / core).
 - Placement check on ``6_final.odb``: pass (8 macros, supply pins of

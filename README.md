@@ -44,7 +44,7 @@ Layout figures are from the first routed layout and its whole sign-off run
 | antenna | no violation | 64 nets | runs/layout_1.rst |
 | equivalence, final against synthesized netlist | proved | pass | runs/layout_1.rst |
 | clock-domain crossings | listed schemes | pass | runs/layout_1.rst |
-| frame strobe latency | at most 4 cycles, constant | 3 cycles at every bit offset and sync state (RTL) | scripts/strobe_latency.sh |
+| frame strobe latency | at most 4 cycles, constant | 3 cycles at every bit offset and sync state, on the RTL and on the final netlist of layout 1 | scripts/strobe_latency.sh |
 | no control output unknown after reset | four-state simulation | passes on the RTL | scripts/fourstate_reset.sh |
 | scan shift through every chain, both clocks at 50 ns | all chains | 8 chains pass on the routed database before fill (5_route) | scripts/scan_shift.sh |
 | scan chains | 8, balanced within 10% | 7 clk_core chains of 1,735 to 1,736 flops; the clk_cfg chain has 696 | runs/place_2.rst |
