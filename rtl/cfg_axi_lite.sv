@@ -33,8 +33,6 @@ module cfg_axi_lite (
   input  logic [31:0] resp_rdata
 );
 
-  localparam logic [1:0] RESP_OKAY   = 2'b00;
-  localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -57,10 +55,15 @@ module cfg_axi_lite (
   logic        start_write;
   logic        start_read;
   logic        response_done;
+  logic        resp_slverr;            // SLVERR on both response channels, OKAY otherwise
 
   assign aw_take = cfg_awvalid & cfg_awready;
   assign w_take  = cfg_wvalid & cfg_wready;
   assign ar_take = cfg_arvalid & cfg_arready;
+
+  // Only one access is open at a time, so one flop serves both response codes.
+  assign cfg_bresp = {resp_slverr, 1'b0};
+  assign cfg_rresp = {resp_slverr, 1'b0};
 
   // Writes go first when both a write and a read are held.
   assign start_write   = (state == IDLE) & aw_held & w_held;
@@ -124,15 +127,13 @@ module cfg_axi_lite (
       req_write  <= 1'b0;
       cfg_bvalid <= 1'b0;
       cfg_rvalid <= 1'b0;
-      cfg_bresp  <= RESP_OKAY;
-      cfg_rresp  <= RESP_OKAY;
+      resp_slverr <= 1'b0;
       cfg_rdata  <= 32'd0;
     end else begin
       req_valid <= start_write | start_read;
 
       if (resp_valid) begin
-        cfg_bresp <= resp_error ? RESP_SLVERR : RESP_OKAY;
-        cfg_rresp <= resp_error ? RESP_SLVERR : RESP_OKAY;
+        resp_slverr <= resp_error;
         cfg_rdata <= req_write ? 32'd0 : resp_rdata;
       end
 

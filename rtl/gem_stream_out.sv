@@ -59,20 +59,20 @@ module gem_stream_out (
   logic        read1_pool;
   logic [2:0]  read1_bank;
   logic        read1_last;
-  logic [3:0]  read1_keep;
+  logic [2:1]  read1_keep;
   logic [11:0] read1_port;
   logic [23:0] read1_tail;
   logic        read2_valid;
   logic        read2_pool;
   logic [2:0]  read2_bank;
   logic        read2_last;
-  logic [3:0]  read2_keep;
+  logic [2:1]  read2_keep;
   logic [11:0] read2_port;
   logic [23:0] read2_tail;
 
   // beat buffer
   logic [DEPTH-1:0][31:0] buffer_data;
-  logic [DEPTH-1:0][3:0]  buffer_keep;
+  logic [DEPTH-1:0][3:1]  buffer_keep;
   logic [DEPTH-1:0]       buffer_last;
   logic [DEPTH-1:0][11:0] buffer_user;
   logic [1:0]             write_slot;
@@ -84,7 +84,7 @@ module gem_stream_out (
   logic        more_pages;
   logic        pool_beat;
   logic        last_beat;
-  logic [3:0]  beat_keep;
+  logic [2:1]  beat_keep;                // lanes 1 and 2; lane 0 always holds a byte and lane 3 one on a pool beat
   logic [31:0] arrival_data;
   logic        pop;
   logic [2:0]  fill_next;
@@ -107,9 +107,9 @@ module gem_stream_out (
   assign frame_take = frame_valid & (~current_valid | (issue & last_beat));
 
   always_comb begin
-    beat_keep = 4'b1111;
+    beat_keep = 2'b11;
     if (!pool_beat) begin
-      beat_keep = {1'b0, tail_count == 2'd3, tail_count[1], 1'b1};
+      beat_keep = {tail_count == 2'd3, tail_count[1]};
     end
   end
 
@@ -226,7 +226,7 @@ module gem_stream_out (
   always_ff @(posedge gclk) begin
     if (read2_valid) begin
       buffer_data[write_slot] <= arrival_data;
-      buffer_keep[write_slot] <= read2_keep;
+      buffer_keep[write_slot] <= {read2_pool, read2_keep};
       buffer_user[write_slot] <= read2_port;
     end
   end
@@ -260,7 +260,7 @@ module gem_stream_out (
 
   // STREAM
   assign gem_tdata = buffer_data[read_slot];
-  assign gem_tkeep = buffer_keep[read_slot];
+  assign gem_tkeep = {buffer_keep[read_slot], 1'b1};
   assign gem_tlast = buffer_last[read_slot];
   assign gem_tuser = buffer_user[read_slot];
 
