@@ -208,8 +208,8 @@ module fec_chien_forney #(
   end
 
   // LOCATOR SETS
-  logic [7:0]            next_terms [TERMS];
-  logic [7:0]            current_terms [TERMS];
+  logic [TERMS-1:0][7:0] next_terms;
+  logic [TERMS-1:0][7:0] current_terms;
   logic                  next_worked;
   logic                  next_correctable;
   logic [3:0]            next_degree;

@@ -21,7 +21,7 @@ module fec_compact (
   logic [1:0]  first_lane;
   logic [2:0]  kept;
   logic [7:0]  packed_byte [4];
-  logic [7:0]  held [3];
+  logic [2:0][7:0] held;
   logic [1:0]  held_count;
   logic [1:0]  base;
   logic [7:0]  joined [7];

@@ -185,16 +185,16 @@ module fec_kes #(
   end
 
   // ROUTE DECODE
-  logic [A_SOURCES-1:0] next_a_select [MULTS];
-  logic [B_SOURCES-1:0] next_b_select [MULTS];
-  logic [MULTS-1:0]     next_to_delta;
-  logic [MULTS-1:0]     next_to_lambda [9];
-  logic [MULTS-1:0]     next_to_scaled [9];
-  logic [A_SOURCES-1:0] a_select [MULTS];
-  logic [B_SOURCES-1:0] b_select [MULTS];
-  logic [MULTS-1:0]     to_delta;
-  logic [MULTS-1:0]     to_lambda [9];
-  logic [MULTS-1:0]     to_scaled [9];
+  logic [MULTS-1:0][A_SOURCES-1:0] next_a_select;
+  logic [MULTS-1:0][B_SOURCES-1:0] next_b_select;
+  logic [MULTS-1:0]                next_to_delta;
+  logic [8:0][MULTS-1:0]           next_to_lambda;
+  logic [8:0][MULTS-1:0]           next_to_scaled;
+  logic [MULTS-1:0][A_SOURCES-1:0] a_select;
+  logic [MULTS-1:0][B_SOURCES-1:0] b_select;
+  logic [MULTS-1:0]                to_delta;
+  logic [8:0][MULTS-1:0]           to_lambda;
+  logic [8:0][MULTS-1:0]           to_scaled;
 
   always_comb begin
     for (int j = 0; j < 9; j++) begin
@@ -285,10 +285,10 @@ module fec_kes #(
   );
 
   // MULTIPLIERS
-  logic [7:0] lambda [9];
-  logic [7:0] scaled [9];          // gamma times lambda, then omega before scaling
-  logic [7:0] previous [8];        // correction polynomial B
-  logic [7:0] ring [16];           // ring[j] holds S_(r-j)
+  logic [8:0][7:0]  lambda;
+  logic [8:0][7:0]  scaled;        // gamma times lambda, then omega before scaling
+  logic [7:0][7:0]  previous;      // correction polynomial B
+  logic [15:0][7:0] ring;          // ring[j] holds S_(r-j)
   logic [7:0] gamma;
   logic [7:0] delta;
   logic [4:0] length;
