@@ -8,7 +8,7 @@ RTL ?= $(wildcard $(CURDIR)/rtl/*.sv)
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) RTL="$(RTL)"
 ORFS_IHP = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config_ihp.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) RTL="$(RTL)"
 
-.PHONY: all check signoff synth floorplan global-place place cts route final eco ihp-synth views FORCE
+.PHONY: all check signoff synth floorplan global-place place cts route final eco ihp-synth views handoff release-views FORCE
 .SECONDARY:
 all: place
 
@@ -156,9 +156,108 @@ redo-%:
 	$(MAKE) $*
 
 # SIGN-OFF
-# Every level from this checkout to GDS and the IHP netlist, then the signoff command and the project's own checks.
-signoff: final ihp-synth
+# Every level from this checkout to GDS and the IHP netlist, the hand-off views, then the signoff command (whose
+# rebuilt check compares views/ with build/handoff) and the project's own checks.
+signoff: final ihp-synth $(STAMPS)/parasitics.done
+	$(MAKE) handoff
 	NUM_CORES=$(NUM_CORES) sh scripts/signoff.sh
+
+# Sign-off extraction of the final database, for the hand-off views ahead of the whole run
+$(STAMPS)/parasitics.in: FORCE
+	$(call hash,$@,$(RESULTS)/6_final.odb)
+$(STAMPS)/parasitics.done: $(STAMPS)/parasitics.in
+	signoff run signoff/longclaw_gtc.toml --only parasitics --out build/signoff/longclaw_gtc
+	@touch $@
+
+# HAND-OFF VIEWS
+# Built from the final database and the sign-off extraction. An ECO variant is handed off by pointing these at it.
+HANDOFF = $(CURDIR)/build/handoff
+HANDOFF_ODB ?= $(RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(RESULTS)/6_final.gds
+HANDOFF_NETLIST ?= $(RESULTS)/6_final.v
+HANDOFF_SPEF_DIR ?= $(CURDIR)/build/signoff/longclaw_gtc/parasitics
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES = func shift
+HANDOFF_VIEWS = $(HANDOFF)/longclaw_gtc.gds $(HANDOFF)/longclaw_gtc.lef $(HANDOFF)/longclaw_gtc.v $(HANDOFF)/longclaw_gtc.pins \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/longclaw_gtc_$(corner).lib $(HANDOFF)/longclaw_gtc_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/longclaw_gtc_$(mode).sdc)
+handoff: $(HANDOFF_VIEWS)
+
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+MACRO_LIBS = $(foreach sram,$(SRAMS),$(BUILD)/macros/$(sram).lib)
+TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_DIR)/$(corner).spef)
+HANDOFF_TCL = flow/handoff_parasitics.tcl /opt/signoff/sdc.tcl
+
+# Each released view names its database (flow variant, file and SHA-256) and the commit of its RTL.
+HANDOFF_SOURCE = $(lastword $(subst /, ,$(dir $(HANDOFF_ODB))))/$(notdir $(HANDOFF_ODB)) sha256 $$(sha256sum $(HANDOFF_ODB) | cut -c1-12), \
+  RTL of commit $$(git log -1 --format=%h -- rtl)
+
+$(STAMPS)/handoff_gds.in: FORCE $(HANDOFF_GDS)
+	$(call hash,$@,$(HANDOFF_GDS))
+$(HANDOFF)/longclaw_gtc.gds: $(STAMPS)/handoff_gds.in
+	@mkdir -p $(HANDOFF)
+	cp $(HANDOFF_GDS) $@
+
+$(STAMPS)/handoff_netlist.in: FORCE $(HANDOFF_NETLIST)
+	$(call hash,$@,$(HANDOFF_NETLIST))
+$(HANDOFF)/longclaw_gtc.v: $(STAMPS)/handoff_netlist.in
+	@mkdir -p $(HANDOFF)
+	cp $(HANDOFF_NETLIST) $@
+
+$(HANDOFF)/longclaw_gtc.pins: constraints/longclaw_gtc.pins
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(STAMPS)/handoff_spef_%.in: FORCE $(HANDOFF_SPEF_DIR)/%.spef
+	$(call hash,$@,$(HANDOFF_SPEF_DIR)/$*.spef)
+$(HANDOFF)/longclaw_gtc_%.spef: $(STAMPS)/handoff_spef_%.in
+	@mkdir -p $(HANDOFF)
+	cp $(HANDOFF_SPEF_DIR)/$*.spef $@
+
+# Abstract LEF, written only once its pins pass the pin-order check
+$(STAMPS)/handoff_lef.in: FORCE $(HANDOFF_ODB)
+	$(call hash,$@,$(HANDOFF_ODB) flow/handoff_lef.tcl scripts/check_pin_order.tcl constraints/longclaw_gtc.pins $(TECH_LEF))
+$(HANDOFF)/longclaw_gtc.lef: $(STAMPS)/handoff_lef.in
+	@mkdir -p $(HANDOFF)
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_LEF=$@.new openroad -no_splash -threads 1 -exit flow/handoff_lef.tcl > $(HANDOFF)/lef.log
+	sed -i "1i # Abstract of longclaw_gtc, written by make handoff (flow/handoff_lef.tcl) from $(HANDOFF_SOURCE)" $@.new
+	CHECK_PIN_ORDER=constraints/longclaw_gtc.pins CHECK_TECH_LEF=$(TECH_LEF) CHECK_LEF=$@.new \
+	  openroad -no_splash -threads 1 -exit scripts/check_pin_order.tcl > $(HANDOFF)/pin_order.log
+	mv $@.new $@
+
+# Liberty timing model of the func mode, one openroad session for each corner
+$(STAMPS)/handoff_lib_%.in: FORCE $(HANDOFF_ODB) $(HANDOFF_SPEF_DIR)/%.spef $(MACRO_LIBS)
+	$(call hash,$@,$(HANDOFF_ODB) $(HANDOFF_SPEF_DIR)/$*.spef $(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(MACRO_LIBS) \
+	  constraints/longclaw_gtc_func.sdc flow/handoff_model.tcl $(HANDOFF_TCL))
+$(HANDOFF)/longclaw_gtc_%.lib: $(STAMPS)/handoff_lib_%.in
+	@mkdir -p $(HANDOFF)
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$*.spef \
+	  HANDOFF_CELL_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib HANDOFF_MACRO_LIBS="$(MACRO_LIBS)" \
+	  HANDOFF_SDC=constraints/longclaw_gtc_func.sdc HANDOFF_LIB=$@.new \
+	  openroad -no_splash -threads 1 -exit flow/handoff_model.tcl > $(HANDOFF)/model_$*.log
+	note="Timing model of longclaw_gtc at $*, func mode, written by make handoff (flow/handoff_model.tcl) from $(HANDOFF_SOURCE)"; \
+	  sed -i "0,/^  comment *: \"\";$$/s||  comment : \"$$note\";|" $@.new
+	grep -q '^  comment : "Timing model' $@.new
+	mv $@.new $@
+
+# Constraints of each mode with every figure resolved, from one session holding all three corners
+$(STAMPS)/handoff_sdc_%.in: FORCE $(HANDOFF_ODB) $(HANDOFF_SPEFS) $(MACRO_LIBS)
+	$(call hash,$@,$(HANDOFF_ODB) $(HANDOFF_SPEFS) $(MACRO_LIBS) constraints/longclaw_gtc_$*.sdc flow/handoff_sdc.tcl $(HANDOFF_TCL) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib))
+$(HANDOFF)/longclaw_gtc_%.sdc: $(STAMPS)/handoff_sdc_%.in
+	@mkdir -p $(HANDOFF)
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MACRO_LIBS="$(MACRO_LIBS)" \
+	  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_CELL_LIB_$(corner)=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib \
+	  HANDOFF_SPEF_$(corner)=$(HANDOFF_SPEF_DIR)/$(corner).spef) \
+	  HANDOFF_SDC=constraints/longclaw_gtc_$*.sdc HANDOFF_OUT=$@.new \
+	  openroad -no_splash -threads 1 -exit flow/handoff_sdc.tcl > $(HANDOFF)/sdc_$*.log
+	mv $@.new $@
+
+# Released views: the abstract and the timing models, committed in views/ and compared by the rebuilt check
+release-views: $(HANDOFF)/longclaw_gtc.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/longclaw_gtc_$(corner).lib)
+	@mkdir -p views
+	cp $^ views/
 
 # IHP REFERENCE
 IHP_INPUTS = $(RTL) $(wildcard rtl/kit/ihp/*.sv) constraints/longclaw_gtc_ihp_func.sdc flow/config_ihp.mk
