@@ -14,7 +14,9 @@ foreach object [concat [$block getNets] [$block getInsts]] {
 proc read_extraction {corner spef} {
   # The extraction writes | as its divider, and the flat names keep their / as plain characters.
   sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-  read_spef -name $corner -corner $corner $spef
+  # Parasitics read under a -name of their own stay apart from the corner and time nothing, so they are read under
+  # the corner alone and take its name.
+  read_spef -corner $corner $spef
   sta::set_path_divider /
 
   # Every net with a load must carry its parasitics, or the model would time estimated wires. Drivers that the

@@ -34,6 +34,16 @@ name = ["u_reassembly/g_bank*.u_bank/u_sram/addr*", "u_reassembly/g_bank*.u_bank
         "u_port_table/u_memory/u_sram/addr*", "u_port_table/u_memory/u_sram/wmask0*"]
 reason = "the SRAM views set a 0.04 ns slew limit on address and mask pins that no cell meets; these pins are held to the SDC's 0.75 ns"
 
+# RELEASED VIEWS
+# Committed by make release-views; make handoff rebuilds them from the final database and the sign-off extraction.
+[[rebuilt]]
+committed = "views/longclaw_gtc.lef"
+built = "build/handoff/longclaw_gtc.lef"
+
+[[rebuilt]]
+committed = "views/longclaw_gtc_*.lib"
+built = "build/handoff/longclaw_gtc_*.lib"
+
 # RESETS
 [[crossing]]
 scheme = "other"
