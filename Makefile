@@ -8,7 +8,7 @@ RTL ?= $(wildcard $(CURDIR)/rtl/*.sv)
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) RTL="$(RTL)"
 ORFS_IHP = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config_ihp.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) RTL="$(RTL)"
 
-.PHONY: all check signoff synth floorplan global-place place cts route final eco ihp-synth views handoff release-views FORCE
+.PHONY: all check signoff synth floorplan global-place place cts route final eco ihp-synth ihp-summary views handoff release-views FORCE
 .SECONDARY:
 all: place
 
@@ -268,3 +268,27 @@ $(STAMPS)/ihp-synth.done: $(STAMPS)/ihp-synth.in
 	$(ORFS_IHP) synth
 	@touch $@
 ihp-synth: $(STAMPS)/ihp-synth.done
+
+# Summary of the IHP reference for runs/ihp.rst: cells and area by unit, macros, a mapping check (no yosys-internal
+# cell left, every cell a Liberty cell or one of the eight macros), early timing at the slow corner, and the sign-off
+# checks that need no layout
+IHP_RESULTS = $(BUILD)/results/ihp-sg13g2/longclaw_gtc/base
+IHP_CELL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+IHP_SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+IHP_SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+IHP_SUMMARY = $(CURDIR)/build/ihp
+ihp-summary: $(STAMPS)/ihp-synth.done
+	@mkdir -p $(IHP_SUMMARY)
+	yosys -q -l $(IHP_SUMMARY)/mapped.log -p "read_liberty -lib $(IHP_CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib; \
+	  $(foreach sram,$(IHP_SRAMS),read_liberty -lib $(IHP_SRAM_LIBS)/$(sram)_typ_1p20V_25C.lib;) \
+	  read_verilog $(IHP_RESULTS)/1_2_yosys.v; hierarchy -check -top longclaw_gtc; select -assert-none t:\$$*; \
+	  select -assert-count 6 t:RM_IHPSG13_2P_512x32_c2_bm_bist; select -assert-count 1 t:RM_IHPSG13_2P_256x32_c2_bm_bist; \
+	  select -assert-count 1 t:RM_IHPSG13_1P_512x16_c2_bm_bist"
+	IHP_CELL_LIB=$(IHP_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  IHP_MACRO_LIBS="$(foreach sram,$(IHP_SRAMS),$(IHP_SRAM_LIBS)/$(sram)_slow_1p08V_125C.lib)" \
+	  IHP_NETLIST=$(IHP_RESULTS)/1_2_yosys.v IHP_SDC=constraints/longclaw_gtc_ihp_func.sdc \
+	  sta -no_splash -exit scripts/ihp_timing.tcl > $(IHP_SUMMARY)/timing.log
+	signoff run signoff/longclaw_gtc_ihp.toml -j $(NUM_CORES) --only lock,design,size,bench,gatesim --out build/so_ihp
+	signoff run signoff/longclaw_gtc_ihp.toml -j $(NUM_CORES) --early $(IHP_RESULTS)/1_2_yosys.v --out build/so_ihp_early
+	python3 scripts/ihp_summary.py $(BUILD)/reports/ihp-sg13g2/longclaw_gtc/base/synth_stat.txt $(IHP_SUMMARY)/timing.log \
+	  build/so_ihp/report.json build/so_ihp_early/report.json $$(git log -1 --format=%h -- rtl) > $(IHP_SUMMARY)/summary.rst

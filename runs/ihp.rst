@@ -54,3 +54,127 @@ netlist are those of 70212bf), 4 threads.
    * - early: lock, sdc, constrained, exceptions
      - pass (29,852 timed endpoints, 6 exceptions)
 
+
+Reference summary at commit 70212bf
+-----------------------------------
+
+Run: ``make ihp-synth NUM_CORES=2`` (3 min 30 s), then ``make ihp-summary
+NUM_CORES=2`` (9 min 48 s), which runs the mapping check, the early timing of
+``scripts/ihp_timing.tcl``, ``signoff run signoff/longclaw_gtc_ihp.toml --only
+lock,design,size,bench,gatesim --out build/so_ihp`` and ``--early`` on the
+netlist (``build/so_ihp_early``), and writes these tables into
+``build/ihp/summary.rst`` with ``scripts/ihp_summary.py``. The RTL is that of
+commit 70212bf, the RTL of layout 1. After an RTL change the same target gives
+the new figures.
+
+The netlist has 107,769 cells and 2,770,672 um2, of which 23% is sequential.
+signoff counts 107,761 cells without the eight macros (synth_cells), and
+94,214 without buffers and ties against the ceiling of 216,000. Cells and area
+by unit, with each unit's submodules and macros in it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - area (um2)
+   * - ``u_keystream`` (seven AES round units)
+     - 55,743
+     - 740,002
+   * - ``u_fec``
+     - 19,523
+     - 382,858
+   * - ``u_reassembly`` (six pool banks)
+     - 13,414
+     - 1,222,697
+   * - ``u_regs``
+     - 6,797
+     - 115,635
+   * - ``u_delineator``
+     - 5,058
+     - 96,936
+   * - ``u_pcbd``
+     - 2,230
+     - 46,524
+   * - ``u_ploam_fifo``
+     - 2,144
+     - 64,836
+   * - ``u_frame_sync``
+     - 1,141
+     - 20,944
+   * - ``u_bip_check``
+     - 524
+     - 6,448
+   * - ``u_axi``
+     - 450
+     - 11,532
+   * - ``u_alloc_filter``
+     - 421
+     - 8,649
+   * - ``u_descrambler``
+     - 181
+     - 4,286
+   * - ``u_port_table`` (Port-ID table)
+     - 126
+     - 49,014
+   * - ``u_core_reset``, ``u_cfg_reset``, top level
+     - 17
+     - 311
+   * - total
+     - 107,769
+     - 2,770,672
+
+Macros: six ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (page pool), one
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` (FEC delay) and one
+``RM_IHPSG13_1P_512x16_c2_bm_bist`` (Port-ID table).
+
+Nothing is left unmapped. Yosys reads the netlist against the sg13g2 Liberty
+and the three SRAM views as black boxes. ``hierarchy -check`` stops on any
+cell type that neither the netlist nor a Liberty file defines, ``select
+-assert-none t:$*`` on any of Yosys's own internal cells (gates, flops or
+memories), and three ``select -assert-count`` on the macro counts above. All
+pass. With one instance changed to Yosys's ``$_XOR_`` in a copy of the
+netlist, the check stops with ``Module `\$_XOR_' referenced in module ... is
+not part of the design``. signoff's size check agrees (0 cell types with no
+Liberty and no macro entry).
+
+Early timing, at slow_1p08V_125C with the func SDC, ideal clocks and no wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path group
+     - worst setup slack (ns)
+   * - clk_core
+     - -19.499
+   * - clk_core, endpoints whose worst path does not start at the reset
+       synchronizer
+     - +4.702 (``u_reassembly/u_stream/read_slot[0]`` to ``gem_tdata[13]``)
+   * - clk_cfg
+     - +10.422
+   * - asynchronous (recovery)
+     - -20.257
+
+All 1,820 failing endpoints start at a reset synchronizer. Synthesis leaves
+the core reset as one ``sg13g2_mux2_1`` (the test-mode bypass) that drives
+every reset pin of the domain and ``u_regs/core_ready``, 25.9 ns at the slow
+corner, and placement
+would buffer that net. The rest of the logic meets the budgets with 4.7 ns on
+clk_core. These figures have no wires and an unbuffered netlist, so they are
+estimates of logic depth only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size
+     - pass
+   * - bench on the RTL with the IHP wrappers
+     - 16 of 16 items (12 runs), line rate 2.4883 Gbps
+   * - gatesim on the synthesized netlist
+     - 12 of 12 runs pass from three random starts and from all ones
+   * - gatesim on the final netlist
+     - open: the reference is not laid out (pending row)
+   * - early: lock, sdc, constrained, exceptions
+     - pass (21, 19 and 3 items; 29,852 timed endpoints, 6 exceptions)

@@ -95,15 +95,20 @@ each with its figure, are listed in signoff/pending. The main ones:
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configurations, locked limits, pending list |
 | runs/ | run table, run records, pictures and report excerpts |
+| views/ | released abstract LEF and timing models, written by `make handoff` |
 
 ## Use
 
 The test command is `make check`: the testbench, coverage and mutants through
 `signoff`, the flow through global placement on both kits, early sign-off and
 the floorplan and scan checks. `make place` runs the flow through detailed
-placement, `make final` through GDS with the routed picture and the congestion
-map, and `make signoff` builds every level from the checkout, runs `signoff`
-on the block (whole, recorded) and on the IHP netlist, and then the project's
+placement, and `make final` through GDS with the routed picture and the
+congestion map. `make handoff` writes the hand-off views into build/handoff
+(GDS, abstract, timing models at three corners, netlist, SPEF and a
+stand-alone SDC for each mode, see doc/integration.rst), and `make
+ihp-summary` writes the figures of runs/ihp.rst. `make signoff` builds every
+level from the checkout and the hand-off views, runs `signoff` on the block
+(whole, recorded) and on the IHP netlist, and then the project's
 own checks (scripts/signoff.sh): scan shift, four-state reset, strobe latency,
 floorplan, pins and utilization, placement, and the clock-tree report at every
 corner and mode. `tb/run.sh` runs the testbench alone. `build/` is a working
