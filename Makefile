@@ -166,7 +166,7 @@ signoff: final ihp-synth $(STAMPS)/parasitics.done
 $(STAMPS)/parasitics.in: FORCE
 	$(call hash,$@,$(RESULTS)/6_final.odb)
 $(STAMPS)/parasitics.done: $(STAMPS)/parasitics.in
-	signoff run signoff/longclaw_gtc.toml --only parasitics --out build/signoff/longclaw_gtc
+	signoff run signoff/longclaw_gtc.toml -j $(NUM_CORES) --only parasitics --out build/signoff/longclaw_gtc
 	@touch $@
 
 # HAND-OFF VIEWS
@@ -186,7 +186,7 @@ handoff: $(HANDOFF_VIEWS)
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 MACRO_LIBS = $(foreach sram,$(SRAMS),$(BUILD)/macros/$(sram).lib)
 TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
-HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_DIR)/$(corner).spef)
+HANDOFF_SPEF_STAMPS = $(foreach corner,$(HANDOFF_CORNERS),$(STAMPS)/handoff_spef_$(corner).in)
 HANDOFF_TCL = flow/handoff_parasitics.tcl /opt/signoff/sdc.tcl
 
 # Each released view names its database (flow variant, file and SHA-256) and the commit of its RTL.
@@ -209,11 +209,15 @@ $(HANDOFF)/longclaw_gtc.pins: constraints/longclaw_gtc.pins
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(STAMPS)/handoff_spef_%.in: FORCE $(HANDOFF_SPEF_DIR)/%.spef
-	$(call hash,$@,$(HANDOFF_SPEF_DIR)/$*.spef)
-$(HANDOFF)/longclaw_gtc_%.spef: $(STAMPS)/handoff_spef_%.in
+# Every extraction writes its own *DATE line, so the hash leaves that line out.
+$(STAMPS)/handoff_spef_%.in: FORCE
+	@mkdir -p $(STAMPS)
+	@test -f $(HANDOFF_SPEF_DIR)/$*.spef || { echo "$(HANDOFF_SPEF_DIR)/$*.spef is missing: extract the layout first"; exit 1; }
+	@(echo $(HANDOFF_SPEF_DIR)/$*.spef; sed '/^\*DATE /d' $(HANDOFF_SPEF_DIR)/$*.spef | sha256sum) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(HANDOFF)/longclaw_gtc_%.spef: $(HANDOFF_SPEF_DIR)/%.spef
 	@mkdir -p $(HANDOFF)
-	cp $(HANDOFF_SPEF_DIR)/$*.spef $@
+	cp -p $< $@
 
 # Abstract LEF, written only once its pins pass the pin-order check
 $(STAMPS)/handoff_lef.in: FORCE $(HANDOFF_ODB)
@@ -227,8 +231,8 @@ $(HANDOFF)/longclaw_gtc.lef: $(STAMPS)/handoff_lef.in
 	mv $@.new $@
 
 # Liberty timing model of the func mode, one openroad session for each corner
-$(STAMPS)/handoff_lib_%.in: FORCE $(HANDOFF_ODB) $(HANDOFF_SPEF_DIR)/%.spef $(MACRO_LIBS)
-	$(call hash,$@,$(HANDOFF_ODB) $(HANDOFF_SPEF_DIR)/$*.spef $(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(MACRO_LIBS) \
+$(STAMPS)/handoff_lib_%.in: FORCE $(HANDOFF_ODB) $(STAMPS)/handoff_spef_%.in $(MACRO_LIBS)
+	$(call hash,$@,$(HANDOFF_ODB) $(STAMPS)/handoff_spef_$*.in $(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(MACRO_LIBS) \
 	  constraints/longclaw_gtc_func.sdc flow/handoff_model.tcl $(HANDOFF_TCL))
 $(HANDOFF)/longclaw_gtc_%.lib: $(STAMPS)/handoff_lib_%.in
 	@mkdir -p $(HANDOFF)
@@ -242,8 +246,8 @@ $(HANDOFF)/longclaw_gtc_%.lib: $(STAMPS)/handoff_lib_%.in
 	mv $@.new $@
 
 # Constraints of each mode with every figure resolved, from one session holding all three corners
-$(STAMPS)/handoff_sdc_%.in: FORCE $(HANDOFF_ODB) $(HANDOFF_SPEFS) $(MACRO_LIBS)
-	$(call hash,$@,$(HANDOFF_ODB) $(HANDOFF_SPEFS) $(MACRO_LIBS) constraints/longclaw_gtc_$*.sdc flow/handoff_sdc.tcl $(HANDOFF_TCL) \
+$(STAMPS)/handoff_sdc_%.in: FORCE $(HANDOFF_ODB) $(HANDOFF_SPEF_STAMPS) $(MACRO_LIBS)
+	$(call hash,$@,$(HANDOFF_ODB) $(HANDOFF_SPEF_STAMPS) $(MACRO_LIBS) constraints/longclaw_gtc_$*.sdc flow/handoff_sdc.tcl $(HANDOFF_TCL) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib))
 $(HANDOFF)/longclaw_gtc_%.sdc: $(STAMPS)/handoff_sdc_%.in
 	@mkdir -p $(HANDOFF)

@@ -71,6 +71,17 @@ no helper script, the func SDC gave a worst setup slack of -1.22 ns against
 sign-off's -1.291 ns, because the netlist leaves out the 1,883 antenna diodes
 and 472 drivers are then only partly annotated.
 
+Extraction
+----------
+
+``make signoff`` extracts the final database with ``signoff run ... --only
+parasitics`` before it builds the views. On layout 1 that took 10 min 19 s
+with 2 threads and gave the same SPEF as the sign-off run of layout 1, apart
+from the ``*DATE`` line. The hash of each SPEF therefore leaves that line out,
+and a new extraction of an unchanged layout rebuilds no model. signoff refuses
+an ``--out`` folder holding files it did not write, so copied parasitics must
+be removed before the first extraction there.
+
 Checks seen to fail
 -------------------
 
