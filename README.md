@@ -31,7 +31,7 @@ Layout figures are from the first routed layout and its whole sign-off run
 | line and branch coverage | 90% | 99.9% of lines, 99.6% of branches | runs/layout_1.rst, CI |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | runs/ihp.rst |
 | synthesized cells, sky130 | at most 82,000 logic cells (planned 41,000) | 86,159 with 5,870 buffers and ties (80,289 logic) | runs/synthesis.rst |
-| synthesized cells, IHP | at most 115,000 | 107,769 | runs/ihp.rst |
+| synthesized cells, IHP | at most 216,000 | 107,769 (94,214 without buffers and ties) | runs/ihp.rst |
 | utilization at the floorplan, (cells + macros) / core | 45% | 45.0%; 49.2% in the routed layout | scripts/check_floorplan.tcl |
 | outline | height to width about 1.6 | core 2.05 x 3.29 mm (1.60), die 2.07 x 3.31 mm | runs/place_5.rst |
 | setup, func, ss_100C_1v60 | 0 or better | -1.291 ns, 613 endpoints | runs/layout_1.rst |
