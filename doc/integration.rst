@@ -262,28 +262,85 @@ are not in the chains, but their read-capture flops are.
      - clk_core
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
-     - clk_cfg
+     - clk_core, then clk_cfg after the lock-up latch
 
 - In shift, ``scan_en`` and ``test_mode`` are high and both clocks run at
   50 ns with aligned edges. ``scan_en`` forces every clock gate on.
 - ``test_mode`` bypasses the reset synchronizers, so both reset ports then
   drive the flops' reset pins directly and must be held high while shifting.
-- No chain crosses clocks, so the chains need no lockup latch. Their lengths
-  differ, since clk_cfg has far fewer flops than clk_core.
+- Chain 7 takes the last clk_core flops and then every clk_cfg flop through
+  one lock-up latch, so the eight chains hold 1,620 or 1,621 flops each.
 - Only the func and shift modes are timed. Capture with ``test_mode`` high and
   ``scan_en`` low is not a constrained mode.
-- In layout 1, ``rst_core_n`` misses removal and hold in the shift mode,
-  because the shift constraints give it a minimum input delay of 0 and the
-  bypass reaches the reset pins without the synchronizer. Until that is
-  closed, the tester should change ``rst_core_n`` only while both clocks are
-  stopped.
+- The tester drives the reset ports on the clock edge in shift (minimum
+  input delay 0). A delay cell behind each reset port's input buffer covers
+  removal and hold on the bypass path (see the specification).
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views to views/: the GDS, an abstract LEF, the
-netlist, the SPEF, the SDC and one Liberty model for each of ss_100C_1v60,
-tt_025C_1v80 and ff_n40C_1v95, all for the func mode.
+``make handoff`` writes the views into ``build/handoff`` from the final
+database and the sign-off extraction (``signoff run`` puts it in
+``build/signoff/longclaw_gtc/parasitics``). The abstract and the three timing
+models are also committed in ``views/`` (``make release-views``), and every
+sign-off run compares them with the ones it rebuilt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - made from
+   * - layout
+     - ``longclaw_gtc.gds``
+     - copy of the flow's GDS
+   * - abstract
+     - ``longclaw_gtc.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, so met1 to met5 are
+       blocked over the whole block
+   * - timing models
+     - ``longclaw_gtc_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``,
+       ``_ff_n40C_1v95.lib``
+     - ``write_timing_model`` in func mode, one session a corner, on the
+       extracted layout
+   * - gate netlist
+     - ``longclaw_gtc.v``
+     - copy of the flow's final netlist
+   * - parasitics
+     - ``longclaw_gtc_<corner>.spef``
+     - copy of the sign-off extraction
+   * - constraints
+     - ``longclaw_gtc_func.sdc``, ``longclaw_gtc_shift.sdc``
+     - the mode's SDC as read on the extracted layout with all three corners,
+       written back by ``write_sdc``
+   * - pin order
+     - ``longclaw_gtc.pins``
+     - copy of ``constraints/longclaw_gtc.pins``
+
+The make variables ``HANDOFF_ODB``, ``HANDOFF_GDS``, ``HANDOFF_NETLIST`` and
+``HANDOFF_SPEF_DIR`` name the sources, so that an ECO variant can be handed
+off by pointing them at its results. A view is rebuilt when the hash of one of
+its inputs changes. The abstract is kept only if its signal pins lie on the
+east and north edges in the order of the pin-order file
+(``scripts/check_pin_order.tcl``), and a model only if every net with a load
+has parasitics in the extraction.
+
+Points to note when reading the views:
+
+- The timing models are written with no driving cell on ``clk_core`` and
+  ``clk_cfg``, because ``write_timing_model`` would add the driving cell's delay
+  to every arc. The SoC's own clock buffers stand in its place. Every other
+  input keeps its sky130_fd_sc_hd__buf_4.
+- The models carry each clock's insertion delay as min and max clock tree
+  paths. The SoC balances its clk_core and clk_cfg branches with these figures.
+- The hand-off SDC needs no helper script. Port budgets count from one
+  register clock pin of each clock (``-reference_pin``), the one nearest the
+  mean arrival at every corner, as the sign-off constraints pick it.
+- The final netlist leaves out the antenna diodes, which the extraction
+  contains, so a flat session that reads the netlist and the SPEF reports
+  their nets as partly annotated.
+- The SRAMs have typical-only Liberty views, so every model arc through a
+  macro is an estimate.
 
 - Time setup with the ss model and hold with the ss and ff models, each corner
   in an analysis of its own.

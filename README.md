@@ -31,7 +31,7 @@ Layout figures are from the first routed layout and its whole sign-off run
 | line and branch coverage | 90% | 99.9% of lines, 99.6% of branches | runs/layout_1.rst, CI |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | runs/ihp.rst |
 | synthesized cells, sky130 | at most 82,000 logic cells (planned 41,000) | 86,159 with 5,870 buffers and ties (80,289 logic) | runs/synthesis.rst |
-| synthesized cells, IHP | at most 115,000 | 107,769 | runs/ihp.rst |
+| synthesized cells, IHP | at most 216,000 | 107,769 (94,214 without buffers and ties) | runs/ihp.rst |
 | utilization at the floorplan, (cells + macros) / core | 45% | 45.0%; 49.2% in the routed layout | scripts/check_floorplan.tcl |
 | outline | height to width about 1.6 | core 2.05 x 3.29 mm (1.60), die 2.07 x 3.31 mm | runs/place_5.rst |
 | setup, func, ss_100C_1v60 | 0 or better | -1.291 ns, 613 endpoints | runs/layout_1.rst |
@@ -93,15 +93,20 @@ each with its figure, are listed in signoff/pending. The main ones:
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configurations, locked limits, pending list |
 | runs/ | run table, run records, pictures and report excerpts |
+| views/ | released abstract LEF and timing models, written by `make handoff` |
 
 ## Use
 
 The test command is `make check`: the testbench, coverage and mutants through
 `signoff`, the flow through global placement on both kits, early sign-off and
 the floorplan and scan checks. `make place` runs the flow through detailed
-placement, `make final` through GDS with the routed picture and the congestion
-map, and `make signoff` builds every level from the checkout, runs `signoff`
-on the block (whole, recorded) and on the IHP netlist, and then the project's
+placement, and `make final` through GDS with the routed picture and the
+congestion map. `make handoff` writes the hand-off views into build/handoff
+(GDS, abstract, timing models at three corners, netlist, SPEF and a
+stand-alone SDC for each mode, see doc/integration.rst), and `make
+ihp-summary` writes the figures of runs/ihp.rst. `make signoff` builds every
+level from the checkout and the hand-off views, runs `signoff` on the block
+(whole, recorded) and on the IHP netlist, and then the project's
 own checks (scripts/signoff.sh): scan shift, four-state reset, strobe latency,
 floorplan, pins and utilization, placement, and the clock-tree report at every
 corner and mode. `tb/run.sh` runs the testbench alone. `build/` is a working
