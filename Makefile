@@ -119,22 +119,38 @@ $(STAMPS)/final.done: $(STAMPS)/final.in
 	@touch $@
 
 # ECO
-# Slew, capacitance and timing repair of the routed layout on the sign-off command's extraction (flow/eco.tcl),
-# written as the flow variant eco, then the flow's final report and GDS for it. Not yet part of make signoff: its
-# final report stops on VDD connectivity (runs/layout_1.rst).
+# Slew, capacitance and timing repair of the routed layout on the sign-off command's extraction of it
+# (flow/eco_repair.tcl), detailed route, antennas and fill (flow/eco_route.tcl), written as the flow variant eco,
+# then the flow's final report and GDS for it. The thread count is fixed, so that a rerun routes alike.
+ECO_THREADS = 4
 ECO_RESULTS = $(BUILD)/results/sky130hd/longclaw_gtc/eco
 ECO_PARASITICS = $(CURDIR)/build/signoff/base_parasitics
-$(STAMPS)/eco.in: FORCE $(STAMPS)/final.out
-	$(call hash,$@,$(STAMPS)/final.out flow/eco.tcl)
-$(STAMPS)/eco.done: $(STAMPS)/eco.in
-	signoff run signoff/longclaw_gtc.toml --only parasitics --out $(ECO_PARASITICS)
+ECO_SPEF = $(ECO_PARASITICS)/parasitics/ss_100C_1v60.spef $(ECO_PARASITICS)/parasitics/ff_n40C_1v95.spef
+ORFS_ECO = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(ECO_THREADS) \
+  RTL="$(RTL)" FLOW_VARIANT=eco ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics
+
+$(ECO_SPEF) &: $(STAMPS)/final.out
+	signoff run signoff/longclaw_gtc.toml -D variant=base --only parasitics --out $(ECO_PARASITICS)
+
+$(STAMPS)/eco_repair.in: FORCE $(STAMPS)/final.out $(ECO_SPEF)
+	@mkdir -p $(STAMPS)
+	@echo "ECO_THREADS = $(ECO_THREADS)" > $(STAMPS)/eco.settings
+	$(call hash,$@,$(STAMPS)/final.out $(ECO_SPEF) $(STAMPS)/eco.settings flow/eco_repair.tcl flow/padding.tcl)
+$(STAMPS)/eco_repair.done: $(STAMPS)/eco_repair.in
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
-	ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_eco
-	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_repair
 	@touch $@
-eco: $(STAMPS)/eco.done
+$(STAMPS)/eco_repair.out: $(STAMPS)/eco_repair.done
+	$(call hash,$@,$(ECO_RESULTS)/6_eco_grt.odb)
+
+$(STAMPS)/eco_route.in: FORCE $(STAMPS)/eco_repair.out
+	$(call hash,$@,$(STAMPS)/eco_repair.out $(STAMPS)/eco.settings flow/eco_route.tcl flow/padding.tcl)
+$(STAMPS)/eco_route.done: $(STAMPS)/eco_route.in
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
+	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
+	@touch $@
+eco: $(STAMPS)/eco_route.done
 
 # Congestion map of the global route and a picture of the routed layout
 $(BUILD)/congestion.png: $(STAMPS)/route.out flow/congestion_map.tcl flow/congestion_map.py
@@ -156,8 +172,9 @@ redo-%:
 	$(MAKE) $*
 
 # SIGN-OFF
-# Every level from this checkout to GDS and the IHP netlist, then the signoff command and the project's own checks.
-signoff: final ihp-synth
+# Every level from this checkout to GDS, the ECO on the routed layout and the IHP netlist, then the signoff command
+# and the project's own checks.
+signoff: final eco ihp-synth
 	NUM_CORES=$(NUM_CORES) sh scripts/signoff.sh
 
 # IHP REFERENCE
