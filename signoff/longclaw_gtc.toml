@@ -3,10 +3,14 @@ design = "designs/longclaw_gtc.json"
 patience = 6
 related_clocks = [["clk_core", "clk_cfg"]]
 
+# The layout that is signed off is the ECO's. The ECO stage extracts the routed layout with -D variant=base.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/sky130hd/longclaw_gtc/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/longclaw_gtc/base/6_final.odb"
-gds = "build/flow/results/sky130hd/longclaw_gtc/base/6_final.gds"
+odb = "build/flow/results/sky130hd/longclaw_gtc/$variant/6_final.odb"
+gds = "build/flow/results/sky130hd/longclaw_gtc/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
