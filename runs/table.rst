@@ -81,3 +81,12 @@ reached.
      - not run
      - 1,141,559
      - place_5.rst
+   * - ECO 1 on layout 1 (sign-off extraction)
+     - GDS
+     - -6.218
+     - -1134.0
+     - +0.077
+     - not measured
+     - 0
+     - 1,234,325
+     - eco_1.rst

@@ -20,7 +20,9 @@ block is flat, so flat timing is signoff's own timing check.
 ## Targets and results
 
 Layout figures are from the first routed layout and its whole sign-off run
-(runs/layout_1.rst, recorded in runs/signoff.csv).
+(runs/layout_1.rst, recorded in runs/signoff.csv). Setup, slew, capacitance
+and antennas are from the ECO on that layout, which sign-off now reads
+(runs/eco_1.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -34,14 +36,14 @@ Layout figures are from the first routed layout and its whole sign-off run
 | synthesized cells, IHP | at most 115,000 | 107,769 | runs/ihp.rst |
 | utilization at the floorplan, (cells + macros) / core | 45% | 45.0%; 49.2% in the routed layout | scripts/check_floorplan.tcl |
 | outline | height to width about 1.6 | core 2.05 x 3.29 mm (1.60), die 2.07 x 3.31 mm | runs/place_5.rst |
-| setup, func, ss_100C_1v60 | 0 or better | -1.291 ns, 613 endpoints | runs/layout_1.rst |
+| setup, func, ss_100C_1v60 | 0 or better | -6.218 ns, 747 endpoints (-1.291 ns before the ECO) | runs/eco_1.rst |
 | hold, func, every corner | 0 or better | met | runs/layout_1.rst |
 | removal and hold, shift | 0 or better | -0.613 ns and -0.224 ns at ss, from rst_core_n | runs/layout_1.rst |
 | clock-pin slew at tt | at most 150 ps | 387 ps at 2 of 12,965 pins | runs/layout_1.rst |
 | routing, DRC, LVS, IR drop, power grid, placement, macros | clean | pass | runs/layout_1.rst |
-| slew and capacitance | Liberty and 0.75 ns | 6,656 pins over in slew and 55 in capacitance at ss | runs/layout_1.rst |
+| slew and capacitance | Liberty and 0.75 ns | 2,005 pins over in slew and 69 in capacitance at ss | runs/eco_1.rst |
 | power, workload | reported | 162.35 mW | runs/signoff.csv |
-| antenna | no violation | 64 nets | runs/layout_1.rst |
+| antenna | no violation | 6 nets | runs/eco_1.rst |
 | equivalence, final against synthesized netlist | proved | pass | runs/layout_1.rst |
 | clock-domain crossings | listed schemes | pass | runs/layout_1.rst |
 | frame strobe latency | at most 4 cycles, constant | 3 cycles at every bit offset and sync state (RTL) | scripts/strobe_latency.sh |
@@ -66,16 +68,14 @@ flow from synthesis to GDS with a designed floorplan, power grid, scan chains
 and clock trees, the IHP synthesis, and one whole sign-off run. Open items,
 each with its figure, are listed in signoff/pending. The main ones:
 
-- Setup at the slow corner misses by 1.29 ns on 613 endpoints. Routed wires
-  cost about 1.2 ns against the estimate after the tree, and no timing repair
-  ran after global routing because the stock repair was too slow on this block.
-  An ECO on the routed layout (`make eco`) repaired slew and most of setup but
-  stops in its final report on VDD connectivity, so it is not yet signed off.
-- Slew and capacitance fail on thousands of pins, for the same reason and
-  because the antenna diodes add load.
+- Setup at the slow corner missed by 1.29 ns on the routed layout. The ECO on
+  it (`make eco`, part of `make signoff`) now runs to GDS, but the nets that it
+  routes again take long detours, and setup reads -6.22 ns on 747 endpoints.
+- Slew and capacitance fail on 2,005 and 69 pins after the ECO, most of them
+  behind the same detoured nets.
 - In shift mode rst_core_n reaches the reset pins through the test-mode
   bypass with no minimum input delay, and misses removal and hold.
-- 64 nets break the antenna rule after one repair round.
+- 6 nets break the antenna rule after the ECO's repair round.
 - The design is about twice the planned 41,000 cells, because G.984.3 restarts
   the keystream at every GEM fragment and seven AES round units are needed for
   back-to-back one-byte fragments (doc/design_review.rst, second round, case 1).
