@@ -121,15 +121,19 @@ was -0.254 ns, but the sign-off extraction of the routed result reads
 
 The worst path runs through nets that the ECO routed again with far more
 wire than their pins need. ``u_keystream/unit_block[498]`` joins two pins
-that lie 1.7 um by 92 um apart, yet carries 389 fF at ss, about a hundred
+that lie 1.7 um by 92 um apart, yet carries 389 fF at ss, more than twenty
 times what that span should cost. The repeater ``u_keystream/wire11764``
 drives 655 fF over a pin box of 124 um by 348 um. Over the whole block, nets
-above 0.3 pF went from 20 to 45 and nets above 0.2 pF from 168 to 221. The
-cause of these detours is not found yet. Two candidates are the incremental
-global route under ``-allow_congestion``, whose guides for the rerouted nets
-were not inspected, and the locked cells, which leave the router fewer ways
-around the new buffers. The next step is to compare the guides and the routed
-length of these nets with their pin boxes at the end of each script.
+above 0.3 pF went from 20 to 45 and nets above 0.2 pF from 168 to 221.
+
+The detours come from the incremental global route. In ``6_eco_grt.odb``
+the 159 guides of ``u_keystream/net11762`` (the net of ``wire11764``) span
+1,159 um by 775 um, against the pins' 124 um by 348 um, so the detailed router
+only followed them. That route ran with ``-allow_congestion``, and its guides
+around the keystream were not inspected further. The next step is to report
+each rerouted net's guide span against its pin box at the end of
+``flow/eco_repair.tcl`` and stop on a large ratio, and to try the incremental
+route without ``-allow_congestion`` or with fewer nets taken off.
 
 Slew and capacitance fell from 6,656 to 2,005 pins and antennas from 64 to 6
 nets, while setup fell by about 4.9 ns. The sign-off configuration now reads
