@@ -29,8 +29,8 @@ proc cell_state {inst} {
 }
 
 # REPAIR
-# The platform's barred cells must be set again in this session: without them repair_timing sized a buffer up to a
-# probe cell, whose met5 shapes no rail reaches (PSM-0069 in the final report).
+# The platform's barred cells are set again here, because only the flow's own stage scripts set them. Without them
+# repair_timing sized a buffer up to a probe cell, whose VPWR is a met5 shape that no rail reaches (PSM-0069).
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 set before {}
