@@ -136,3 +136,12 @@ routing.
      - not run
      - not measured
      - scan_1.rst
+   * - ECO 1 on layout 1 (sign-off extraction)
+     - GDS
+     - -6.218
+     - -1134.0
+     - +0.077
+     - not measured
+     - 0
+     - 1,234,325
+     - eco_1.rst

@@ -4,6 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 threads=${NUM_CORES:-8}
+# Layout checks read the ECO's result, the layout that is signed off.
 results=build/flow/results/sky130hd/longclaw_gtc/base
 ihp_netlist=build/flow/results/ihp-sg13g2/longclaw_gtc/base/1_2_yosys.v
 out=build/signoff_checks

@@ -3,10 +3,15 @@ design = "designs/longclaw_gtc.json"
 patience = 6
 related_clocks = [["clk_core", "clk_cfg"]]
 
+# The layout that is signed off is the routed one (base). The ECO of runs/eco_1.rst detoured its rerouted nets and
+# lost 4.9 ns of setup, so it stays out until it is better; -D variant=eco signs its layout off instead.
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/sky130hd/longclaw_gtc/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/longclaw_gtc/base/6_final.odb"
-gds = "build/flow/results/sky130hd/longclaw_gtc/base/6_final.gds"
+odb = "build/flow/results/sky130hd/longclaw_gtc/$variant/6_final.odb"
+gds = "build/flow/results/sky130hd/longclaw_gtc/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
