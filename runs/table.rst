@@ -109,7 +109,7 @@ routing.
      - 0
      - 1,219,691
      - layout_1.rst
-   * - ECO 1 on layout 1
+   * - ECO trial on layout 1, before the barred cells were set
      - ECO routed, final report stopped (PSM-0069)
      - -0.254 (estimate on the extraction)
      - not recorded
@@ -145,3 +145,21 @@ routing.
      - 0
      - 1,234,325
      - eco_1.rst
+   * - placement 7, timing-driven global placement
+     - global placement (stopped)
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - not measured
+     - layout_2.rst
+   * - layout 2 (placement 8 settings on RTL 70212bf, ca88f07)
+     - GDS and sign-off
+     - -0.829
+     - -109.3
+     - +0.059 (shift met)
+     - 323
+     - 0
+     - 1,359,300
+     - layout_2.rst
