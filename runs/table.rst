@@ -154,7 +154,7 @@ routing.
      - not run
      - not measured
      - layout_2.rst
-   * - layout 2 (placement 8 settings on RTL 70212bf, ca88f07)
+   * - layout 2 (RTL 70212bf, flow of ca88f07)
      - GDS and sign-off
      - -0.829
      - -109.3
