@@ -28,7 +28,7 @@ names another run.
 | target | specification | measured | run |
 |---|---|---|---|
 | line rate, workload run | at least 2.488 Gbps | 2.4883 Gbps | layout 2 sign-off, runs/bench.rst |
-| testbench on the RTL, the synthesized and the final netlist | all pass | 16 of 16 bench items, gatesim from random starts and all ones | layout 2 sign-off |
+| testbench on the RTL, the synthesized and the final netlist | all pass | bench 16 of 16, gatesim 24 of 24 (both netlists, random starts and all ones) | layout 2 sign-off |
 | testbench on the IHP synthesized netlist | all pass | 12 of 12, from three random starts and all ones | runs/ihp.rst |
 | line and branch coverage | 90% | 99.9% of lines, 99.6% of branches | layout 2 sign-off, CI |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (six survivors with reasons) | runs/bench.rst |
