@@ -51,7 +51,7 @@ elif [ "$front" = yosys ]; then
   printf '(* blackbox *) module %s(%s); endmodule\n' \
     sky130_fd_sc_hd__sdlclkp_1 "output GCLK, input SCE, input GATE, input CLK" > "$build/blackboxes.v"
   yosys -q -l "$build/yosys.log" -p "read_verilog -lib ${models[*]} $build/blackboxes.v; \
-    read_slang --top longclaw_gtc $(echo $rtl/*.sv $rtl/kit/sky130/*.sv); write_verilog -noattr $build/rtl_elaborated.v" \
+    read_slang --top longclaw_gtc $(echo $rtl/*.sv $rtl/kit/sky130/*.sv); bwmuxmap; write_verilog -noattr $build/rtl_elaborated.v" \
     > /dev/null 2>&1 || fail "yosys could not elaborate the RTL (log in $build/yosys.log)"
 else
   design=("$rtl"/*.sv "$rtl"/kit/sky130/*.sv)

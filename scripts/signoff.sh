@@ -37,7 +37,8 @@ step signoff_ihp_early signoff run signoff/longclaw_gtc_ihp.toml -j $threads --e
 
 # OWN CHECKS
 step scan_shift bash scripts/scan_shift.sh $results/6_final.odb
-step fourstate_reset bash scripts/fourstate_reset.sh
+# Icarus 13 cannot elaborate the FEC solver's packed register arrays, so the RTL is elaborated by Yosys first.
+step fourstate_reset bash scripts/fourstate_reset.sh --yosys
 step strobe_latency bash scripts/strobe_latency.sh
 step strobe_latency_netlist env STROBE_NETLIST=$results/6_final.v bash scripts/strobe_latency.sh --netlist
 step floorplan env CHECK_ODB=$results/6_final.odb CHECK_REQUIRE_SCAN=1 openroad -exit scripts/check_floorplan.tcl
