@@ -163,3 +163,12 @@ routing.
      - 0
      - 1,359,300
      - layout_2.rst
+   * - layout 3 (RTL 42a2545, flow of 4afc6b0)
+     - GDS and sign-off
+     - -0.983
+     - -17.3
+     - -0.007 (1 endpoint at ff)
+     - 563
+     - 0
+     - 1,432,100
+     - layout_3.rst
