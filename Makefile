@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 6
+NUM_CORES ?= 8
 BUILD = $(CURDIR)/build/flow
 COMMA = ,
 STAMPS = $(BUILD)/stamps
@@ -119,11 +119,11 @@ $(STAMPS)/final.done: $(STAMPS)/final.in
 	@touch $@
 
 # ECO
-# Slew, capacitance and timing repair of the routed layout on the sign-off command's extraction of it
-# (flow/eco_repair.tcl), detailed route, antennas and fill (flow/eco_route.tcl), written as the flow variant eco,
-# then the flow's final report and GDS for it. The thread count is fixed, so that a rerun routes alike. It is not
-# part of make signoff: its reroute detoured nets and lost 4.9 ns of setup on layout 1 (runs/eco_1.rst).
-ECO_THREADS = 4
+# Clock leaf splits, slew, capacitance and timing repair of the routed layout on the sign-off command's extraction
+# of it (flow/eco_repair.tcl), detailed route, antennas and fill (flow/eco_route.tcl), written as the flow variant
+# eco, then the flow's final report and GDS for it. It is the last stage of make final and make signoff, and the
+# layout that signoff judges. The thread count is fixed, so that a rerun routes alike.
+ECO_THREADS = 8
 ECO_RESULTS = $(BUILD)/results/sky130hd/longclaw_gtc/eco
 ECO_PARASITICS = $(CURDIR)/build/signoff/base_parasitics
 ECO_SPEF = $(ECO_PARASITICS)/parasitics/ss_100C_1v60.spef $(ECO_PARASITICS)/parasitics/ff_n40C_1v95.spef
@@ -158,9 +158,9 @@ $(BUILD)/congestion.png: $(STAMPS)/route.out flow/congestion_map.tcl flow/conges
 	CONGESTION_ODB=$(RESULTS)/5_1_grt.odb CONGESTION_OUT=$(BUILD)/congestion PROJECT_DIR=$(CURDIR) \
 	  openroad -exit flow/congestion_map.tcl > $(BUILD)/congestion.log
 	python3 flow/congestion_map.py $(BUILD)/congestion $@
-$(BUILD)/routed.png: $(STAMPS)/final.out flow/picture_routed.py
-	klayout -zz -r flow/picture_routed.py -rd gds=$(RESULTS)/6_final.gds -rd png=$@
-final: $(BUILD)/congestion.png $(BUILD)/routed.png
+$(BUILD)/routed.png: $(STAMPS)/eco_route.done flow/picture_routed.py
+	klayout -zz -r flow/picture_routed.py -rd gds=$(ECO_RESULTS)/6_final.gds -rd png=$@
+final: $(STAMPS)/eco_route.done $(BUILD)/congestion.png $(BUILD)/routed.png
 
 # Global placement alone, for CI: scan chains are stitched at its end
 global-place: $(STAMPS)/floorplan.out
@@ -179,19 +179,19 @@ signoff: final ihp-synth $(STAMPS)/parasitics.done
 	$(MAKE) handoff
 	NUM_CORES=$(NUM_CORES) sh scripts/signoff.sh
 
-# Sign-off extraction of the final database, for the hand-off views ahead of the whole run
-$(STAMPS)/parasitics.in: FORCE
-	$(call hash,$@,$(RESULTS)/6_final.odb)
+# Sign-off extraction of the final database (the ECO's), for the hand-off views ahead of the whole run
+$(STAMPS)/parasitics.in: FORCE $(STAMPS)/eco_route.done
+	$(call hash,$@,$(ECO_RESULTS)/6_final.odb)
 $(STAMPS)/parasitics.done: $(STAMPS)/parasitics.in
 	signoff run signoff/longclaw_gtc.toml -j $(NUM_CORES) --only parasitics --out build/signoff/longclaw_gtc
 	@touch $@
 
 # HAND-OFF VIEWS
-# Built from the final database and the sign-off extraction. An ECO variant is handed off by pointing these at it.
+# Built from the final database (the ECO's) and the sign-off extraction of it.
 HANDOFF = $(CURDIR)/build/handoff
-HANDOFF_ODB ?= $(RESULTS)/6_final.odb
-HANDOFF_GDS ?= $(RESULTS)/6_final.gds
-HANDOFF_NETLIST ?= $(RESULTS)/6_final.v
+HANDOFF_ODB ?= $(ECO_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(ECO_RESULTS)/6_final.gds
+HANDOFF_NETLIST ?= $(ECO_RESULTS)/6_final.v
 HANDOFF_SPEF_DIR ?= $(CURDIR)/build/signoff/longclaw_gtc/parasitics
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES = func shift

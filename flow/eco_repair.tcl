@@ -1,6 +1,6 @@
 # ECO ON THE ROUTED LAYOUT
-# Slew, capacitance and timing repair with the sign-off run's extracted parasitics, legalization of the new and
-# resized cells, and an incremental global route of the nets that changed. flow/eco_route.tcl routes them.
+# Clock leaf splits, slew, capacitance and timing repair with the sign-off run's extracted parasitics, legalization of
+# the new and resized cells, and an incremental global route of the nets that changed. flow/eco_route.tcl routes them.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 source $::env(PROJECT_DIR)/flow/padding.tcl
@@ -8,14 +8,20 @@ set_thread_count $::env(NUM_CORES)
 
 # PARASITICS
 # The sign-off run's extraction: maximum RC at the slow corner, minimum at the fast one.
-read_spef -corner slow $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef
-read_spef -corner fast $::env(ECO_SPEF_DIR)/ff_n40C_1v95.spef
+proc read_extraction {} {
+  read_spef -corner slow $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef
+  read_spef -corner fast $::env(ECO_SPEF_DIR)/ff_n40C_1v95.spef
+}
+read_extraction
 set_propagated_clock [all_clocks]
-puts "eco: before"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+proc eco_report {label} {
+  puts "eco: $label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
+eco_report "before"
 
 # Each cell's place, master and nets, to find what the repair changed.
 set block [ord::get_db_block]
@@ -28,7 +34,6 @@ proc cell_state {inst} {
   return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] $nets]
 }
 
-# REPAIR
 # The platform's barred cells are set again here, because only the flow's own stage scripts set them. Without them
 # repair_timing sized a buffer up to a probe cell, whose VPWR is a met5 shape that no rail reaches (PSM-0069).
 set_dont_use $::env(DONT_USE_CELLS)
@@ -37,10 +42,167 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
+if {[info exists ::env(ECO_GRT_ADJUST)]} {
+  foreach {layer adjustment} $::env(ECO_GRT_ADJUST) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.1 -verbose
+
+# CLOCK LEAF SPLITS
+# The sign-off limit on clock-pin slew is 150 ps at tt, which the extraction of the routed layouts reads as about
+# 0.62 of the slew at ss; 0.21 ns at ss leaves a margin. The nets over it are leaf and gated nets whose sinks lie
+# spread over a few hundred um, driven by a clkbuf_16 already, so a larger driver cannot help. Such a net's sinks are
+# split in halves along the longer side of their box until each group spans at most ECO_CLOCK_SPAN; each group but
+# the one nearest the driver gets a copy of the driver (same master, same input nets) at its centre. The copies sit
+# at the same depth of the tree as the driver, so insertion changes only by the wire to them, which the timing
+# repair below sees.
+set clock_slew_limit 0.21
+set clock_span 250.0
+set dbu [$block getDbUnitsPerMicron]
+proc pin_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc group_span {group} {
+  set xs {}; set ys {}
+  foreach item $group { lappend xs [lindex $item 1]; lappend ys [lindex $item 2] }
+  set xs [lsort -integer $xs]; set ys [lsort -integer $ys]
+  return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+proc split_group {group limit} {
+  lassign [group_span $group] w h
+  if {[llength $group] < 2 || $w + $h <= $limit} {
+    return [list $group]
+  }
+  set axis [expr {$w >= $h ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $group]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_group [lrange $sorted $half end] $limit]]
+}
+set split_nets 0
+set copies 0
+set clock_nets {}
+foreach pin [get_pins -quiet -hierarchical {*/CLK */GATE_N */clk0 */clk1}] {
+  if {[get_property $pin slew_max] > $clock_slew_limit} {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set clock_nets [$net getName] $net
+  }
+}
+foreach net [dict values $clock_nets] {
+  set driver ""
+  set loads {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne "NULL" && $pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      lappend loads [concat [list $iterm] [pin_xy $iterm]]
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 2} {
+    continue
+  }
+  set dinst [$driver getInst]
+  set dmaster [[$dinst getMaster] getName]
+  if {![regexp {__(clkbuf|buf|clkinv|inv|dlclkp|sdlclkp)_} $dmaster]} {
+    puts "eco: clock net [$net getName] at [format %.3f $worst] ns left alone: driven by $dmaster"
+    continue
+  }
+  set groups [split_group $loads [expr {$clock_span * $dbu}]]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  # The group nearest the driver stays on it.
+  lassign [pin_xy $driver] dx dy
+  set keep 0
+  set best -1
+  for {set g 0} {$g < [llength $groups]} {incr g} {
+    set sx 0; set sy 0
+    foreach item [lindex $groups $g] { incr sx [lindex $item 1]; incr sy [lindex $item 2] }
+    set n [llength [lindex $groups $g]]
+    set d [expr {abs($sx / $n - $dx) + abs($sy / $n - $dy)}]
+    if {$best < 0 || $d < $best} { set best $d; set keep $g }
+  }
+  for {set g 0} {$g < [llength $groups]} {incr g} {
+    if {$g == $keep} continue
+    set group [lindex $groups $g]
+    set sx 0; set sy 0
+    foreach item $group { incr sx [lindex $item 1]; incr sy [lindex $item 2] }
+    set n [llength $group]
+    set name "[$dinst getName]_split$g"
+    set copy [odb::dbInst_create $block [$dinst getMaster] $name]
+    $copy setLocation [expr {$sx / $n}] [expr {$sy / $n}]
+    $copy setPlacementStatus PLACED
+    foreach iterm [$dinst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set newnet [odb::dbNet_create $block "[$net getName]_split$g"]
+    $newnet setSigType CLOCK
+    [$copy findITerm [[$driver getMTerm] getName]] connect $newnet
+    foreach item $group {
+      set load [lindex $item 0]
+      $load disconnect
+      $load connect $newnet
+    }
+    incr copies
+  }
+  puts "eco: clock net [$net getName] at [format %.3f $worst] ns: [llength $loads] sinks in [llength $groups] groups"
+  incr split_nets
+}
+puts "eco: $split_nets clock nets split, $copies driver copies"
+
+# Placement estimates are made, and the extraction read again over them, so that the resizer estimates the nets it
+# changes from their Steiner trees and the fitted wire RC (flow/wire_rc.tcl, read by the flow's load step). With no
+# estimate made, the resizer took changed nets as wires of no load (EST-0027) and could not buffer at all (RSZ-0075
+# on every attempt). The split clock nets keep their extracted wire to the sinks that moved away, which errs slow.
+estimate_parasitics -placement
+read_extraction
+
+# REPAIR
+# Margins: setup 0.1 ns and hold 0.05 ns against the rest of the extraction's spread; slew 10% below the 0.75 ns of
+# the constraints. Buffer removal is left out, because merging two routed nets stops the incremental global router
+# (GRT-0703).
+repair_design -slew_margin 10 -cap_margin 10
+
+# DRIVER ISOLATION
+# On the keystream's output select, mux4_4 cells drive 90 to 220 fF of wire and take 1.8 to 2.3 ns at ss, and
+# repair_timing does not buffer their outputs. A logic cell on a failing path whose stage takes over 0.9 ns with an
+# output slew over 0.35 ns gets a buf_12 beside it, which then drives the wire.
+set isolated {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 0.1] {
+  set previous ""
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      set name [get_full_name $pin]
+      if {![regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)} $master]
+          && $arrival - $previous > 0.9 && [get_property $pin slew_max] > 0.35 && ![dict exists $isolated $name]} {
+        set inst [sta::sta_to_db_inst $cell]
+        lassign [$inst getLocation] x y
+        set net [get_nets -of_objects $pin]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -net $net \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        dict set isolated $name $master
+        puts "eco: $name ($master) isolated, stage [format %.3f [expr {$arrival - $previous}]] ns"
+      }
+    }
+    set previous $arrival
+  }
+}
+puts "eco: [dict size $isolated] drivers isolated"
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 
 # LEGALIZATION
 # Unchanged cells are locked, so that only new and resized cells move and the nets of their neighbours keep their
@@ -114,10 +276,54 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion
 
-puts "eco: after repair, estimated on the changed nets"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+# GUIDE SPANS
+# A rerouted net whose guides reach far beyond its pins was detoured by the global router, and the detailed router
+# follows the guides. Each net's excess is the half perimeter of its guides' box less that of its pins' box.
+proc box_union {box acc} {
+  if {$acc eq ""} {
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lassign $acc x0 y0 x1 y1
+  return [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+               [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+}
+set spans {}
+set unguided 0
+foreach net [dict values $touched] {
+  set gbox ""
+  foreach guide [$net getGuides] {
+    set gbox [box_union [$guide getBox] $gbox]
+  }
+  set pbox ""
+  foreach iterm [$net getITerms] {
+    set pbox [box_union [$iterm getBBox] $pbox]
+  }
+  foreach bterm [$net getBTerms] {
+    set pbox [box_union [$bterm getBBox] $pbox]
+  }
+  if {$gbox eq ""} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unguided
+    }
+    continue
+  }
+  lassign $gbox gx0 gy0 gx1 gy1
+  lassign $pbox px0 py0 px1 py1
+  set excess [expr {(($gx1 - $gx0) + ($gy1 - $gy0) - ($px1 - $px0) - ($py1 - $py0)) / double($dbu)}]
+  lappend spans [list [$net getName] $excess]
+}
+set spans [lsort -real -decreasing -index 1 $spans]
+set over100 0
+set over300 0
+foreach item $spans {
+  if {[lindex $item 1] > 100} { incr over100 }
+  if {[lindex $item 1] > 300} { incr over300 }
+}
+puts "eco: guide excess over 100 um on $over100 and over 300 um on $over300 of [llength $spans] rerouted nets; $unguided without guides"
+foreach item [lrange $spans 0 9] {
+  puts [format "eco:   %8.1f um  %s" [lindex $item 1] [lindex $item 0]]
+}
+
+eco_report "after repair, the changed nets on placement estimates"
 
 orfs_write_db $::env(RESULTS_DIR)/6_eco_grt.odb

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 threads=${NUM_CORES:-8}
 # Layout checks read the ECO's result, the layout that is signed off.
-results=build/flow/results/sky130hd/longclaw_gtc/base
+results=build/flow/results/sky130hd/longclaw_gtc/eco
 ihp_netlist=build/flow/results/ihp-sg13g2/longclaw_gtc/base/1_2_yosys.v
 out=build/signoff_checks
 mkdir -p $out

@@ -3,10 +3,10 @@ design = "designs/longclaw_gtc.json"
 patience = 6
 related_clocks = [["clk_core", "clk_cfg"]]
 
-# The layout that is signed off is the routed one (base). The ECO of runs/eco_1.rst detoured its rerouted nets and
-# lost 4.9 ns of setup, so it stays out until it is better; -D variant=eco signs its layout off instead.
+# The layout that is signed off is the ECO's (flow variant eco), the last stage of make final; -D variant=base
+# judges the routed layout before it, whose extraction the ECO reads.
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/sky130hd/longclaw_gtc/base/1_2_yosys.v"
