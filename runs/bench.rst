@@ -1,6 +1,9 @@
 Bench, coverage and mutants
 ===========================
 
+RTL at freeze
+-------------
+
 Runs: ``signoff run signoff/longclaw_gtc.toml --only lock,design,bench``
 (``build/signoff_bench``), ``--only coverage`` (``build/signoff_cov``) and
 ``--only mutants`` (``build/signoff_mut``), on the RTL after the variable-index
@@ -37,58 +40,18 @@ top (12 runs), and the mutants check passes. ``scripts/yosys_read_check.sh``
 repeats the unit comparison and also searches the written netlists for
 negative-base selects (none left).
 
-Six mutants survive. We looked for a port sequence that shows each of them
-and found none. The two FEC survivors only differ after a flush, and the
-keystream one only in the first cycle of a core reset, so both situations were
-added to the cases as port tests (``sync`` now ends with a loss of sync
-followed by three frames without a PSync and a frame with symbol errors in
-codewords 0 and 152, and ``reset_core`` has a second core reset among one-byte
-encrypted fragments of a frame whose key slot is not valid). The RTL passes
-both, and all three mutants survive them, as the reasons below predict.
+Six mutants survived on this RTL, numbered 4, 9, 11, 104, 106 and 108. We
+looked for a port sequence that shows each of them and found none. The two FEC
+survivors only differ after a flush, and the keystream one only in the first
+cycle of a core reset, so both situations were added to the cases as port tests
+(``sync`` now ends with a loss of sync followed by three frames without a PSync
+and a frame with symbol errors in codewords 0 and 152, and ``reset_core`` has a
+second core reset among one-byte encrypted fragments of a frame whose key slot
+is not valid). The RTL passes both, and all three mutants survived them.
 
-.. list-table::
-   :header-rows: 1
-
-   * - mutant
-     - change
-     - why no port sequence shows it
-   * - 4
-     - ``gem_hec_decoder.sv:23``, bit 0 of ``product`` stuck at 1 in
-       ``product >= 6'd32``
-     - a 6-bit value is at least 32 exactly when bit 5 is set, so bit 0 never
-       changes the compare
-   * - 11
-     - ``fec_kes.sv:115``, ``round[2]`` inverted in ``round >= 4'd8``
-     - a 4-bit value is at least 8 exactly when bit 3 is set, so bit 2 never
-       changes the compare
-   * - 9
-     - ``gem_delineator.sv:225``, ``slot_valid`` stuck at 1 in ``hunting``
-     - ``slot_fits`` is zero whenever ``slot_valid`` is low (every lane's fit
-       needs a byte of the next word, which is zero without ``gp_valid``, and
-       word 0 of a frame holds no partition byte), so ``found`` stays low
-   * - 104
-     - ``aes_keystream.sv:318``, ``ks_error`` never reset
-     - its source ``line_control`` is reset, so it differs only up to the
-       edge after the internal core reset asserts, and at that edge every
-       reader is in reset (counter 15 and IRQ_STATUS bit 4 are reset through
-       D, and ``word_error`` in the reassembly is used only with
-       ``word_valid``, which is reset)
-   * - 106
-     - ``fec_chien_forney.sv:191``, ``index[1]`` cleared on a flush in the
-       correcting pass
-     - after a flush ``word_valid`` is low and rises only with
-       ``frame_start``, which loads ``index`` with 0, and while ``word_valid``
-       is low ``index`` reaches no output
-   * - 108
-     - ``fec_chien_forney.sv:161``, ``following_valid`` stuck at 1 in the
-       root count pass
-     - the pass then runs on after a flush or a reset, but its only output is
-       ``slot_roots_ok``, and each slot is written again by the next frame's
-       own count a few cycles before the correcting pass reads it (without a
-       next frame that pass never starts)
-
-The mutants check could not prove these within its time limit, so they stay
-survivors. The bars allow four and six survivors.
+The reasons first written for these six are superseded. The RTL changed after
+freeze and the draw moved with it, so the survivors and their reasons now stand
+in the section on the RTL after freeze below.
 
 Before and after the two case changes:
 
@@ -122,3 +85,104 @@ because most of its time goes to builds and proofs, and it varies with the
 machine's load (it was faster after the change than before). The whole command
 took 18 min 2 s before and 15 min 53 s after. CI runs it in the background beside
 the flow through global placement.
+
+RTL after freeze
+----------------
+
+The changes after freeze in the design review (the keystream request stage,
+the reassembly queue read, the response flop and keep bits, the packed register
+arrays) moved the mutant draw, so we ran the three function checks again on the
+RTL as it now stands. The bench and coverage pass as before, with lines at
+99.9% (1,935 of 1,937) and branches at 99.6% (775 of 778). Five mutants
+survive, three of the 30 over all modules and two of the 20 in control logic,
+so the check passes with 27 of 30 (bar 26) and 18 of 20 (bar 14).
+
+The survivors are the earlier 4, 9, 11, 104 and 106 under new numbers. The old
+108 (``following_valid`` in the root count pass) is no longer drawn. The
+check's own proof of each survivor ran out of its 20 s CPU limit on the whole
+design, so each is left to us. We went through them against the specification
+and the interface document and found no port sequence that shows any of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no port sequence shows it
+   * - 4 (all)
+     - ``gem_hec_decoder.sv:23`` in ``g_decoder[3]``, bit 0 of the compared
+       value stuck at 1 in ``product >= 6'd32``
+     - a 6-bit value is at least 32 exactly when bit 5 is set, so bit 0 never
+       changes the compare
+   * - 10 (all)
+     - ``gem_delineator.sv:225``, ``slot_valid`` stuck at 1 in ``hunting``
+     - ``found`` also needs ``slot_fits``, which is zero while ``slot_valid``
+       is low, because every lane's fit needs ``gp_gem`` bits of a word that
+       completes a held one, and a word that arrives with no held word is a
+       frame's word 0, which holds no partition byte
+   * - 13 (all)
+     - ``fec_kes.sv:115``, ``round[2]`` inverted in ``round >= 4'd8``
+     - a 4-bit value is at least 8 exactly when bit 3 is set, so bit 2 never
+       changes the compare
+   * - 105 (control)
+     - ``aes_keystream.sv:328``, ``ks_error`` never reset
+     - its source ``line_control`` is reset, so it differs only in the cycle
+       after the internal core reset asserts, and its readers are still in
+       reset at the next edge (counter 15 and IRQ_STATUS bit 4 are reset
+       through D, and the reassembly reads ``word_error`` only with
+       ``word_valid``, which is reset)
+   * - 108 (control)
+     - ``fec_chien_forney.sv:191`` in ``u_correct``, ``index[1]`` cleared on a
+       flush
+     - after a flush ``word_valid`` stays low until ``frame_start``, which
+       loads ``index`` with 0, and while ``word_valid`` is low ``index``
+       reaches only ``err_first_lanes``, ``err_parity`` and ``err_end``, which
+       the correction stage uses only under ``hold_valid`` and ``pack_valid``
+
+Two details carry the reason for mutant 10. The partition starts at data word
+7 or later (data byte 30 at the least), so ``gp_gem`` is zero in word 0 even
+while ``partition_valid`` still holds the previous frame's value. The copies
+of the fits (``window_fits``, ``align_fits``) have no reset, but ``gp_valid``
+has, so they are zero three cycles into a core reset, and the shortest core
+reset is four cycles.
+
+The cases already hold the sequences that come closest, and every run passes
+with each of the five mutants in: ``hec`` has one- and two-bit header errors at
+all four lanes and hunts after three-bit errors (mutants 4 and 10), ``sync``
+ends with a loss of sync followed by frames without a PSync (a flush with no
+next frame, mutant 108), ``reset_core`` has core resets of the minimum length
+in mid-traffic, the second among one-byte encrypted fragments whose key slot
+is not valid (mutants 10 and 105), and ``fec`` and the random runs solve
+codewords of every degree (mutant 13). With no new case to add, the bench is
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - survivors
+     - mutants, all / control
+     - bench runs together
+     - bench check
+     - coverage check
+     - mutants check
+     - whole command
+   * - ``build/so_mut0``
+     - 1939b65
+     - 4, 10, 13, 105, 108
+     - 27 of 30 / 18 of 20
+     - 27.6 s
+     - 101 s
+     - 109 s
+     - 630 s
+     - 10 min 30 s
+
+Each was run as ``signoff run signoff/longclaw_gtc.toml -j 3 --only
+bench,coverage,mutants --out build/<run>`` on three threads. The bench runs'
+time is the check's figure ``rtl_simulation_s``, far inside the 40 s that the
+check allows, and the whole command takes about two thirds of the time that it
+took on two threads at freeze.
+
+The reasons above were checked by reading the RTL. No proof of our own stands
+behind them, and the check's own proofs did not finish.
