@@ -146,15 +146,23 @@ of the fits (``window_fits``, ``align_fits``) have no reset, but ``gp_valid``
 has, so they are zero three cycles into a core reset, and the shortest core
 reset is four cycles.
 
-The cases already hold the sequences that come closest, and every run passes
-with each of the five mutants in: ``hec`` has one- and two-bit header errors at
-all four lanes and hunts after three-bit errors (mutants 4 and 10), ``sync``
-ends with a loss of sync followed by frames without a PSync (a flush with no
-next frame, mutant 108), ``reset_core`` has core resets of the minimum length
-in mid-traffic, the second among one-byte encrypted fragments whose key slot
-is not valid (mutants 10 and 105), and ``fec`` and the random runs solve
-codewords of every degree (mutant 13). With no new case to add, the bench is
-unchanged.
+The cases already hold the sequences that come closest to mutants 10, 105 and
+108: ``hec`` has one- and
+two-bit header errors at all four lanes and hunts after three-bit errors
+(mutant 10), ``sync`` ends with a loss of sync followed by frames without a
+PSync (a flush with no next frame, mutant 108), and ``reset_core`` has core
+resets of the minimum length in mid-traffic, the second among one-byte
+encrypted fragments whose key slot is not valid (mutants 10 and 105). Mutants
+4 and 13 change no compare result, so no input reaches them. With no new case
+to add, the bench is unchanged.
+
+The check keeps only the last run of each survivor, so we repeated all twelve
+cases with each of the five in, from the check's own build of the bench
+(``build/so_mut0/mutants/bench0/test=<case>.sh`` with ``+signoff_mutant=<n>``
+and the arguments of its ``.log.cmd`` files). All 60 runs end in BENCH PASS,
+in 51 s on three threads. The same build with mutant 92, which the check
+caught, fails ``hec`` at the first table write, so the switch does take
+effect.
 
 .. list-table::
    :header-rows: 1
@@ -180,9 +188,8 @@ unchanged.
 
 Each was run as ``signoff run signoff/longclaw_gtc.toml -j 3 --only
 bench,coverage,mutants --out build/<run>`` on three threads. The bench runs'
-time is the check's figure ``rtl_simulation_s``, far inside the 40 s that the
-check allows, and the whole command takes about two thirds of the time that it
-took on two threads at freeze.
+time is the check's figure ``rtl_simulation_s``, inside the 40 s that the
+check allows.
 
 The reasons above were checked by reading the RTL. No proof of our own stands
 behind them, and the check's own proofs did not finish.
