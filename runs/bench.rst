@@ -99,8 +99,8 @@ so the check passes with 27 of 30 (bar 26) and 18 of 20 (bar 14).
 
 The survivors are the earlier 4, 9, 11, 104 and 106 under new numbers. The old
 108 (``following_valid`` in the root count pass) is no longer drawn. The
-check's own proof of each survivor ran out of its 20 s CPU limit on the whole
-design, so each is left to us. We went through them against the specification
+check's own proof of each survivor stopped at its 20 s CPU limit on the whole
+design with an empty log, so each is left to us. We went through them against the specification
 and the interface document and found no port sequence that shows any of them.
 
 .. list-table::
@@ -117,9 +117,9 @@ and the interface document and found no port sequence that shows any of them.
    * - 10 (all)
      - ``gem_delineator.sv:225``, ``slot_valid`` stuck at 1 in ``hunting``
      - ``found`` also needs ``slot_fits``, which is zero while ``slot_valid``
-       is low, because every lane's fit needs ``gp_gem`` bits of a word that
-       completes a held one, and a word that arrives with no held word is a
-       frame's word 0, which holds no partition byte
+       is low, because every lane's fit needs ``gp_gem`` bits of the incoming
+       word (zero without ``gp_valid``), and a word that arrives with no held
+       word is a frame's word 0, which holds no partition byte
    * - 13 (all)
      - ``fec_kes.sv:115``, ``round[2]`` inverted in ``round >= 4'd8``
      - a 4-bit value is at least 8 exactly when bit 3 is set, so bit 2 never
@@ -147,14 +147,13 @@ has, so they are zero three cycles into a core reset, and the shortest core
 reset is four cycles.
 
 The cases already hold the sequences that come closest to mutants 10, 105 and
-108: ``hec`` has one- and
-two-bit header errors at all four lanes and hunts after three-bit errors
-(mutant 10), ``sync`` ends with a loss of sync followed by frames without a
-PSync (a flush with no next frame, mutant 108), and ``reset_core`` has core
-resets of the minimum length in mid-traffic, the second among one-byte
-encrypted fragments whose key slot is not valid (mutants 10 and 105). Mutants
-4 and 13 change no compare result, so no input reaches them. With no new case
-to add, the bench is unchanged.
+108. ``hec`` has one- and two-bit header errors at all four lanes and hunts
+after three-bit errors (mutant 10). ``sync`` ends with a loss of sync followed
+by frames without a PSync, which is a flush with no next frame (mutant 108).
+``reset_core`` has core resets of the minimum length in mid-traffic, the second
+among one-byte encrypted fragments whose key slot is not valid (mutants 10 and
+105). Mutants 4 and 13 change no compare result, so no input reaches them.
+With no new case to add, the bench is unchanged.
 
 The check keeps only the last run of each survivor, so we repeated all twelve
 cases with each of the five in, from the check's own build of the bench
@@ -185,11 +184,23 @@ effect.
      - 109 s
      - 630 s
      - 10 min 30 s
+   * - ``build/so_mut1``
+     - f2a1a9a
+     - 4, 10, 13, 105, 108
+     - 27 of 30 / 18 of 20
+     - 25.2 s
+     - 105 s
+     - 114 s
+     - 637 s
+     - 10 min 38 s
 
 Each was run as ``signoff run signoff/longclaw_gtc.toml -j 3 --only
-bench,coverage,mutants --out build/<run>`` on three threads. The bench runs'
-time is the check's figure ``rtl_simulation_s``, inside the 40 s that the
-check allows.
+bench,coverage,mutants --out build/<run>`` on three threads. The second run
+is of the commit that added this record, with the RTL, cases and bench
+unchanged, and every mutant has the same verdict in both. The bench runs' time
+is the check's figure ``rtl_simulation_s``, inside the 40 s that the check
+allows. The three checks run side by side, so the whole command takes about as
+long as the mutants check alone.
 
 The reasons above were checked by reading the RTL. No proof of our own stands
 behind them, and the check's own proofs did not finish.
