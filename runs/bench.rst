@@ -100,8 +100,9 @@ so the check passes with 27 of 30 (bar 26) and 18 of 20 (bar 14).
 The survivors are the earlier 4, 9, 11, 104 and 106 under new numbers. The old
 108 (``following_valid`` in the root count pass) is no longer drawn. The
 check's own proof of each survivor stopped at its 20 s CPU limit on the whole
-design with an empty log, so each is left to us. We went through them against the specification
-and the interface document and found no port sequence that shows any of them.
+design with an empty log, so each is left to us. We went through them against
+the specification and the interface document and found no port sequence that
+shows any of them.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +197,7 @@ effect.
 
 Each was run as ``signoff run signoff/longclaw_gtc.toml -j 3 --only
 bench,coverage,mutants --out build/<run>`` on three threads. The second run
-is of the commit that added this record, with the RTL, cases and bench
+is of a commit that carries this record, with the RTL, cases and bench
 unchanged, and every mutant has the same verdict in both. The bench runs' time
 is the check's figure ``rtl_simulation_s``, inside the 40 s that the check
 allows. The three checks run side by side, so the whole command takes about as
