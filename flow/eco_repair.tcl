@@ -8,11 +8,13 @@ set_thread_count $::env(NUM_CORES)
 
 # PARASITICS
 # The sign-off run's extraction: maximum RC at the slow corner, minimum at the fast one.
-proc read_extraction {} {
-  read_spef -corner slow $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef
-  read_spef -corner fast $::env(ECO_SPEF_DIR)/ff_n40C_1v95.spef
-}
-read_extraction
+# Placement estimates are made first, so that the resizer estimates the nets it changes from their Steiner trees and
+# the fitted wire RC (flow/wire_rc.tcl, read by the flow's load step); the extraction then replaces them on every
+# net. With no estimate made, the resizer took changed nets as wires of no load (EST-0027) and could not buffer at
+# all (RSZ-0075 on every attempt).
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/ff_n40C_1v95.spef
 set_propagated_clock [all_clocks]
 proc eco_report {label} {
   puts "eco: $label"
@@ -83,6 +85,7 @@ proc split_group {group limit} {
 }
 set split_nets 0
 set copies 0
+set split_touched {}
 set clock_nets {}
 foreach pin [get_pins -quiet -hierarchical {*/CLK */GATE_N */clk0 */clk1}] {
   if {[get_property $pin slew_max] > $clock_slew_limit} {
@@ -145,6 +148,7 @@ foreach net [dict values $clock_nets] {
       }
     }
     set newnet [odb::dbNet_create $block "[$net getName]_split$g"]
+    dict set split_touched [$newnet getName] $newnet
     $newnet setSigType CLOCK
     [$copy findITerm [[$driver getMTerm] getName]] connect $newnet
     foreach item $group {
@@ -154,55 +158,144 @@ foreach net [dict values $clock_nets] {
     }
     incr copies
   }
+  dict set split_touched [$net getName] $net
+  foreach iterm [$dinst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set split_touched [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
   puts "eco: clock net [$net getName] at [format %.3f $worst] ns: [llength $loads] sinks in [llength $groups] groups"
   incr split_nets
 }
 puts "eco: $split_nets clock nets split, $copies driver copies"
 
-# Placement estimates are made, and the extraction read again over them, so that the resizer estimates the nets it
-# changes from their Steiner trees and the fitted wire RC (flow/wire_rc.tcl, read by the flow's load step). With no
-# estimate made, the resizer took changed nets as wires of no load (EST-0027) and could not buffer at all (RSZ-0075
-# on every attempt). The split clock nets keep their extracted wire to the sinks that moved away, which errs slow.
+# The splits leave the estimator with changed nets that repair_design refuses (EST-0104), so every net is estimated
+# and the extraction read again. The nets that the splits changed are then estimated on their own, since their
+# extracted networks miss the copies.
 estimate_parasitics -placement
-read_extraction
+read_spef -corner slow $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/ff_n40C_1v95.spef
+foreach net [dict values $split_touched] {
+  est::estimate_parasitic_net [sta::find_net [$net getName]]
+}
 
 # REPAIR
-# Margins: setup 0.1 ns and hold 0.05 ns against the rest of the extraction's spread; slew 10% below the 0.75 ns of
+# Margins: setup 0.1 ns and hold 0.15 ns (as after the tree) against the rest of the extraction's spread; slew 10% below the 0.75 ns of
 # the constraints. Buffer removal is left out, because merging two routed nets stops the incremental global router
 # (GRT-0703).
+repair_design -slew_margin 10 -cap_margin 10
+
+# SLEW ISOLATION
+# Nets still over the slew or capacitance limit after repair_design are driven by cells at their largest size
+# (nor4_4), by ports (test_mode) or by SRAM outputs, which repair_design leaves alone. Each gets a buf_12 beside its
+# driver pin, and repair_design then sees the buffer's net.
+set slow_nets {}
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violators [sta::redirect_string_end]
+foreach line [split $violators "\n"] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && $pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && $net ne "NULL"} {
+        dict set slow_nets [get_full_name $net] 1
+      }
+    }
+  }
+}
+set count 0
+foreach name [dict keys $slow_nets] {
+  set net [sta::find_net $name]
+  set dbnet [sta::sta_to_db_net $net]
+  if {[$dbnet getSigType] ne "SIGNAL" || [$dbnet isSpecial]} {
+    continue
+  }
+  set location ""
+  foreach iterm [$dbnet getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {[regexp {__(buf|clkbuf|inv|clkinv)_} [[[$iterm getInst] getMaster] getName]]} {
+        break
+      }
+      lassign [pin_xy $iterm] x y
+      set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+  foreach bterm [$dbnet getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set box [$bterm getBBox]
+      set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    }
+  }
+  if {$location eq ""} {
+    continue
+  }
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -net $net -location $location \
+    -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+  puts "eco: $name isolated for slew"
+  incr count
+}
+puts "eco: $count nets isolated for slew"
 repair_design -slew_margin 10 -cap_margin 10
 
 # DRIVER ISOLATION
 # On the keystream's output select, mux4_4 cells drive 90 to 220 fF of wire and take 1.8 to 2.3 ns at ss, and
 # repair_timing does not buffer their outputs. A logic cell on a failing path whose stage takes over 0.9 ns with an
-# output slew over 0.35 ns gets a buf_12 beside it, which then drives the wire.
+# output slew over 0.35 ns, or any logic cell within 0.3 ns of failing with an output slew over 0.55 ns, gets a
+# buf_12 beside it, which then drives the wire.
 set isolated {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 0.1] {
-  set previous ""
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    set arrival [get_property $point arrival]
-    if {$previous ne "" && [get_property $pin direction] eq "output"} {
-      set cell [get_cells -of_objects $pin]
-      set master [get_property $cell ref_name]
-      set name [get_full_name $pin]
-      if {![regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)} $master]
-          && $arrival - $previous > 0.9 && [get_property $pin slew_max] > 0.35 && ![dict exists $isolated $name]} {
-        set inst [sta::sta_to_db_inst $cell]
-        lassign [$inst getLocation] x y
-        set net [get_nets -of_objects $pin]
-        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -net $net \
-          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-        dict set isolated $name $master
-        puts "eco: $name ($master) isolated, stage [format %.3f [expr {$arrival - $previous}]] ns"
+set isolation_skip {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|diode|fill|tap|decap|conb|sdf|sedf|dfx|dfr|dfs|dlx|sdlclk|dlclk)}
+set count 0
+for {set round 1} {$round <= 3} {incr round} {
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 16 -slack_max 0.2] {
+    set previous ""
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        set name [get_full_name $pin]
+        if {![regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)} $master] && ![dict exists $isolated $name]
+            && $arrival - $previous > 0.9 && [get_property $pin slew_max] > 0.35} {
+          dict set candidates $name [list $master [expr {$arrival - $previous}]]
+        }
+      }
+      set previous $arrival
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp $isolation_skip $master]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        set pin [sta::find_pin $name]
+        if {$pin ne "NULL" && $pin ne "" && ![dict exists $isolated $name] && [get_property $pin slew_max] > 0.55
+            && [get_property $pin slack_max] < 0.3} {
+          dict set candidates $name [list $master 0.0]
+        }
       }
     }
-    set previous $arrival
+  }
+  foreach name [dict keys $candidates] {
+    set pin [sta::find_pin $name]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -net [get_nets -of_objects $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_isolate_$count -net_name eco_isolate_net_$count
+    lassign [dict get $candidates $name] master stage
+    puts "eco: $name ($master) isolated in round $round, stage [format %.3f $stage] ns"
+    dict set isolated $name $master
+    incr count
   }
 }
 puts "eco: [dict size $isolated] drivers isolated"
+
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.15 -verbose
 
 # LEGALIZATION
 # Unchanged cells are locked, so that only new and resized cells move and the nets of their neighbours keep their
