@@ -11,12 +11,15 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze 
 detailed_route {*}$route_args
 
 # ANTENNAS
-# Rerouted long nets can break the ratio again. One round, as in the base flow. The session has not set
-# -allow_congestion on the global router, so the diodes' guides carry no congestion mark, which detailed_route
-# refuses (DRT-0352).
+# Rerouted long nets can break the ratio again. Up to three rounds, as after the base flow's detailed route: one
+# round left a met1 ratio of 610 on layout 3's ECO. The session has not set -allow_congestion on the global router,
+# so the diodes' guides carry no congestion mark, which detailed_route refuses (DRT-0352).
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas_routed.log
-if {[repair_antennas]} {
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas
   detailed_route {*}$route_args
+  incr round
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 if {![design_is_routed]} {
