@@ -172,3 +172,48 @@ routing.
      - 0
      - 1,432,100
      - layout_3.rst
+   * - ECO 2 trial C on layout 3 (placement estimates under the extraction)
+     - GDS
+     - -0.561
+     - -1.476
+     - -0.049 (6 endpoints; -0.114 at ss)
+     - not run
+     - 0
+     - not measured
+     - eco_2.rst
+   * - ECO 2 trial E on layout 3 (driver isolation)
+     - GDS
+     - -0.256
+     - -0.734
+     - -0.052 (6 endpoints; -0.131 at ss)
+     - not run
+     - 0
+     - not measured
+     - eco_2.rst
+   * - ECO 2 trial G on layout 3 (the ECO of make signoff)
+     - GDS
+     - -0.676
+     - -6.012
+     - met
+     - not run
+     - 0
+     - not measured
+     - eco_2.rst
+   * - layout 4 (make signoff from a clean checkout, 8cc44a9)
+     - GDS, ECO and sign-off
+     - -0.676
+     - -6.012
+     - met
+     - 563 (base)
+     - 0
+     - 1,442,370
+     - layout_4.rst
+   * - ECO 2 trial H, a second round on trial G
+     - GDS
+     - -0.331
+     - -3.321
+     - met
+     - not run
+     - 0
+     - not measured
+     - eco_2.rst

@@ -41,7 +41,9 @@ step scan_shift bash scripts/scan_shift.sh $results/6_final.odb
 step fourstate_reset bash scripts/fourstate_reset.sh --yosys
 step strobe_latency bash scripts/strobe_latency.sh
 step strobe_latency_netlist env STROBE_NETLIST=$results/6_final.v bash scripts/strobe_latency.sh --netlist
-step floorplan env CHECK_ODB=$results/6_final.odb CHECK_REQUIRE_SCAN=1 openroad -exit scripts/check_floorplan.tcl
+# The ECO's variant holds no floorplan database of its own.
+step floorplan env CHECK_ODB=$results/6_final.odb CHECK_FLOORPLAN_ODB=build/flow/results/sky130hd/longclaw_gtc/base/2_floorplan.odb \
+  CHECK_REQUIRE_SCAN=1 openroad -exit scripts/check_floorplan.tcl
 step placed env CHECK_ODB=$results/6_final.odb openroad -exit scripts/check_placed.tcl
 
 # Clock trees at every corner and mode, on the sign-off run's extracted parasitics.
