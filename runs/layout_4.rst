@@ -136,16 +136,21 @@ commands were also run by hand beside it, on the same layout and extraction
    * - delineation loop
      - 4.934 ns at ss
 
-The floorplan check failed in its first form, because it looked for the
-floorplan database beside the checked one and the ECO's variant has none.
-scripts/signoff.sh now names the base variant's floorplan, and the check
-passed with it.
+The floorplan check failed in its first form, both by hand and inside ``make
+signoff``, because it looked for the floorplan database beside the checked
+one and the ECO's variant has none. scripts/signoff.sh now names the base
+variant's floorplan, and the check passed with it by hand.
+
+``make signoff`` itself then ran the same checks in scripts/signoff.sh and
+ended with ``OWN CHECKS FAIL: 2 steps`` (exit 1): the sign-off verdict above
+and the floorplan check. Every other step passed, including the IHP checks
+(``--only lock,design,bench,coverage,mutants,gatesim,size``: 6 passed, gatesim
+open on its pending row; ``--early`` on the IHP netlist passed) and the strobe
+latency on the ECO's final netlist.
 
 Not checked
 -----------
 
-- The strobe-latency run on the final netlist and the IHP checks of
-  scripts/signoff.sh had not ended when this record was written.
 - The ECO as committed after this run (three antenna rounds) has not run in a
   whole ``make signoff``.
 - The hand-off views were released from this run; ``make signoff`` has not

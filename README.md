@@ -30,7 +30,7 @@ recorded in runs/signoff.csv) unless the row names another run.
 |---|---|---|---|
 | line rate, workload run | at least 2.488 Gbps | 2.4883 Gbps | layout 4 sign-off, runs/bench.rst |
 | testbench on the RTL, the synthesized and the final netlist | all pass | bench 16 of 16, gatesim 24 of 24 (both netlists, random starts and all ones) | layout 4 sign-off |
-| testbench on the IHP synthesized netlist | all pass | 12 of 12, from random starts and all ones | layout 3, IHP checks |
+| testbench on the IHP synthesized netlist | all pass | 12 of 12, from random starts and all ones | layout 3, IHP checks (pass again in the layout 4 run) |
 | line and branch coverage | 90% | 99.9% of lines, 99.6% of branches | layout 4 sign-off, CI |
 | mutants | 26 of 30, 14 of 20 in control | pass, 27 of 30 and 18 of 20 (five survivors, reasons in runs/bench.rst) | layout 4 sign-off |
 | cells, sky130 | at most 164,000 (planned 82,000) | 88,159 synthesized | layout 4 sign-off |
@@ -49,7 +49,7 @@ recorded in runs/signoff.csv) unless the row names another run.
 | routing, DRC, LVS, IR drop, power grid, placement, macros | clean | pass | layout 4 sign-off |
 | released views against the rebuilt ones | equal | 0 of 4 in the layout 4 run (views of layout 3); 4 of 4 after release from layout 4 | runs/layout_4.rst |
 | power, workload | reported | 168.33 mW (estimate, typical-only SRAM views) | layout 4 sign-off |
-| frame strobe latency | at most 4 cycles, constant | 3 cycles at every bit offset and sync state, on the RTL and the final netlist | scripts/strobe_latency.sh on layout 3 |
+| frame strobe latency | at most 4 cycles, constant | 3 cycles at every bit offset and sync state, on the RTL and the final netlist | scripts/strobe_latency.sh on layout 4 |
 | no control output unknown after reset | four-state simulation | passes on the RTL as elaborated by Yosys | scripts/fourstate_reset.sh |
 | scan chains | 8, balanced within 10% | 8 chains of 1,625 or 1,626 flops, chain 7 into clk_cfg through one lock-up latch | runs/layout_4.rst |
 | scan shift through every chain, both clocks at 50 ns | all chains | pass on layout 4 | scripts/scan_shift.sh |
