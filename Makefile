@@ -8,7 +8,7 @@ RTL ?= $(wildcard $(CURDIR)/rtl/*.sv)
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) RTL="$(RTL)"
 ORFS_IHP = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config_ihp.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) RTL="$(RTL)"
 
-.PHONY: all check signoff synth floorplan global-place place cts route final eco ihp-synth ihp-summary views handoff release-views FORCE
+.PHONY: all check signoff synth floorplan global-place place cts route final eco eco2 ihp-synth ihp-summary views handoff release-views FORCE
 .SECONDARY:
 all: place
 
@@ -119,10 +119,12 @@ $(STAMPS)/final.done: $(STAMPS)/final.in
 	@touch $@
 
 # ECO
-# Clock leaf splits, slew, capacitance and timing repair of the routed layout on the sign-off command's extraction
-# of it (flow/eco_repair.tcl), detailed route, antennas and fill (flow/eco_route.tcl), written as the flow variant
-# eco, then the flow's final report and GDS for it. It is the last stage of make final and make signoff, and the
-# layout that signoff judges. The thread count is fixed, so that a rerun routes alike.
+# Two rounds on the routed layout. Each makes clock leaf splits, slew, capacitance and timing repair on the sign-off
+# command's extraction of the layout before it (flow/eco_repair.tcl), then detailed route, antennas and fill
+# (flow/eco_route.tcl), and the flow's final report and GDS. Round 1 (flow variant eco) reads the base layout and its
+# extraction; round 2 (flow variant eco2) reads round 1's layout and its extraction, since the resizer's estimates of
+# the nets that round 1 changed drift from what the router made of them. Round 2 is the last stage of make final and
+# make signoff, and the layout that signoff judges. The thread count is fixed, so that a rerun routes alike.
 ECO_THREADS = 8
 ECO_RESULTS = $(BUILD)/results/sky130hd/longclaw_gtc/eco
 ECO_PARASITICS = $(CURDIR)/build/signoff/base_parasitics
@@ -153,14 +155,45 @@ $(STAMPS)/eco_route.done: $(STAMPS)/eco_route.in
 	@touch $@
 eco: $(STAMPS)/eco_route.done
 
+ECO2_RESULTS = $(BUILD)/results/sky130hd/longclaw_gtc/eco2
+ECO2_PARASITICS = $(CURDIR)/build/signoff/eco_parasitics
+ECO2_SPEF = $(ECO2_PARASITICS)/parasitics/ss_100C_1v60.spef $(ECO2_PARASITICS)/parasitics/ff_n40C_1v95.spef
+ORFS_ECO2 = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(ECO_THREADS) \
+  RTL="$(RTL)" FLOW_VARIANT=eco2 ECO_SPEF_DIR=$(ECO2_PARASITICS)/parasitics
+
+$(STAMPS)/eco.out: $(STAMPS)/eco_route.done
+	$(call hash,$@,$(ECO_RESULTS)/6_final.odb)
+$(ECO2_SPEF) &: $(STAMPS)/eco.out
+	signoff run signoff/longclaw_gtc.toml -D variant=eco --only parasitics --out $(ECO2_PARASITICS)
+
+$(STAMPS)/eco2_repair.in: FORCE $(STAMPS)/eco.out $(ECO2_SPEF)
+	@mkdir -p $(STAMPS)
+	@echo "ECO_THREADS = $(ECO_THREADS)" > $(STAMPS)/eco.settings
+	$(call hash,$@,$(STAMPS)/eco.out $(ECO2_SPEF) $(STAMPS)/eco.settings flow/eco_repair.tcl flow/padding.tcl)
+$(STAMPS)/eco2_repair.done: $(STAMPS)/eco2_repair.in
+	mkdir -p $(ECO2_RESULTS)
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc $(ECO2_RESULTS)/
+	$(ORFS_ECO2) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_repair
+	@touch $@
+$(STAMPS)/eco2_repair.out: $(STAMPS)/eco2_repair.done
+	$(call hash,$@,$(ECO2_RESULTS)/6_eco_grt.odb)
+
+$(STAMPS)/eco2_route.in: FORCE $(STAMPS)/eco2_repair.out
+	$(call hash,$@,$(STAMPS)/eco2_repair.out $(STAMPS)/eco.settings flow/eco_route.tcl flow/padding.tcl)
+$(STAMPS)/eco2_route.done: $(STAMPS)/eco2_route.in
+	$(ORFS_ECO2) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
+	$(ORFS_ECO2) do-6_final.sdc do-6_report do-gds
+	@touch $@
+eco2: $(STAMPS)/eco2_route.done
+
 # Congestion map of the global route and a picture of the routed layout
 $(BUILD)/congestion.png: $(STAMPS)/route.out flow/congestion_map.tcl flow/congestion_map.py
 	CONGESTION_ODB=$(RESULTS)/5_1_grt.odb CONGESTION_OUT=$(BUILD)/congestion PROJECT_DIR=$(CURDIR) \
 	  openroad -exit flow/congestion_map.tcl > $(BUILD)/congestion.log
 	python3 flow/congestion_map.py $(BUILD)/congestion $@
-$(BUILD)/routed.png: $(STAMPS)/eco_route.done flow/picture_routed.py
-	klayout -zz -r flow/picture_routed.py -rd gds=$(ECO_RESULTS)/6_final.gds -rd png=$@
-final: $(STAMPS)/eco_route.done $(BUILD)/congestion.png $(BUILD)/routed.png
+$(BUILD)/routed.png: $(STAMPS)/eco2_route.done flow/picture_routed.py
+	klayout -zz -r flow/picture_routed.py -rd gds=$(ECO2_RESULTS)/6_final.gds -rd png=$@
+final: $(STAMPS)/eco2_route.done $(BUILD)/congestion.png $(BUILD)/routed.png
 
 # Global placement alone, for CI: scan chains are stitched at its end
 global-place: $(STAMPS)/floorplan.out
@@ -179,19 +212,19 @@ signoff: final ihp-synth $(STAMPS)/parasitics.done
 	$(MAKE) handoff
 	NUM_CORES=$(NUM_CORES) sh scripts/signoff.sh
 
-# Sign-off extraction of the final database (the ECO's), for the hand-off views ahead of the whole run
-$(STAMPS)/parasitics.in: FORCE $(STAMPS)/eco_route.done
-	$(call hash,$@,$(ECO_RESULTS)/6_final.odb)
+# Sign-off extraction of the final database (the second ECO round's), for the hand-off views ahead of the whole run
+$(STAMPS)/parasitics.in: FORCE $(STAMPS)/eco2_route.done
+	$(call hash,$@,$(ECO2_RESULTS)/6_final.odb)
 $(STAMPS)/parasitics.done: $(STAMPS)/parasitics.in
 	signoff run signoff/longclaw_gtc.toml -j $(NUM_CORES) --only parasitics --out build/signoff/longclaw_gtc
 	@touch $@
 
 # HAND-OFF VIEWS
-# Built from the final database (the ECO's) and the sign-off extraction of it.
+# Built from the final database (the second ECO round's) and the sign-off extraction of it.
 HANDOFF = $(CURDIR)/build/handoff
-HANDOFF_ODB ?= $(ECO_RESULTS)/6_final.odb
-HANDOFF_GDS ?= $(ECO_RESULTS)/6_final.gds
-HANDOFF_NETLIST ?= $(ECO_RESULTS)/6_final.v
+HANDOFF_ODB ?= $(ECO2_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(ECO2_RESULTS)/6_final.gds
+HANDOFF_NETLIST ?= $(ECO2_RESULTS)/6_final.v
 HANDOFF_SPEF_DIR ?= $(CURDIR)/build/signoff/longclaw_gtc/parasitics
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES = func shift

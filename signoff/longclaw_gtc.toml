@@ -3,10 +3,10 @@ design = "designs/longclaw_gtc.json"
 patience = 6
 related_clocks = [["clk_core", "clk_cfg"]]
 
-# The layout that is signed off is the ECO's (flow variant eco), the last stage of make final; -D variant=base
-# judges the routed layout before it, whose extraction the ECO reads.
+# The layout that is signed off is the second ECO round's (flow variant eco2), the last stage of make final;
+# -D variant=eco judges the first round and -D variant=base the routed layout before both, whose extractions the rounds read.
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/flow/results/sky130hd/longclaw_gtc/base/1_2_yosys.v"
