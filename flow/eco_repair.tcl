@@ -185,27 +185,134 @@ foreach net [dict values $split_touched] {
 # (GRT-0703).
 repair_design -slew_margin 10 -cap_margin 10
 
+# LONG ROUTES
+# Most slew misses left after trial H (192 of 231 pins at ss) sit on six nets of the reassembly stream: a wire buffer
+# below pool bank 5 drives one gate above it, 450 um away, and the router went round the bank, 1.4 to 1.7 mm of
+# met1 to met3 with 26 to 43 antenna diodes from the base flow's rounds. repair_design keeps such a net, because its
+# estimate is the straight Steiner tree, and the driver is a buffer already. A net over the slew limit whose driver
+# is a buffer or inverter, with one to three loads besides diodes and over 300 um of routed wire, gets a buf_12 at
+# the middle of its route: the point of the wire that lies farthest, by the smaller of the two distances, from the
+# driver and from the loads' centre. Its diodes are taken off first; the ECO route's antenna rounds protect the two
+# shorter nets as needed.
+proc routed_points {wire step} {
+  # Every point of the wire's segments, and one each $step dbu along them, with the total length.
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set points {}
+  set length 0
+  set last ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT
+        || $op == $odb::dbWireDecoder_VWIRE} {
+      set last ""
+      continue
+    }
+    if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} {
+      continue
+    }
+    lassign [$decoder getPoint] x y
+    if {$last ne ""} {
+      lassign $last lx ly
+      set d [expr {abs($x - $lx) + abs($y - $ly)}]
+      set length [expr {$length + $d}]
+      for {set s $step} {$s < $d} {incr s $step} {
+        lappend points [list [expr {$lx + ($x - $lx) * $s / $d}] [expr {$ly + ($y - $ly) * $s / $d}]]
+      }
+    }
+    lappend points [list $x $y]
+    set last [list $x $y]
+  }
+  return [list $length $points]
+}
+proc violating_nets {} {
+  set nets {}
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set violators [sta::redirect_string_end]
+  foreach line [split $violators "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [sta::find_pin $name]
+      if {$pin ne "NULL" && $pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && $net ne "NULL"} {
+          dict set nets [get_full_name $net] 1
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+set count 0
+set diodes_removed 0
+foreach name [violating_nets] {
+  set dbnet [sta::sta_to_db_net [sta::find_net $name]]
+  if {[$dbnet getSigType] ne "SIGNAL" || [$dbnet isSpecial] || [$dbnet getWire] eq "NULL"
+      || [llength [$dbnet getBTerms]] > 0} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  set diodes {}
+  foreach iterm [$dbnet getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[string match *__diode_* [$master getName]]} {
+      lappend diodes [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 1 || [llength $loads] > 3
+      || ![regexp {__(buf|clkbuf|inv|clkinv)_} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [routed_points [$dbnet getWire] [expr {5 * $dbu}]] length points
+  if {$length < 300 * $dbu} {
+    continue
+  }
+  lassign [pin_xy $driver] dx dy
+  set lx 0; set ly 0
+  foreach iterm $loads {
+    lassign [pin_xy $iterm] x y
+    incr lx $x; incr ly $y
+  }
+  set lx [expr {$lx / [llength $loads]}]
+  set ly [expr {$ly / [llength $loads]}]
+  set best -1
+  foreach point $points {
+    lassign $point x y
+    set d [expr {min(abs($x - $dx) + abs($y - $dy), abs($x - $lx) + abs($y - $ly))}]
+    if {$d > $best} {
+      set best $d
+      set middle $point
+    }
+  }
+  foreach diode $diodes {
+    odb::dbInst_destroy $diode
+    incr diodes_removed
+  }
+  lassign $middle x y
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -net [sta::find_net $name] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_route_$count -net_name eco_route_net_$count
+  puts [format "eco: %s (%d loads, %.0f um routed) buffered at %.1f %.1f, %d diodes taken off" $name \
+    [llength $loads] [expr {$length / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $diodes]]
+  incr count
+}
+puts "eco: $count long routes buffered at their middle, $diodes_removed diodes taken off"
+
 # SLEW ISOLATION
 # Nets still over the slew or capacitance limit after repair_design are driven by cells at their largest size
 # (nor4_4), by ports (test_mode) or by SRAM outputs, which repair_design leaves alone. Each gets a buf_12 beside its
 # driver pin, and repair_design then sees the buffer's net.
-set slow_nets {}
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
-set violators [sta::redirect_string_end]
-foreach line [split $violators "\n"] {
-  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-    set pin [sta::find_pin $name]
-    if {$pin ne "NULL" && $pin ne ""} {
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net ne "" && $net ne "NULL"} {
-        dict set slow_nets [get_full_name $net] 1
-      }
-    }
-  }
-}
+set slow_nets [violating_nets]
 set count 0
-foreach name [dict keys $slow_nets] {
+foreach name $slow_nets {
   set net [sta::find_net $name]
   set dbnet [sta::sta_to_db_net $net]
   if {[$dbnet getSigType] ne "SIGNAL" || [$dbnet isSpecial]} {
