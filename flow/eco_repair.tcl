@@ -401,6 +401,89 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "eco: [dict size $isolated] drivers isolated"
 
+# USEFUL SKEW
+# After trial H the worst endpoints were the keystream's ks_data registers (-0.331 ns at ss), whose launching round
+# units are clocked about 1.2 ns after them through the units' clock gates, while the paths that start at ks_data
+# have over 10 ns to spare. A register that fails setup by up to 1 ns and whose own outgoing paths keep
+# 0.3 ns beyond the need gets its clock later by a chain of clock buffers (about 0.18 ns each at ss or more)
+# between its leaf net and its clock pin, enough for 0.15 ns of slack; registers on one leaf net share the chain. The
+# stage that drives the clock pins is a clkbuf_8, for their slew limit; those in front of it are clkbuf_2. Hold into
+# them is repaired below with the rest.
+set skew_max 1.0
+set skew_margin 0.15
+set skew_stage 0.18
+set skew_groups {}
+# The endpoints are listed first: a later search frees the path ends of an earlier one.
+set failing {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
+  lappend failing [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+}
+foreach item $failing {
+  lassign $item endpoint slack
+  set cut [string last / $endpoint]
+  if {$cut < 0 || $slack < -$skew_max} {
+    continue
+  }
+  set clock_pin [sta::find_pin "[string range $endpoint 0 [expr {$cut - 1}]]/CLK"]
+  if {$clock_pin eq "NULL" || $clock_pin eq ""} {
+    continue
+  }
+  set outgoing [find_timing_paths -path_delay max -from $clock_pin -group_path_count 1]
+  if {![llength $outgoing]} {
+    continue
+  }
+  set need [expr {$skew_margin - $slack}]
+  set room [expr {[get_property [lindex $outgoing 0] slack] - 0.3}]
+  if {$room < $need} {
+    continue
+  }
+  set leaf [get_full_name [get_nets -of_objects $clock_pin]]
+  dict lappend skew_groups $leaf [list [get_full_name $clock_pin] $need $room]
+}
+set count 0
+foreach leaf [dict keys $skew_groups] {
+  set need 0.0
+  set room 1e9
+  set pins {}
+  set sx 0; set sy 0
+  foreach item [dict get $skew_groups $leaf] {
+    lassign $item name pin_need pin_room
+    if {[lsearch -exact $pins $name] >= 0} {
+      continue
+    }
+    lappend pins $name
+    set need [expr {max($need, $pin_need)}]
+    set room [expr {min($room, $pin_room)}]
+    lassign [pin_xy [sta::sta_to_db_pin [sta::find_pin $name]]] x y
+    incr sx $x; incr sy $y
+  }
+  set stages [expr {min(int(ceil($need / $skew_stage)), int(floor($room / $skew_stage)), 5)}]
+  if {$stages < 1} {
+    continue
+  }
+  set location [list [expr {$sx / [llength $pins] / double($dbu)}] [expr {$sy / [llength $pins] / double($dbu)}]]
+  set loads {}
+  foreach name $pins {
+    lappend loads [sta::find_pin $name]
+  }
+  set first [lindex $loads 0]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set cell [expr {$stage == 1 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_2"}]
+    insert_buffer -buffer_cell $cell -net [sta::find_net $leaf] -load_pins $loads \
+      -location $location -buffer_name eco_skew_${count}_$stage -net_name eco_skew_net_${count}_$stage
+    # The new buffer drives the net that the first load is on now; the next stage goes in front of its input.
+    set new_net [get_nets -of_objects $first]
+    [sta::sta_to_db_net $new_net] setSigType CLOCK
+    set buffer [get_cells -of_objects [get_pins -of_objects $new_net -filter "direction==output"]]
+    set first [get_pins -of_objects $buffer -filter "direction==input"]
+    set loads [list $first]
+  }
+  puts [format "eco: %d clock pins on %s delayed by %d clock buffers (need %.3f ns, room %.3f ns)" [llength $pins] $leaf \
+    $stages $need $room]
+  incr count
+}
+puts "eco: $count clock leaf groups given useful skew"
+
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.15 -verbose
 
@@ -525,5 +608,35 @@ foreach item [lrange $spans 0 9] {
 }
 
 eco_report "after repair, the changed nets on placement estimates"
+
+# DIODE NAMES
+# The antenna repair names its diodes ANTENNA_<n> from the first free n upwards and does not check the names after
+# it, so a gap left by the diodes taken off above made its next diode collide with an existing one and crash
+# (segmentation fault in insertDiode). The diodes with the highest numbers take the free numbers, so that the names
+# run without a gap. Only names change: the cells, their places and nets stay.
+set diode_numbers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+    dict set diode_numbers $number $inst
+  }
+}
+set total [dict size $diode_numbers]
+set gaps {}
+for {set number 1} {$number <= $total} {incr number} {
+  if {![dict exists $diode_numbers $number]} {
+    lappend gaps $number
+  }
+}
+set movers {}
+foreach number [lsort -integer [dict keys $diode_numbers]] {
+  if {$number > $total} {
+    lappend movers [dict get $diode_numbers $number]
+  }
+}
+set renamed [expr {min([llength $gaps], [llength $movers])}]
+for {set i 0} {$i < $renamed} {incr i} {
+  [lindex $movers $i] rename ANTENNA_[lindex $gaps $i]
+}
+puts "eco: $renamed diodes renamed into [llength $gaps] free numbers"
 
 orfs_write_db $::env(RESULTS_DIR)/6_eco_grt.odb
