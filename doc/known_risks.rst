@@ -27,6 +27,69 @@ open. On the clock-tree database of layout 1 it gave::
 
 while the same database without the fault passed.
 
+Layout 5
+--------
+
+On layout 5, the layout after two ECO rounds (runs/layout_5.rst), ``make
+signoff`` ran the script on the final database and the whole run's
+extraction. At ss, the worst read per macro (setup and hold slack of the
+paths from its ``dout`` pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - clock (ns)
+     - read (ns)
+     - setup slack (ns)
+     - hold slack (ns)
+   * - ``u_fec/u_delay``
+     - 6.080
+     - 0.383
+     - 2.785
+     - 7.761
+   * - ``u_port_table/u_memory``
+     - 5.992
+     - 0.410
+     - 1.437
+     - 9.052
+   * - pool bank 0
+     - 6.025
+     - 0.457
+     - 0.959
+     - 8.246
+   * - pool bank 1
+     - 6.206
+     - 0.477
+     - 2.933
+     - 7.783
+   * - pool bank 2
+     - 6.230
+     - 0.500
+     - 2.372
+     - 7.285
+   * - pool bank 3
+     - 6.084
+     - 0.462
+     - 4.863
+     - 6.225
+   * - pool bank 4
+     - 5.997
+     - 0.484
+     - 2.451
+     - 7.264
+   * - pool bank 5
+     - 6.149
+     - 0.474
+     - 4.622
+     - 6.435
+
+The half-cycle reads keep 0.959 ns at ss (pool bank 0 again the least) and
+4.022 ns at ff; these rest on the derated typical views and are estimates.
+The delineation loop keeps 4.934 ns at ss on its feedback paths (4.761 ns
+from any start) and 10.086 ns at ff. The sections below give layout 1's
+figures and the reasons behind them.
+
 Half-cycle SRAM reads
 ---------------------
 

@@ -7,6 +7,145 @@ signoff/longclaw_gtc_ihp.toml`` with ``--early`` on the netlist
 (``build/early_ihp``), ``--only lock,design,bench`` (``build/bench_ihp``) and
 ``--only size,gatesim`` (``build/gatesim_ihp``).
 
+Layout 5 run (RTL 42a2545)
+--------------------------
+
+Inside layout 5's ``make signoff`` (runs/layout_5.rst), ``scripts/signoff.sh``
+ran ``signoff run signoff/longclaw_gtc_ihp.toml --only
+lock,design,bench,coverage,mutants,gatesim,size`` and ``--early`` on the
+netlist: lock, design, size, bench (16 of 16), coverage and mutants passed,
+gatesim passed 12 of 13 items and stays open on its pending row (no final
+netlist, since the reference is synthesis only), and the early run passed
+sdc, constrained and exceptions on 29,926 endpoints. ``make ihp-summary`` was
+then run in the same checkout; the rest of this section is its output
+(``build/ihp/summary.rst``, written by ``scripts/ihp_summary.py``), as
+generated.
+
+Synthesis at commit 42a2545, from ``synth_stat.txt`` (areas in um2, macros included).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - area
+   * - ``u_keystream``
+     - 58,557
+     - 768,235
+   * - ``u_fec``
+     - 19,919
+     - 386,365
+   * - ``u_reassembly``
+     - 13,729
+     - 1,226,525
+   * - ``u_regs``
+     - 6,797
+     - 115,635
+   * - ``u_delineator``
+     - 5,205
+     - 97,472
+   * - ``u_pcbd``
+     - 2,230
+     - 46,524
+   * - ``u_ploam_fifo``
+     - 2,144
+     - 64,836
+   * - ``u_frame_sync``
+     - 1,141
+     - 20,944
+   * - ``u_bip_check``
+     - 560
+     - 6,702
+   * - ``u_axi``
+     - 451
+     - 11,541
+   * - ``u_alloc_filter``
+     - 421
+     - 8,649
+   * - ``u_descrambler``
+     - 181
+     - 4,286
+   * - ``u_port_table``
+     - 126
+     - 49,014
+   * - ``top level``
+     - 9
+     - 65
+   * - ``u_cfg_reset``
+     - 4
+     - 123
+   * - ``u_core_reset``
+     - 4
+     - 123
+   * - total
+     - 111,478
+     - 2,807,041
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - instances
+   * - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - 1
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 1
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 6
+
+Early timing at slow_1p08V_125C (``scripts/ihp_timing.tcl``):
+
+- 1821 endpoints with negative setup slack, 1821 of them from a reset synchronizer
+- clk_core worst slack -19.525 ns
+- clk_cfg worst slack 10.422 ns
+- asynchronous worst slack -20.284 ns
+- clk_core worst slack 5.088 ns from u_reassembly/u_stream/read_slot[0]$_DFF_PN0_/Q to gem_tdata[12], away from the reset synchronizer
+- total negative setup slack -36194.770 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - check
+     - result
+   * - checks
+     - lock
+     - pass, 2 of 2 items
+   * - checks
+     - design
+     - pass, 14 of 14 items
+   * - checks
+     - bench
+     - pass, 16 of 16 items
+   * - checks
+     - gatesim
+     - open, 12 of 13 items
+       (final/build: the configuration has no files.odb (the routed database; files.def serves too))
+   * - checks
+     - size
+     - pass, 2 of 2 items
+   * - early
+     - lock
+     - pass, 2 of 2 items
+   * - early
+     - placement
+     - n/a, 0 of 0 items
+   * - early
+     - sdc
+     - pass, 21 of 21 items
+   * - early
+     - constrained
+     - pass, 19 of 19 items
+   * - early
+     - exceptions
+     - pass, 3 of 3 items
+
+Figures: bench_line_rate_gbps = 2.4883, bench_min_line_rate_gbps = 2.4883, bench_max_line_rate_gbps = 2.4883, bench_cycles = 53834, bench_min_cycles = 53834, bench_max_cycles = 53834, rtl_simulation_s = 24.475, synth_cells = 111470, logic_cells = 97349, registers = 13049, timed_endpoints = 29926, exceptions = 6, excepted_endpoints = 8, max_delays_ns = 6.43
+
+
+Earlier runs
+------------
+
 .. list-table::
    :header-rows: 1
 

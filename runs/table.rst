@@ -217,3 +217,39 @@ routing.
      - 0
      - not measured
      - eco_2.rst
+   * - ECO 3 round 1 (make eco at bf6154f on layout 4's base)
+     - GDS
+     - -0.250
+     - -0.403
+     - met (+0.095 at ss)
+     - not run
+     - 0
+     - not measured
+     - eco_3.rst
+   * - ECO 3 round 2 (make eco2 at bf6154f), sign-off preview
+     - GDS and sign-off without record
+     - -0.254
+     - -3.295
+     - met
+     - not run
+     - 0
+     - not measured
+     - eco_3.rst
+   * - layout 5 (make signoff from a clean checkout, bf6154f)
+     - GDS, two ECO rounds and sign-off
+     - -0.254
+     - -3.295
+     - met (+0.106)
+     - 563 (base)
+     - 0
+     - 1,443,170
+     - layout_5.rst
+   * - ECO 3 trial K, a third round on layout 5
+     - GDS
+     - -0.025
+     - -0.037
+     - met (+0.121)
+     - not run
+     - 0
+     - not measured
+     - layout_5.rst

@@ -3,6 +3,13 @@
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
+# Magic, which the signoff command's lvs check runs, stops with a segmentation fault at start-up when HOME is unset
+# (layout 5's run, started with HOME unset; the same check passed with HOME set to an empty folder). An unset HOME is
+# therefore set to an empty folder of the build.
+if [ -z "${HOME:-}" ]; then
+  export HOME="$PWD/build/home"
+  mkdir -p "$HOME"
+fi
 threads=${NUM_CORES:-8}
 # Layout checks read the second ECO round's result, the layout that is signed off.
 results=build/flow/results/sky130hd/longclaw_gtc/eco2
