@@ -57,7 +57,7 @@ recorded in runs/signoff.csv) unless the row names another run.
 | scan chains | 8, balanced within 10% | 8 chains of 1,625 or 1,626 flops, chain 7 into clk_cfg through one lock-up latch | runs/layout_5.rst |
 | scan shift through every chain, both clocks at 50 ns | all chains | pass on layout 5 | scripts/scan_shift.sh |
 | half-cycle SRAM reads | positive slack | 0.959 ns at ss, 4.022 ns at ff (estimates) | scripts/known_risks.tcl on layout 5 |
-| CI | about 20 minutes | 15 minutes on 4 threads at 1939b65; 25 minutes at 8cc44a9 with the machine busy with layout runs | .ci/run |
+| CI | about 20 minutes | 26 minutes on 4 threads at 1eee49d, with the machine busy with layout runs; 15 minutes at 1939b65 | .ci/run |
 
 Figures that rest on the SRAMs' typical-only Liberty views (with a 10% derate)
 are estimates.
