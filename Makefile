@@ -8,7 +8,7 @@ RTL ?= $(wildcard $(CURDIR)/rtl/*.sv)
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) RTL="$(RTL)"
 ORFS_IHP = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config_ihp.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) RTL="$(RTL)"
 
-.PHONY: all check signoff synth floorplan global-place place cts route final eco eco2 ihp-synth ihp-summary views handoff release-views FORCE
+.PHONY: all check signoff synth floorplan global-place place cts route final eco eco2 eco3 ihp-synth ihp-summary views handoff release-views FORCE
 .SECONDARY:
 all: place
 
@@ -119,12 +119,13 @@ $(STAMPS)/final.done: $(STAMPS)/final.in
 	@touch $@
 
 # ECO
-# Two rounds on the routed layout. Each makes clock leaf splits, slew, capacitance and timing repair on the sign-off
+# Three rounds on the routed layout. Each makes clock leaf splits, slew, capacitance and timing repair on the sign-off
 # command's extraction of the layout before it (flow/eco_repair.tcl), then detailed route, antennas and fill
 # (flow/eco_route.tcl), and the flow's final report and GDS. Round 1 (flow variant eco) reads the base layout and its
 # extraction; round 2 (flow variant eco2) reads round 1's layout and its extraction, since the resizer's estimates of
-# the nets that round 1 changed drift from what the router made of them. Round 2 is the last stage of make final and
-# make signoff, and the layout that signoff judges. The thread count is fixed, so that a rerun routes alike.
+# the nets that round 1 changed drift from what the router made of them; round 3 (flow variant eco3) reads round 2's.
+# ECO_ROUND tells the repair which round it is in. Round 3 is the last stage of make final and make signoff, and the
+# layout that signoff judges. The thread count is fixed, so that a rerun routes alike.
 ECO_THREADS = 8
 ECO_RESULTS = $(BUILD)/results/sky130hd/longclaw_gtc/eco
 ECO_PARASITICS = $(CURDIR)/build/signoff/base_parasitics
@@ -186,14 +187,45 @@ $(STAMPS)/eco2_route.done: $(STAMPS)/eco2_route.in
 	@touch $@
 eco2: $(STAMPS)/eco2_route.done
 
+ECO3_RESULTS = $(BUILD)/results/sky130hd/longclaw_gtc/eco3
+ECO3_PARASITICS = $(CURDIR)/build/signoff/eco2_parasitics
+ECO3_SPEF = $(ECO3_PARASITICS)/parasitics/ss_100C_1v60.spef $(ECO3_PARASITICS)/parasitics/ff_n40C_1v95.spef
+ORFS_ECO3 = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(ECO_THREADS) \
+  RTL="$(RTL)" FLOW_VARIANT=eco3 ECO_SPEF_DIR=$(ECO3_PARASITICS)/parasitics ECO_ROUND=3
+
+$(STAMPS)/eco2.out: $(STAMPS)/eco2_route.done
+	$(call hash,$@,$(ECO2_RESULTS)/6_final.odb)
+$(ECO3_SPEF) &: $(STAMPS)/eco2.out
+	signoff run signoff/longclaw_gtc.toml -D variant=eco2 --only parasitics --out $(ECO3_PARASITICS)
+
+$(STAMPS)/eco3_repair.in: FORCE $(STAMPS)/eco2.out $(ECO3_SPEF)
+	@mkdir -p $(STAMPS)
+	@echo "ECO_THREADS = $(ECO_THREADS)" > $(STAMPS)/eco.settings
+	$(call hash,$@,$(STAMPS)/eco2.out $(ECO3_SPEF) $(STAMPS)/eco.settings flow/eco_repair.tcl flow/padding.tcl)
+$(STAMPS)/eco3_repair.done: $(STAMPS)/eco3_repair.in
+	mkdir -p $(ECO3_RESULTS)
+	cp $(ECO2_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_final.sdc $(ECO2_RESULTS)/5_route.sdc $(ECO3_RESULTS)/
+	$(ORFS_ECO3) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_repair
+	@touch $@
+$(STAMPS)/eco3_repair.out: $(STAMPS)/eco3_repair.done
+	$(call hash,$@,$(ECO3_RESULTS)/6_eco_grt.odb)
+
+$(STAMPS)/eco3_route.in: FORCE $(STAMPS)/eco3_repair.out
+	$(call hash,$@,$(STAMPS)/eco3_repair.out $(STAMPS)/eco.settings flow/eco_route.tcl flow/padding.tcl)
+$(STAMPS)/eco3_route.done: $(STAMPS)/eco3_route.in
+	$(ORFS_ECO3) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
+	$(ORFS_ECO3) do-6_final.sdc do-6_report do-gds
+	@touch $@
+eco3: $(STAMPS)/eco3_route.done
+
 # Congestion map of the global route and a picture of the routed layout
 $(BUILD)/congestion.png: $(STAMPS)/route.out flow/congestion_map.tcl flow/congestion_map.py
 	CONGESTION_ODB=$(RESULTS)/5_1_grt.odb CONGESTION_OUT=$(BUILD)/congestion PROJECT_DIR=$(CURDIR) \
 	  openroad -exit flow/congestion_map.tcl > $(BUILD)/congestion.log
 	python3 flow/congestion_map.py $(BUILD)/congestion $@
-$(BUILD)/routed.png: $(STAMPS)/eco2_route.done flow/picture_routed.py
-	klayout -zz -r flow/picture_routed.py -rd gds=$(ECO2_RESULTS)/6_final.gds -rd png=$@
-final: $(STAMPS)/eco2_route.done $(BUILD)/congestion.png $(BUILD)/routed.png
+$(BUILD)/routed.png: $(STAMPS)/eco3_route.done flow/picture_routed.py
+	klayout -zz -r flow/picture_routed.py -rd gds=$(ECO3_RESULTS)/6_final.gds -rd png=$@
+final: $(STAMPS)/eco3_route.done $(BUILD)/congestion.png $(BUILD)/routed.png
 
 # Global placement alone, for CI: scan chains are stitched at its end
 global-place: $(STAMPS)/floorplan.out
@@ -212,19 +244,19 @@ signoff: final ihp-synth $(STAMPS)/parasitics.done
 	$(MAKE) handoff
 	NUM_CORES=$(NUM_CORES) sh scripts/signoff.sh
 
-# Sign-off extraction of the final database (the second ECO round's), for the hand-off views ahead of the whole run
-$(STAMPS)/parasitics.in: FORCE $(STAMPS)/eco2_route.done
-	$(call hash,$@,$(ECO2_RESULTS)/6_final.odb)
+# Sign-off extraction of the final database (the third ECO round's), for the hand-off views ahead of the whole run
+$(STAMPS)/parasitics.in: FORCE $(STAMPS)/eco3_route.done
+	$(call hash,$@,$(ECO3_RESULTS)/6_final.odb)
 $(STAMPS)/parasitics.done: $(STAMPS)/parasitics.in
 	signoff run signoff/longclaw_gtc.toml -j $(NUM_CORES) --only parasitics --out build/signoff/longclaw_gtc
 	@touch $@
 
 # HAND-OFF VIEWS
-# Built from the final database (the second ECO round's) and the sign-off extraction of it.
+# Built from the final database (the third ECO round's) and the sign-off extraction of it.
 HANDOFF = $(CURDIR)/build/handoff
-HANDOFF_ODB ?= $(ECO2_RESULTS)/6_final.odb
-HANDOFF_GDS ?= $(ECO2_RESULTS)/6_final.gds
-HANDOFF_NETLIST ?= $(ECO2_RESULTS)/6_final.v
+HANDOFF_ODB ?= $(ECO3_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(ECO3_RESULTS)/6_final.gds
+HANDOFF_NETLIST ?= $(ECO3_RESULTS)/6_final.v
 HANDOFF_SPEF_DIR ?= $(CURDIR)/build/signoff/longclaw_gtc/parasitics
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES = func shift

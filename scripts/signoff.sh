@@ -11,8 +11,8 @@ if [ -z "${HOME:-}" ]; then
   mkdir -p "$HOME"
 fi
 threads=${NUM_CORES:-8}
-# Layout checks read the second ECO round's result, the layout that is signed off.
-results=build/flow/results/sky130hd/longclaw_gtc/eco2
+# Layout checks read the third ECO round's result, the layout that is signed off.
+results=build/flow/results/sky130hd/longclaw_gtc/eco3
 ihp_netlist=build/flow/results/ihp-sg13g2/longclaw_gtc/base/1_2_yosys.v
 out=build/signoff_checks
 mkdir -p $out

@@ -3,10 +3,11 @@ design = "designs/longclaw_gtc.json"
 patience = 6
 related_clocks = [["clk_core", "clk_cfg"]]
 
-# The layout that is signed off is the second ECO round's (flow variant eco2), the last stage of make final;
-# -D variant=eco judges the first round and -D variant=base the routed layout before both, whose extractions the rounds read.
+# The layout that is signed off is the third ECO round's (flow variant eco3), the last stage of make final;
+# -D variant=eco2 and -D variant=eco judge the rounds before it and -D variant=base the routed layout before all three,
+# whose extractions the rounds read.
 [vars]
-variant = "eco2"
+variant = "eco3"
 
 [files]
 synth = "build/flow/results/sky130hd/longclaw_gtc/base/1_2_yosys.v"
