@@ -169,6 +169,130 @@ foreach net [dict values $clock_nets] {
 }
 puts "eco: $split_nets clock nets split, $copies driver copies"
 
+# CLOCK TRUNK SPLITS (round 3 on)
+# After round 2 the only slew misses were 11 pins of one trunk net of the clk_core tree (clknet_1_1_0_clk_core at
+# 0.790 ns against 0.75 at ss): a clkbuf_16 drives four clkbuf_16 inputs and their antenna diodes over 474 fF of wire,
+# one of them 1.27 mm away to the west. A trunk net carries no register clock pins, so the leaf splits above leave it.
+# A clock net that drives only buffers, one of whose inputs reads over 0.70 ns at ss, gets one copy of its driver, beside the
+# driver and on the same input net, so that the net above gains only one pin; the buffer inputs are parted in two
+# groups, trying every partition for the one whose larger box (driver included) is smallest, and the copy drives the
+# group away from the driver's own. Each diode goes with the buffer input nearest to it. The subtree behind the net
+# would get earlier by the load that each driver loses: on layout 5's round 2, estimated, by 0.42 to 0.50 ns at every
+# buffer behind it, which took 28 leaf groups of useful skew and 909 changed cells to repair (trial eco3a). A clkbuf_1
+# in front of both drivers gives that delay back: estimated, the buffers behind the net then switch within 0.01 ns of
+# before, and 0.08 ns early at the one that drives the most wire.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set trunk_slew_limit 0.70
+proc box_hpwl {points} {
+  set xs {}; set ys {}
+  foreach point $points { lappend xs [lindex $point 0]; lappend ys [lindex $point 1] }
+  set xs [lsort -integer $xs]; set ys [lsort -integer $ys]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+set trunk_nets 0
+set trunk_pairs {}
+if {$eco_round >= 3} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [dict exists $clock_nets [$net getName]] || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set diodes {}
+    set worst 0.0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[string match *__diode_* [$master getName]]} {
+        lappend diodes [concat [list $iterm] [pin_xy $iterm]]
+      } elseif {[$iterm isInputSignal]} {
+        if {![regexp {__(clkbuf|buf)_} [$master getName]]} {
+          incr sinks
+        }
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne "NULL" && $pin ne ""} {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        lappend loads [concat [list $iterm] [pin_xy $iterm]]
+      }
+    }
+    if {$driver eq "" || $sinks > 0 || [llength $loads] < 2 || [llength $loads] > 12 || $worst <= $trunk_slew_limit} {
+      continue
+    }
+    set dinst [$driver getInst]
+    if {![regexp {__(clkbuf|buf)_} [[$dinst getMaster] getName]]} {
+      continue
+    }
+    set dxy [pin_xy $driver]
+    # Every partition with the first buffer input in the driver's group: the one whose larger box is smallest.
+    set n [llength $loads]
+    set best -1
+    for {set mask 1} {$mask < (1 << ($n - 1))} {incr mask} {
+      set own [list $dxy]
+      set away [list $dxy]
+      for {set i 0} {$i < $n} {incr i} {
+        set xy [lrange [lindex $loads $i] 1 2]
+        if {$i > 0 && ($mask >> ($i - 1)) & 1} { lappend away $xy } else { lappend own $xy }
+      }
+      set cost [expr {max([box_hpwl $own], [box_hpwl $away])}]
+      if {$best < 0 || $cost < $best} {
+        set best $cost
+        set best_mask $mask
+      }
+    }
+    set moved {}
+    for {set i 1} {$i < $n} {incr i} {
+      if {($best_mask >> ($i - 1)) & 1} { lappend moved $i }
+    }
+    # Diodes follow the nearest buffer input.
+    set away_items {}
+    foreach i $moved { lappend away_items [lindex $loads $i] }
+    foreach diode $diodes {
+      lassign $diode iterm x y
+      set nearest -1
+      set near_d -1
+      for {set i 0} {$i < $n} {incr i} {
+        lassign [lrange [lindex $loads $i] 1 2] lx ly
+        set d [expr {abs($x - $lx) + abs($y - $ly)}]
+        if {$near_d < 0 || $d < $near_d} { set near_d $d; set nearest $i }
+      }
+      if {[lsearch -exact $moved $nearest] >= 0} { lappend away_items $diode }
+    }
+    set name "[$dinst getName]_trunk"
+    set copy [odb::dbInst_create $block [$dinst getMaster] $name]
+    lassign [$dinst getLocation] lx ly
+    $copy setLocation $lx $ly
+    $copy setOrient [$dinst getOrient]
+    $copy setPlacementStatus PLACED
+    foreach iterm [$dinst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        dict set split_touched [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+    set newnet [odb::dbNet_create $block "[$net getName]_trunk"]
+    $newnet setSigType CLOCK
+    [$copy findITerm [[$driver getMTerm] getName]] connect $newnet
+    foreach item $away_items {
+      set load [lindex $item 0]
+      $load disconnect
+      $load connect $newnet
+    }
+    dict set split_touched [$newnet getName] $newnet
+    dict set split_touched [$net getName] $net
+    lappend trunk_pairs [list [$dinst getName] $name [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}]]
+    set moved_names {}
+    foreach i $moved { lappend moved_names [[[lindex [lindex $loads $i] 0] getInst] getName] }
+    puts [format "eco: clock trunk %s at %.3f ns: %d of %d buffer inputs (%s) and %d items in all to a copy of %s, larger box %.0f um" \
+      [$net getName] $worst [llength $moved] $n [join $moved_names " "] [llength $away_items] [$dinst getName] \
+      [expr {$best / double($dbu)}]]
+    incr trunk_nets
+  }
+}
+puts "eco: $trunk_nets clock trunk nets split"
+
 # The splits leave the estimator with changed nets that repair_design refuses (EST-0104), so every net is estimated
 # and the extraction read again. The nets that the splits changed are then estimated on their own, since their
 # extracted networks miss the copies.
@@ -177,6 +301,34 @@ read_spef -corner slow $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/ff_n40C_1v95.spef
 foreach net [dict values $split_touched] {
   est::estimate_parasitic_net [sta::find_net [$net getName]]
+}
+
+# The trunk splits' delay stages (see above), after the estimate, since the resizer refuses an edit on an estimate
+# that the splits made stale (EST-0104); every net is then estimated and the extraction read once more.
+if {[llength $trunk_pairs]} {
+  foreach pair $trunk_pairs {
+    lassign $pair dname cname x y
+    set loads {}
+    foreach inst_name [list $dname $cname] {
+      foreach iterm [[$block findInst $inst_name] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend loads [sta::find_pin "$inst_name/[[$iterm getMTerm] getName]"]
+        }
+      }
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_1 -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+      -location [list $x $y] -buffer_name ${dname}_delay -net_name ${dname}_delay_net
+    set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]
+    $new_net setSigType CLOCK
+    dict set split_touched [$new_net getName] $new_net
+    puts "eco: a clkbuf_1 in front of $dname and $cname, on [$new_net getName]"
+  }
+  estimate_parasitics -placement
+  read_spef -corner slow $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef
+  read_spef -corner fast $::env(ECO_SPEF_DIR)/ff_n40C_1v95.spef
+  foreach net [dict values $split_touched] {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+  }
 }
 
 # REPAIR
@@ -484,7 +636,10 @@ foreach leaf [dict keys $skew_groups] {
 }
 puts "eco: $count clock leaf groups given useful skew"
 
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
+# From round 3 on, the setup margin is 0.25 ns: round 2's extraction read 0.35 ns below its estimate on the
+# free_map path, and trial K's third round 0.125 ns below it (runs/eco_3.rst).
+set setup_margin [expr {$eco_round >= 3 ? 0.25 : 0.1}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.15 -verbose
 
 # LEGALIZATION
@@ -608,6 +763,85 @@ foreach item [lrange $spans 0 9] {
 }
 
 eco_report "after repair, the changed nets on placement estimates"
+
+# ROUTED SLEW (round 3 on)
+# In trial eco3b (runs/eco_4.rst), a net that the timing repair had made, a buf_4 driving six loads within 88 x 68 um,
+# read 41 fF of wire on its placement estimate and 165 fF in the extraction, and 0.807 ns of slew at ss: the global
+# router had taken it round a crowded area. From round 3 on, the nets routed again are read on their global routes;
+# each one over 90% of the 0.75 ns limit gets its driver sized up within its family (the smallest size of at least
+# twice the drive), and the nets of the sized cells are routed again. Only the sized cells move in their legalization.
+if {$eco_round >= 3} {
+  estimate_parasitics -global_routing
+  set resized {}
+  foreach net [dict values $touched] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "NULL" || $pin eq ""} {
+        continue
+      }
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || $worst <= 0.675 || [dict exists $resized [$driver getName]]} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    set best ""
+    if {[regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+      set best_size 0
+      foreach cell [get_lib_cells -quiet ${family}_*] {
+        set name [get_name $cell]
+        if {[regexp {^(.*)_([0-9]+)$} $name -> f s] && $f eq $family && $s >= 2 * $size
+            && [lsearch -exact $::env(DONT_USE_CELLS) $name] < 0 && ($best eq "" || $s < $best_size)} {
+          set best $name
+          set best_size $s
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts [format "eco: routed slew %.3f ns on %s left alone: no larger %s" $worst [$net getName] $master]
+      continue
+    }
+    dict set resized [$driver getName] [list $master $best]
+    puts [format "eco: routed slew %.3f ns on %s: %s from %s to %s" $worst [$net getName] [$driver getName] $master $best]
+  }
+  if {[dict size $resized]} {
+    global_route -start_incremental
+    foreach name [dict keys $resized] {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex [dict get $resized $name] 1]]
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $resized [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+    foreach name [dict keys $resized] {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    global_route -end_incremental -allow_congestion
+  }
+  puts "eco: [dict size $resized] drivers sized up for their routed slew"
+}
 
 # DIODE NAMES
 # The antenna repair names its diodes ANTENNA_<n> from the first free n upwards and does not check the names after
