@@ -253,3 +253,39 @@ routing.
      - 0
      - not measured
      - layout_5.rst
+   * - ECO 4 trial eco3a (trunk split without a delay stage, margin 0.25 ns)
+     - GDS
+     - -0.326
+     - -8.772
+     - met (+0.116)
+     - not run
+     - 0
+     - not measured
+     - eco_4.rst
+   * - ECO 4 trial eco3b (trunk split with a clkbuf_1, margin 0.25 ns)
+     - GDS
+     - +0.053
+     - 0
+     - met (+0.124)
+     - not run
+     - 0
+     - not measured
+     - eco_4.rst
+   * - ECO 4 trial eco3c (as eco3b, margin 0.1 ns)
+     - GDS
+     - -0.047
+     - -0.071
+     - met (+0.110)
+     - not run
+     - 0
+     - not measured
+     - eco_4.rst
+   * - ECO 4 trial eco3 (round 3 at f0d5677, the released views)
+     - GDS
+     - +0.055
+     - 0
+     - met (+0.124)
+     - not run
+     - 0
+     - not measured
+     - eco_4.rst
