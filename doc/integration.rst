@@ -9,8 +9,8 @@ registers are in the interface document, formats and unit behaviour in the
 specification.
 
 Measured figures are collected in one table at the end, each with the run that
-made it. Today that is layout 1 (runs/layout_1.rst), the layout of RTL 70212bf.
-The block is not signed off yet, and signoff/pending lists every open miss.
+made it. Today that is layout 6 (runs/layout_6.rst), the signed-off layout of
+RTL 42a2545 after three ECO rounds.
 
 Clocks
 ------
@@ -377,7 +377,7 @@ rest on the SRAM view.
 Figures of the current layout
 -----------------------------
 
-.. list-table:: Layout 1 (runs/layout_1.rst, RTL 70212bf)
+.. list-table:: Layout 6 (runs/layout_6.rst, RTL 42a2545, commit 5ec5e2e)
    :header-rows: 1
 
    * - figure
@@ -385,50 +385,50 @@ Figures of the current layout
      - source
    * - die
      - 2073.68 x 3307.52 um
-     - sign-off run of layout 1
-   * - mean clock arrival at the registers, clk_core, ss / tt / ff
-     - 5.648 / 3.135 / 2.060 ns
-     - sign-off run of layout 1, clocks check
-   * - mean clock arrival at the registers, clk_cfg, ss / tt / ff
-     - 5.577 / 3.063 / 2.030 ns
-     - sign-off run of layout 1, clocks check
-   * - port registers against their clock's mean, ss
-     - clk_core 0.433 ns (limit 0.5), clk_cfg 0.189 ns (limit 0.772)
-     - sign-off run of layout 1, clocks check
+     - sign-off run of layout 6
+   * - mean clock arrival at the port registers, clk_core, ss / tt / ff
+     - 6.340 / 3.545 / 2.359 ns
+     - sign-off run of layout 6, clocks check
+   * - mean clock arrival at the port registers, clk_cfg, ss / tt / ff
+     - 5.939 / 3.261 / 2.158 ns
+     - sign-off run of layout 6, clocks check
+   * - port registers against their clock's mean, ss, func
+     - clk_core 0.440 ns (limit 0.5), clk_cfg 0.119 ns (limit 0.772)
+     - sign-off run of layout 6, clocks check
+   * - clock insertion at the registers and SRAM clock pins, ss
+     - clk_core 6.007 to 7.487 ns, clk_cfg 6.111 to 6.358 ns
+     - scripts/clock_tree_report.tcl in layout 6's make signoff
    * - east pins, north to south
      - y = 3208.58 (``clk_core``) to 1191.02 um (``gem_tuser[0]``)
-     - 6_final.def of layout 1
+     - 6_final.def of layout 6
    * - north pins, west to east
      - x = 248.63 (``clk_cfg``) to 1825.05 um (``scan_out[0]``)
-     - 6_final.def of layout 1
+     - 6_final.def of layout 6
    * - supply pins
-     - 120 VDD and 121 VSS straps, a pin at each end
-     - 6_final.def of layout 1
+     - 480 VDD and 484 VSS pin shapes on met5
+     - sign-off run of layout 6, ir check
    * - static IR drop, VDD
-     - 3.05 mV (0.170%) at pool bank 5 (estimate)
-     - sign-off run of layout 1, ir check
+     - 3.08 mV (0.171%) at pool bank 5 (estimate)
+     - sign-off run of layout 6, ir check
    * - static IR drop, VSS
-     - 2.83 mV (0.157%) at pool bank 3 (estimate)
-     - sign-off run of layout 1, ir check
-   * - SRAM power in that analysis
-     - 7.5 mW (Port-ID table), 9.0 mW (FEC delay), 10.3 mW (each pool bank),
-       all above the 6 mW assumed (estimate)
-     - sign-off run of layout 1, workload activity at tt
+     - 2.78 mV (0.154%) at pool bank 5 (estimate)
+     - sign-off run of layout 6, ir check
    * - block power, workload at tt
-     - 162.35 mW, 78.39 mW of it in the SRAMs (estimate)
-     - sign-off run of layout 1, power check
+     - 168.6 mW (estimate)
+     - sign-off run of layout 6, power check
    * - scan chain lengths
-     - chains 0 to 6: 1,752 to 1,753 flops; chain 7: 696 flops
-     - scripts/scan_trace.tcl on 6_final.odb of layout 1
-   * - worst half-cycle read, setup at ss
-     - 1.311 ns, pool bank 0 (estimate)
-     - scripts/known_risks.tcl on layout 1, doc/known_risks.rst
-   * - setup at ss, func
-     - -1.291 ns on 613 endpoints (not met)
-     - sign-off run of layout 1
-   * - removal and hold of ``rst_core_n`` in shift, ss
-     - -0.613 ns and -0.224 ns (not met)
-     - sign-off run of layout 1
+     - 8 chains of 1,625 or 1,626 flops; chain 7 passes into clk_cfg through
+       one lock-up latch
+     - scripts/check_floorplan.tcl in layout 6's make signoff
+   * - worst half-cycle read, setup at ss / ff
+     - 0.958 ns, pool bank 0 / 4.022 ns (estimates)
+     - scripts/known_risks.tcl in layout 6's make signoff, doc/known_risks.rst
+   * - setup and hold, func and shift, every corner
+     - met; setup +0.055 ns at ss, hold 0.124 ns
+     - sign-off run of layout 6
 
-With 0.170% of drop in the block in layout 1, the SoC grid may drop up to
-2.83% at the strap ends before the sum reaches the 3% limit.
+With 0.171% of drop in the block in layout 6, the SoC grid may drop up to
+2.82% at the strap ends before the sum reaches the 3% limit. The drop rests on
+the 6 mW per SRAM of the limits; layout 1's analysis had read 7.5 to 10.3 mW
+per macro from the workload activity, above that assumption (estimates), and
+no later run gives the figure per macro.

@@ -27,6 +27,51 @@ open. On the clock-tree database of layout 1 it gave::
 
 while the same database without the fault passed.
 
+Layout 6, signed off
+--------------------
+
+On layout 6, the signed-off layout after three ECO rounds (runs/layout_6.rst),
+``make signoff`` ran the script on the final database and the whole run's
+extraction. The worst read per macro (setup and hold slack of the paths from
+its ``dout`` pins, clock arrival and read delay at the macro, all estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - ss: clock, read, setup, hold (ns)
+     - ff: clock, read, setup, hold (ns)
+   * - ``u_fec/u_delay``
+     - 6.081, 0.383, 2.786, 7.760
+     - 2.314, 0.382, 4.758, 7.038
+   * - ``u_port_table/u_memory``
+     - 5.995, 0.410, 1.435, 9.053
+     - 2.288, 0.409, 4.249, 7.486
+   * - pool bank 0
+     - 6.026, 0.457, 0.958, 8.249
+     - 2.303, 0.453, 4.022, 7.256
+   * - pool bank 1
+     - 6.207, 0.477, 2.933, 7.784
+     - 2.364, 0.479, 4.717, 7.091
+   * - pool bank 2
+     - 6.231, 0.500, 2.371, 7.288
+     - 2.370, 0.491, 4.500, 6.919
+   * - pool bank 3
+     - 6.084, 0.462, 4.864, 6.226
+     - 2.316, 0.455, 5.414, 6.534
+   * - pool bank 4
+     - 5.998, 0.484, 2.451, 7.264
+     - 2.289, 0.476, 4.551, 6.892
+   * - pool bank 5
+     - 6.149, 0.474, 4.622, 6.435
+     - 2.337, 0.475, 5.315, 6.592
+
+The half-cycle reads keep 0.958 ns at ss and 4.022 ns at ff, both at pool bank
+0: an SRAM read may be that much slower than its derated typical view before
+a read path fails. The delineation loop keeps 4.934 ns at ss on its feedback
+paths (4.761 ns from any start) and 10.086 ns at ff. The third ECO round left
+these paths at ss as layout 5 had them, to within 0.003 ns.
+
 Layout 5
 --------
 

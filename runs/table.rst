@@ -289,3 +289,12 @@ routing.
      - 0
      - not measured
      - eco_4.rst
+   * - layout 6 (make signoff from a clean checkout, 5ec5e2e), signed off
+     - GDS, three ECO rounds and sign-off (SIGNOFF PASS)
+     - +0.055
+     - 0
+     - met (+0.124)
+     - 563 (base)
+     - 0
+     - 1,445,050
+     - layout_6.rst
