@@ -76,6 +76,9 @@ synthesis only, so it has no final netlist for gatesim.
 
 Seen and left alone:
 
+- Setup passes at ss by 0.055 ns, on the page allocator's free-page search
+  (free_map to free_map; about 25 cells deep in trial eco3a's report), which every ECO
+  round has worked on; little margin is left there.
 - Global routing of the base flow leaves several hundred gcells over
   capacity along the top edges of the macros, where the read-data pins are
   reached; detailed routing clears them, and the ECO rounds route round
