@@ -7,19 +7,20 @@ signoff/longclaw_gtc_ihp.toml`` with ``--early`` on the netlist
 (``build/early_ihp``), ``--only lock,design,bench`` (``build/bench_ihp``) and
 ``--only size,gatesim`` (``build/gatesim_ihp``).
 
-Layout 5 run (RTL 42a2545)
+Layout 6 run (RTL 42a2545)
 --------------------------
 
-Inside layout 5's ``make signoff`` (runs/layout_5.rst), ``scripts/signoff.sh``
-ran ``signoff run signoff/longclaw_gtc_ihp.toml --only
+Inside layout 6's ``make signoff`` (runs/layout_6.rst, commit 5ec5e2e),
+``scripts/signoff.sh`` ran ``signoff run signoff/longclaw_gtc_ihp.toml --only
 lock,design,bench,coverage,mutants,gatesim,size`` and ``--early`` on the
 netlist: lock, design, size, bench (16 of 16), coverage and mutants passed,
 gatesim passed 12 of 13 items and stays open on its pending row (no final
 netlist, since the reference is synthesis only), and the early run passed
 sdc, constrained and exceptions on 29,926 endpoints. ``make ihp-summary`` was
-then run in the same checkout; the rest of this section is its output
-(``build/ihp/summary.rst``, written by ``scripts/ihp_summary.py``), as
-generated.
+then run in the same checkout at 42baf68 (the same RTL and IHP flow); the rest
+of this section is its output (``build/ihp/summary.rst``, written by
+``scripts/ihp_summary.py``), as generated. Layout 5's run had given the same
+output but for the simulation time.
 
 Synthesis at commit 42a2545, from ``synth_stat.txt`` (areas in um2, macros included).
 
@@ -140,8 +141,7 @@ Early timing at slow_1p08V_125C (``scripts/ihp_timing.tcl``):
      - exceptions
      - pass, 3 of 3 items
 
-Figures: bench_line_rate_gbps = 2.4883, bench_min_line_rate_gbps = 2.4883, bench_max_line_rate_gbps = 2.4883, bench_cycles = 53834, bench_min_cycles = 53834, bench_max_cycles = 53834, rtl_simulation_s = 24.475, synth_cells = 111470, logic_cells = 97349, registers = 13049, timed_endpoints = 29926, exceptions = 6, excepted_endpoints = 8, max_delays_ns = 6.43
-
+Figures: bench_line_rate_gbps = 2.4883, bench_min_line_rate_gbps = 2.4883, bench_max_line_rate_gbps = 2.4883, bench_cycles = 53834, bench_min_cycles = 53834, bench_max_cycles = 53834, rtl_simulation_s = 33.016, synth_cells = 111470, logic_cells = 97349, registers = 13049, timed_endpoints = 29926, exceptions = 6, excepted_endpoints = 8, max_delays_ns = 6.43
 
 Earlier runs
 ------------
