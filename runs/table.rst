@@ -298,3 +298,12 @@ routing.
      - 0
      - 1,445,050
      - layout_6.rst
+   * - release 1.0 (signoff --release on layout 6, 42baf68)
+     - sign-off with the release bars (SIGNOFF PASS)
+     - +0.055
+     - 0
+     - met (+0.124)
+     - 563 (base)
+     - 0
+     - 1,445,050
+     - release_1.rst

@@ -10,13 +10,16 @@ SRAM macros, and the same RTL is synthesized for IHP SG13G2 as a reference.
 
 <img src="runs/routed.png" alt="routed layout" width="260">
 
-**Signed off (layout 6, commit 5ec5e2e).** Layout 6 (runs/layout_6.rst) was
+**Release 1.0: signed off (layout 6, commit 5ec5e2e; release run at 42baf68,
+runs/release_1.rst).** Layout 6 (runs/layout_6.rst) was
 built by one `make signoff` from a clean checkout: the RTL after freeze
 (42a2545) through the flow of layout 3, then three ECO rounds, each on the
 sign-off extraction of the layout before it (runs/eco_3.rst, runs/eco_4.rst).
 Its whole sign-off run, in both modes at three corners, gave SIGNOFF PASS, and
 the project's own checks and the IHP reference checks passed inside the same
-run. The block is flat, so flat timing is signoff's own timing check.
+run. `signoff run --release` on the same layout then passed with nothing open
+(31 checks, the figures equal to the record). The block is flat, so flat
+timing is signoff's own timing check.
 
 ## Targets and results
 
@@ -51,7 +54,7 @@ recorded in runs/signoff.csv) unless the row names another run.
 | scan chains | 8, balanced within 10% | 8 chains of 1,625 or 1,626 flops, chain 7 into clk_cfg through one lock-up latch | runs/layout_6.rst |
 | scan shift through every chain, both clocks at 50 ns | all chains | pass on layout 6 | scripts/scan_shift.sh |
 | half-cycle SRAM reads | positive slack | 0.958 ns at ss, 4.022 ns at ff (estimates) | scripts/known_risks.tcl on layout 6 |
-| CI | about 20 minutes | 17 minutes on 4 threads at 5ec5e2e, with the machine busy with a layout run and a sign-off run | .ci/run |
+| CI | about 20 minutes | 17 minutes on 4 threads at 5ec5e2e and 24 minutes at 7747217, both with the machine busy with layout and sign-off runs | .ci/run |
 
 Figures that rest on the SRAMs' typical-only Liberty views (with a 10% derate)
 are estimates.
