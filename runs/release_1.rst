@@ -10,7 +10,7 @@ Release run
 -----------
 
 ``signoff run signoff/longclaw_gtc.toml -j 8 --release --out
-build/signoff/release`` in the checkout of layout 6 (``/work/c6`` of that run,
+build/signoff/release`` in the checkout of layout 6 (that run's clone,
 at commit 42baf68, which adds only the figures that layout 6's run recorded in
 runs/signoff.csv and the routed picture to 5ec5e2e), started at 11:14 and
 ended at 12:04, eight threads. The release bars were applied (``release`` is
