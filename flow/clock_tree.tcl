@@ -3,34 +3,69 @@
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # The tree builder puts SRAM clock pins and clock gates on a tree of their own, balanced only coarsely against the
-# registers. The SRAM clock pins are taken off the clock net before the tree and get branches of their own afterwards
-# (::sram_clock_attach).
+# registers. Each SRAM clock pin is reached through its port's clock gate in the memory wrapper; those gates are
+# placed beside their pins, taken off the clock net before the tree, and get branches of their own afterwards
+# (::sram_clock_attach). A pin that still sits on a clock port's net is handled the same way without a gate.
 
+# The clock input that feeds each SRAM clock pin: its gate's CLK pin, or the pin itself.
 proc ::sram_clock_pins {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
       set name [[$iterm getMTerm] getName]
-      # A clock pin on a clock port's net; an unused port's pin is tied and stays.
-      if {[regexp {^clk[01]$} $name] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
-        lappend found $iterm
+      # an unused port's pin is tied and stays
+      if {![regexp {^clk[01]$} $name] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[llength [$net getBTerms]] > 0} {
+        lappend found [list $iterm $iterm]
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![::is_clock_gate [[$driver getInst] getMaster]]} continue
+      set gate_clock [[$driver getInst] findITerm CLK]
+      if {[$gate_clock getNet] ne "NULL" && [llength [[$gate_clock getNet] getBTerms]] > 0} {
+        lappend found [list $gate_clock $iterm]
       }
     }
   }
   return $found
 }
 
+# A point in the channel just outside a macro's edge, facing one of its pins.
+proc ::beside_pin {iterm offset} {
+  set box [[$iterm getInst] getBBox]
+  lassign [::center [$iterm getBBox]] px py
+  set sides [list \
+    [list [expr {$px - [$box xMin]}] [expr {[$box xMin] - $offset}] $py] \
+    [list [expr {[$box xMax] - $px}] [expr {[$box xMax] + $offset}] $py] \
+    [list [expr {$py - [$box yMin]}] $px [expr {[$box yMin] - $offset}]] \
+    [list [expr {[$box yMax] - $py}] $px [expr {[$box yMax] + $offset}]]]
+  return [lrange [lindex [lsort -integer -index 0 $sides] 0] 1 2]
+}
+
 proc ::sram_clock_detach {} {
   set ::sram_clock_saved {}
-  foreach iterm [::sram_clock_pins] {
+  set moved 0
+  foreach pair [::sram_clock_pins] {
+    lassign $pair iterm sram_pin
+    set inst [$iterm getInst]
+    if {$iterm ne $sram_pin} {
+      lassign [::beside_pin $sram_pin 4000] x y
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
     set net [$iterm getNet]
-    lappend ::sram_clock_saved [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName]]
+    lappend ::sram_clock_saved [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
     $iterm disconnect
   }
-  puts "sram_clock: [llength $::sram_clock_saved] SRAM clock pins taken off their nets before the tree"
+  puts "sram_clock: [llength $::sram_clock_saved] SRAM clock inputs taken off their nets before the tree, $moved gates moved beside their pins"
   if {[llength $::sram_clock_saved] == 0} {
     error "sram_clock: no SRAM clock pin found"
+  }
+  if {$moved > 0} {
+    detailed_placement
   }
 }
 
@@ -126,7 +161,7 @@ proc ::clock_tree_buffers {clock} {
 # an early SRAM clock helps the half-cycle read path and the hold at the SRAM's own inputs, and costs only the setup
 # at those inputs, which has more than 9 ns. The estimate misses by up to 0.4 ns, so the taps aim a margin earlier
 # still, and ::clock_balance delays the early pins to the lead.
-proc ::sram_clock_attach {{lead 0.3} {margin 0.3} {spacing 600} {stage 0.42} {cell sky130_fd_sc_hd__clkbuf_16}} {
+proc ::sram_clock_attach {{lead 0.3} {margin 0.3} {spacing 600} {stage 0.42} {cell sky130_fd_sc_hd__clkbuf_16} {gate 0.45}} {
   set block [ord::get_db_block]
   set ::sram_clock_lead $lead
   estimate_parasitics -placement
@@ -142,6 +177,10 @@ proc ::sram_clock_attach {{lead 0.3} {margin 0.3} {spacing 600} {stage 0.42} {ce
     }
     set target [expr {[lindex [dict get $means [list $net_name free]] 0] - $lead - $margin}]
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    # a branch that ends at a port's clock gate ends the gate's delay earlier
+    if {[::is_clock_gate [[$iterm getInst] getMaster]]} {
+      set target [expr {$target - $gate}]
+    }
     lassign [::center [$iterm getBBox]] px py
     set best ""
     set best_error 1e9

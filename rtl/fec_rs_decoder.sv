@@ -68,6 +68,7 @@ module fec_rs_decoder #(
 
   mem_fec_delay u_delay (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (in_valid),
     .wr_addr (write_pointer),
     .wr_data (in_data),

@@ -661,6 +661,7 @@ module gem_reassembly (
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     mem_pool_bank u_bank (
       .clk     (clk),
+      .scan_en (scan_en),
       .wr_en   (pool_write && pool_write_page[7:5] == 3'(b)),
       .wr_addr ({pool_write_page[4:0], pool_write_word}),
       .wr_data (pool_write_data),

@@ -332,6 +332,7 @@ module longclaw_gtc #(
   port_table u_port_table (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .table_enable (table_enable),
     .lk_valid     (lk_valid),
     .lk_port      (lk_port),

@@ -2,6 +2,7 @@
 module port_table (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        table_enable,
 
   // LOOKUP
@@ -51,12 +52,13 @@ module port_table (
   logic [7:0] table_rdata;
 
   mem_port_table u_memory (
-    .clk   (clk),
-    .en    (lk_valid || command_go),
-    .we    (!lk_valid && !command_read),
-    .addr  (lk_valid ? lk_port[11:2] : command_addr),
-    .wdata (command_wdata),
-    .rdata (table_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .en      (lk_valid || command_go),
+    .we      (!lk_valid && !command_read),
+    .addr    (lk_valid ? lk_port[11:2] : command_addr),
+    .wdata   (command_wdata),
+    .rdata   (table_rdata)
   );
 
   // READ TRACKING

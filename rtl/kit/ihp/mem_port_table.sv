@@ -1,6 +1,7 @@
 // Port-ID table of 1024 bytes on a single-port 512x16 macro, byte selected.
 module mem_port_table (
   input  logic       clk,
+  input  logic       scan_en,
   input  logic       en,
   input  logic       we,
   input  logic [9:0] addr,
@@ -12,12 +13,22 @@ module mem_port_table (
   logic        read_pending;
   logic        high_byte;
   logic [15:0] bit_mask;
+  logic        access_clock;
 
   assign bit_mask = addr[0] ? 16'hff00 : 16'h00ff;
 
+  // PORT CLOCK
+  // The port's clock is gated by the enable of its select, so the table sees no edge between accesses.
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (en),
+    .test_enable (scan_en),
+    .gclk        (access_clock)
+  );
+
   // BIST port tied off; A_DLY is tied high as the macro's datasheet asks.
   RM_IHPSG13_1P_512x16_c2_bm_bist u_sram (
-    .A_CLK       (clk),
+    .A_CLK       (access_clock),
     .A_MEN       (en),
     .A_WEN       (en & we),
     .A_REN       (en & ~we),

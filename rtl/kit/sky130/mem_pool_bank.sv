@@ -1,6 +1,7 @@
 // Pool bank of 512 words of 32 bits, written on port 0 and read on port 1.
 module mem_pool_bank (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        wr_en,
   input  logic [8:0]  wr_addr,
   input  logic [31:0] wr_data,
@@ -11,16 +12,34 @@ module mem_pool_bank (
 
   logic [31:0] macro_dout;
   logic        read_pending;
+  logic        write_clock;
+  logic        read_clock;
+
+  // PORT CLOCKS
+  // Each port's clock is gated by the enable of its select, so a port that is not accessed sees no edge.
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (wr_en),
+    .test_enable (scan_en),
+    .gclk        (write_clock)
+  );
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (rd_en),
+    .test_enable (scan_en),
+    .gclk        (read_clock)
+  );
 
   sky130_sram_2kbyte_1rw1r_32x512_8 u_sram (
-    .clk0   (clk),
+    .clk0   (write_clock),
     .csb0   (~wr_en),
     .web0   (1'b0),
     .wmask0 (4'hf),
     .addr0  (wr_addr),
     .din0   (wr_data),
     .dout0  (),
-    .clk1   (clk),
+    .clk1   (read_clock),
     .csb1   (~rd_en),
     .addr1  (rd_addr),
     .dout1  (macro_dout)

@@ -1,6 +1,7 @@
 // Port-ID table of 1024 bytes with one access a cycle on port 0.
 module mem_port_table (
   input  logic       clk,
+  input  logic       scan_en,
   input  logic       en,
   input  logic       we,
   input  logic [9:0] addr,
@@ -10,10 +11,20 @@ module mem_port_table (
 
   logic [7:0] macro_dout;
   logic       read_pending;
+  logic       access_clock;
+
+  // PORT CLOCK
+  // The port's clock is gated by the enable of its select, so the table sees no edge between accesses.
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (en),
+    .test_enable (scan_en),
+    .gclk        (access_clock)
+  );
 
   // Port 1 is idle: its clock is tied low and it is never selected.
   sky130_sram_1kbyte_1rw1r_8x1024_8 u_sram (
-    .clk0   (clk),
+    .clk0   (access_clock),
     .csb0   (~en),
     .web0   (~we),
     .wmask0 (1'b1),
