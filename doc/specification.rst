@@ -468,9 +468,10 @@ We derived the budget as follows.
   because padding every other group up to them would add latency, and with it
   derate, to every path of the block. Earlier branches get buffers in front of
   the gate.
-- SRAM clocks. Each SRAM clock pin gets a chain of clkbuf_16 every 600 um from
-  the register-tree buffer whose arrival fits, and is padded to 0.3 ns before
-  the register mean. Read data leaves the SRAM after the falling edge of its
+- SRAM clocks. Each SRAM clock pin is driven by its port's clock gate, which
+  is placed beside the pin. The gate gets a chain of clkbuf_16 every 600 um
+  from the register-tree buffer whose arrival fits, aimed 0.45 ns early for the
+  gate's own delay, and the pin is padded to 0.3 ns before the register mean. Read data leaves the SRAM after the falling edge of its
   clock and is captured on the next rising edge, so an early SRAM clock adds to
   that half-cycle path and to the hold margin at the SRAM's own inputs. It
   costs setup at those inputs, which have more than 9 ns of slack.
@@ -517,6 +518,9 @@ Memories
 
 Every wrapper registers read data at the first rising edge after the read, so
 read data is valid two cycles after the address is presented on both kits.
+Each memory port's clock passes a ``clock_gate`` enabled by the same signal as
+the port's select (``wr_en``, ``rd_en`` or ``en``), so a port sees a clock edge
+only in a cycle that accesses it. ``scan_en`` forces these gates open.
 
 .. list-table::
    :header-rows: 1
@@ -526,7 +530,7 @@ read data is valid two cycles after the address is presented on both kits.
      - sky130
      - IHP
    * - ``mem_pool_bank`` (x6)
-     - ``wr_en``, ``wr_addr[8:0]``, ``wr_data[31:0]``, ``rd_en``,
+     - ``scan_en``, ``wr_en``, ``wr_addr[8:0]``, ``wr_data[31:0]``, ``rd_en``,
        ``rd_addr[8:0]``, ``rd_data[31:0]``
      - sky130_sram_2kbyte_1rw1r_32x512_8, write on port 0, read on port 1
      - RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -535,7 +539,7 @@ read data is valid two cycles after the address is presented on both kits.
      - sky130_sram_1kbyte_1rw1r_32x256_8
      - RM_IHPSG13_2P_256x32_c2_bm_bist
    * - ``mem_port_table``
-     - ``en``, ``we``, ``addr[9:0]``, ``wdata[7:0]``, ``rdata[7:0]``; one
+     - ``scan_en``, ``en``, ``we``, ``addr[9:0]``, ``wdata[7:0]``, ``rdata[7:0]``; one
        access a cycle
      - sky130_sram_1kbyte_1rw1r_8x1024_8, port 0 only
      - RM_IHPSG13_1P_512x16_c2_bm_bist, byte selected
