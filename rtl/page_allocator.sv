@@ -37,16 +37,22 @@ module page_allocator (
   logic [2:0][7:0]   read_quad;
   logic [GROUPS-1:0] link_row;
   logic [15:0]       link_column;
-  logic [GROUPS-1:0] group_free;
-  logic              any_free;
-  logic [3:0]        first_group;
-  logic [15:0]       first_map;
-  logic [3:0]        first_offset;
-  logic              refill;
-  logic              map_write;
-  logic [7:0]        map_page;
-  logic [GROUPS-1:0] map_row;
-  logic [15:0]       map_column;
+
+  logic [GROUPS-1:0]       group_free;
+  logic [GROUPS-1:0]       group_below;     // a lower group has a free page
+  logic [GROUPS-1:0]       group_first;
+  logic [GROUPS-1:0][15:0] group_lowest;    // lowest free page of each group, one-hot
+  logic [GROUPS-1:0][3:0]  group_offset;
+  logic [PAGES-1:0]        first_free;      // lowest free page, one-hot
+  logic                    any_free;
+  logic [3:0]              first_group;
+  logic [3:0]              first_offset;
+  logic                    refill;
+  logic [GROUPS-1:0]       release_row;
+  logic [15:0]             release_column;
+  logic [PAGES-1:0]        map_refill;
+  logic [PAGES-1:0]        map_hold;
+  logic [PAGES-1:0]        map_idle;
 
   // LINKS
   always_comb begin
@@ -105,36 +111,54 @@ module page_allocator (
   end
 
   // FREE PAGE SEARCH
+  // The lowest free page is taken one-hot from OR prefixes over the map and over the groups. The map clears it
+  // directly, with no page number encoded and decoded on the way.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       group_free[g] = |free_map[16*g +: 16];
     end
-    first_group = 4'd0;
-    for (int g = GROUPS - 1; g >= 0; g--) begin
-      if (group_free[g]) begin
-        first_group = 4'(g);
+    for (int g = 0; g < GROUPS; g++) begin
+      group_below[g] = |(group_free & ~({GROUPS{1'b1}} << g));
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int o = 0; o < 16; o++) begin
+        group_lowest[g][o] = free_map[16*g + o] & ~|(free_map[16*g +: 16] & ~(16'hFFFF << o));
+      end
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      group_first[g] = group_free[g] & ~group_below[g];
+      for (int o = 0; o < 16; o++) begin
+        first_free[16*g + o] = group_lowest[g][o] & ~group_below[g];
       end
     end
   end
 
-  assign any_free  = |group_free;
-  assign first_map = free_map[16*first_group +: 16];
-
+  // PAGE NUMBER
   always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_offset[g] = 4'd0;
+      for (int o = 0; o < 16; o++) begin
+        if (group_lowest[g][o]) begin
+          group_offset[g] = group_offset[g] | 4'(o);
+        end
+      end
+    end
+    first_group  = 4'd0;
     first_offset = 4'd0;
-    for (int o = 15; o >= 0; o--) begin
-      if (first_map[o]) begin
-        first_offset = 4'(o);
+    for (int g = 0; g < GROUPS; g++) begin
+      if (group_first[g]) begin
+        first_group  = first_group | 4'(g);
+        first_offset = first_offset | group_offset[g];
       end
     end
   end
+
+  assign any_free = |group_free;
 
   // OFFER
   // The offered page is out of the map. A release that meets a refill goes straight to the offer and
   // leaves the map alone, so the map takes one update a cycle.
-  assign refill    = ~alloc_ready | alloc_take;
-  assign map_write = release_valid ? ~refill : (refill & any_free);
-  assign map_page  = release_valid ? release_page : {first_group, first_offset};
+  assign refill = ~alloc_ready | alloc_take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -146,17 +170,23 @@ module page_allocator (
 
   always_ff @(posedge clk) begin
     if (refill) begin
-      alloc_page <= map_page;
+      alloc_page <= release_valid ? release_page : {first_group, first_offset};
     end
   end
 
   // FREE MAP
+  // alloc_take arrives late from the reassembly's context match and is kept as the last select ahead of the map.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      map_row[g] = map_write && map_page[7:4] == 4'(g);
+      release_row[g] = release_valid && release_page[7:4] == 4'(g);
     end
     for (int o = 0; o < 16; o++) begin
-      map_column[o] = map_page[3:0] == 4'(o);
+      release_column[o] = release_page[3:0] == 4'(o);
+    end
+    for (int p = 0; p < PAGES; p++) begin
+      map_refill[p] = free_map[p] & ~(first_free[p] & ~release_valid);
+      map_hold[p]   = free_map[p] | (release_row[p / 16] & release_column[p % 16]);
+      map_idle[p]   = alloc_ready ? map_hold[p] : map_refill[p];
     end
   end
 
@@ -164,11 +194,7 @@ module page_allocator (
     if (!rst_n) begin
       free_map <= '1;
     end else begin
-      for (int p = 0; p < PAGES; p++) begin
-        if (map_row[p / 16] && map_column[p % 16]) begin
-          free_map[p] <= release_valid;
-        end
-      end
+      free_map <= alloc_take ? map_refill : map_idle;
     end
   end
 
