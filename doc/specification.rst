@@ -298,12 +298,21 @@ FEC decisions
 ~~~~~~~~~~~~~
 
 The syndrome unit runs on every codeword of every frame. The first codeword of
-each frame is always solved and corrected. If it is correctable, the frame's
-FEC indication is the corrected Ident bit 31, otherwise the raw one. The
-indication travels with each codeword, and the later stages of codewords 1 to
-152 are enabled and clock-gated by it. Corrections in codeword 0 are applied to
-the data only when the decided indication is 1, and only then counted. The
-decided indication of the previous frame drives BIP parity exclusion.
+each frame is always solved and corrected, unless its syndromes are all zero.
+If it is correctable, the frame's FEC indication is the corrected Ident bit 31,
+otherwise the raw one. The indication travels with each codeword, and the later
+stages of codewords 1 to 152 are enabled and clock-gated by it. Corrections in
+codeword 0 are applied to the data only when the decided indication is 1, and
+only then counted. The decided indication of the previous frame drives BIP
+parity exclusion.
+
+A codeword whose 16 syndromes are all zero needs no correction. The solver
+takes its set without solving it and marks its slot not worked, as for a
+codeword of an FEC-off frame, so the solver and both Chien passes keep their
+clock gates closed and the codeword's words leave unchanged. A solve would give
+the same result, because its locator would be 1, which has no root and raises
+no event. The data, the counters and the latency are therefore the same either
+way.
 
 One syndrome set is queued ahead of the solver. The shortened codeword's
 syndromes come 30 cycles after those of codeword 151, so codeword 152 waits at

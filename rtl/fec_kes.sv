@@ -102,6 +102,7 @@ module fec_kes #(
   logic       work_short;
   logic       finishing;
   logic       take_work;
+  logic       nonzero_syndromes;
   logic       last_discrepancy;
   logic [4:0] round_items;
   logic       next_busy;
@@ -116,7 +117,12 @@ module fec_kes #(
   assign last_discrepancy = (7'(step) + 7'd1) * 7'(MULTS) >= 7'(round_items);
   assign finishing        = busy && (phase == PHASE_SCALE) && (step == 2'(SCALE_CYCLES - 1));
   assign syn_take         = syn_ready && (!busy || finishing);
-  assign take_work        = syn_take && (syn_first || fec_pending || fec_on);
+
+  // A set with all syndromes zero is taken but not solved. Its slot is marked not worked, which leaves
+  // the codeword uncorrected and keeps the solver and both pass gates closed.
+  assign nonzero_syndromes = |syn_data;
+  assign take_work         = syn_take && nonzero_syndromes && (syn_first || fec_pending || fec_on);
+
   assign next_shift       = take_work ? syn_shift : work_shift;
   assign next_short       = take_work ? syn_short : work_short;
 
