@@ -479,10 +479,11 @@ We derived the budget as follows.
   the gate.
 - SRAM clocks. Each SRAM clock pin is driven by its port's clock gate, which
   is placed beside the pin. The gate gets a chain of clkbuf_16 every 600 um
-  from the register-tree buffer whose arrival fits, aimed 0.45 ns early for the
-  gate's own delay, and the pin is padded to 0.3 ns before the register mean. Read data leaves the SRAM after the falling edge of its
-  clock and is captured on the next rising edge, so an early SRAM clock adds to
-  that half-cycle path and to the hold margin at the SRAM's own inputs. It
+  from the register-tree buffer whose arrival fits, aimed 0.25 ns early for the
+  gate's own delay (0.25 to 0.27 ns at ss on the first SRAM-gated tree), and
+  the pin is padded to 0.3 ns before the register mean. Read data leaves the
+  SRAM after the falling edge of its clock and is captured on the next rising
+  edge, so an early SRAM clock adds to that half-cycle path and to the hold margin at the SRAM's own inputs. It
   costs setup at those inputs, which have more than 9 ns of slack.
 
 Scan: eight chains of equal length, stitched by location after global

@@ -161,7 +161,7 @@ proc ::clock_tree_buffers {clock} {
 # an early SRAM clock helps the half-cycle read path and the hold at the SRAM's own inputs, and costs only the setup
 # at those inputs, which has more than 9 ns. The estimate misses by up to 0.4 ns, so the taps aim a margin earlier
 # still, and ::clock_balance delays the early pins to the lead.
-proc ::sram_clock_attach {{lead 0.3} {margin 0.3} {spacing 600} {stage 0.42} {cell sky130_fd_sc_hd__clkbuf_16} {gate 0.45}} {
+proc ::sram_clock_attach {{lead 0.3} {margin 0.3} {spacing 600} {stage 0.42} {cell sky130_fd_sc_hd__clkbuf_16} {gate 0.25}} {
   set block [ord::get_db_block]
   set ::sram_clock_lead $lead
   estimate_parasitics -placement

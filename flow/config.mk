@@ -72,6 +72,9 @@ export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/padding.tcl
 
 # CLOCK TREE
+# Without the tree builder's dummy loads the register latencies moved by 0.01 ns at most (trial on the SRAM-gated
+# placement, runs/power_2.rst); on layout 6 its 1,206 dummy loads took 3.1 mW.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
