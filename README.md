@@ -92,7 +92,6 @@ Seen and left alone:
 - clk_core skew at ss is 1.48 ns with the SRAM pins, up from 1.09 ns in
   layout 4, because the ECO's useful skew delays the clocks of chosen
   registers on purpose; setup and hold count it.
-- The rtl branch's three follow-up RTL commits remain unmerged.
 
 ## Layout of the repository
 
