@@ -187,6 +187,77 @@ run on a routed layout yet.
        setup and hold, published as an integration limit.
      - signoff timing of paths between the clocks
 
+Release 1.1 review
+------------------
+
+The plan for release 1.1 (power recovery on the same function, outline and
+limits) was reviewed against the requirements and the signed-off layout of
+release 1.0. Each row gives the failing case, its fix in the specification and
+the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 11
+     - Gating the whole decoder while FEC is off loses codeword 0 of the first
+       FEC frame. Codeword 0 starts at PSync but the indication is in Ident and
+       is itself corrected through codeword 0, so with errors there the PLOAMd
+       and allocation structures keep them, and an error on Ident bit 31 lets
+       the frame pass as FEC off.
+     - high
+     - The syndrome unit stays ungated and codeword 0 is solved on every frame.
+       FEC off gates only codewords 1 to 152 of a frame whose decided
+       indication is 0. A codeword whose syndromes are all zero skips the
+       solver and both Chien and Forney passes, codeword 0 included.
+     - locked ``fec`` run on the RTL and on the synthesized and final
+       netlists (signoff bench and gatesim); strobe latency on the RTL
+   * - 12
+     - A clock lever read the budget on the extraction after three ECO rounds
+       (6.66 ns) instead of placement parasitics after the tree (5.367 ns).
+       Removing the clk_cfg root chain would put about 3 ns of skew on every
+       clk_cfg to clk_core path against a 0.1 ns balance.
+     - high
+     - The budget stays on its own basis, and the balance chains and SRAM
+       branches stay. Clock power is cut at the leaves: more registers behind
+       clock gates, SRAM ports gated, and no dummy loads from the tree builder.
+     - clock tree report at every corner and mode (scripts/signoff.sh);
+       clock-tree trials in runs/power_2.rst
+   * - 13
+     - A power-only enable makes mutants that no port can see, and the bench
+       is locked. A stuck-on enable only restores the activity of release 1.0,
+       and two such survivors fail the 26 of 30 bar.
+     - high
+     - Behind each new gate the register has no enable of its own, so the gate
+       enable is its only load condition and a stuck-on enable overwrites it.
+       A lever whose mutants fail at either level is dropped.
+     - signoff mutants on the RTL of each lever, sky130 and IHP
+       (runs/power_2.rst)
+   * - 14
+     - Counters, sticky bits and clk_cfg registers are reset through D. A gate
+       enabled only by the write or increment stays closed in reset, so a
+       domain reset leaves old values and the four-state check sees unknowns.
+     - high
+     - Every new gate's enable includes its domain's internal reset, and
+       ``scan_en`` forces it open.
+     - locked ``reset_core`` and ``reset_cfg`` runs; four-state reset check on
+       the RTL
+   * - 15
+     - The workload carries no symbol errors, so a zero-syndrome skip removes
+       nearly all decoder power from the figure, and the released figure would
+       describe an error-free line only.
+     - medium
+     - Power is also reported on the locked ``fec`` and ``random`` runs, for
+       release 1.0 and release 1.1, and the skip's saving is claimed with that
+       bound.
+     - signoff/longclaw_gtc_power.toml (``-D run=fec``, ``-D run=random``);
+       runs/power_1.rst and runs/power_2.rst
+
 RTL freeze
 ----------
 
