@@ -187,6 +187,54 @@ run on a routed layout yet.
        setup and hold, published as an integration limit.
      - signoff timing of paths between the clocks
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 70212bf, the RTL of placement 5 and of the first
+routed layout. After freeze an RTL change needs a reason from a report, a
+review or a failing test, and gets the same review as the plan.
+
+One change was tried before freeze and not taken: registering the output
+controller's word-count decodes and forming the key's first SubWord in the
+keystream's request stage removed the two limiting paths of placement 5, but
+its placement was slower on another reassembly path (runs/place_6.rst), and
+the clock-tree repair had already brought placement 5 within 0.08 ns.
+
+Changes after freeze
+--------------------
+
+Each change below has its own commit with the report line that is its reason.
+The bench and coverage passed on each, and the mutants on the last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - Keystream: the first round's key SubWord is formed once in the request
+       stage from key registers loaded every cycle (S-box as a package function).
+     - Worst routed setup path of layout 1, -1.291 ns at ss from
+       ``u_keystream/request_key`` into ``g_unit[*].u_round/round_key``.
+   * - Reassembly: the output queue head is read on its own context port, and
+       the queue-not-empty and word-count decodes are registered, so
+       ``frame_take`` selects no read data.
+     - The path that the keystream change exposed at placement, -1.55 ns into
+       ``u_reassembly/mark_port`` (runs/place_6.rst).
+   * - AXI4-Lite response code in one flop for both channels; GEM keep bits 0
+       and 3 from a constant and the pool flag.
+     - Sign-off ``rtl`` check of layout 1: ``cfg_bresp[1]`` and ``gem_tkeep[0]``
+       differ from a random RTL start, because synthesis merged or tied those
+       registers.
+   * - FEC solver, Chien stage and compactor: register arrays declared packed.
+     - Sign-off ``rtl`` check of layout 1: 487 registers without a partner,
+       because unpacked arrays were mapped as wide registers named after their
+       first word.
+   * - Scan: chain 7 takes the last clk_core flops and every clk_cfg flop
+       through one lock-up latch (``scan_lockup_7``), and ``scan_in[7]`` is
+       timed on clk_core. The plan had no chain crossing clocks.
+     - The clk_cfg chain held 696 flops against about 1,750 on each clk_core
+       chain, outside the 10% balance of the requirements (runs/scan_1.rst).
+
 Release 1.1 review
 ------------------
 
@@ -257,51 +305,3 @@ the test or run that covers it.
        bound.
      - signoff/longclaw_gtc_power.toml (``-D run=fec``, ``-D run=random``);
        runs/power_1.rst and runs/power_2.rst
-
-RTL freeze
-----------
-
-The RTL is frozen at commit 70212bf, the RTL of placement 5 and of the first
-routed layout. After freeze an RTL change needs a reason from a report, a
-review or a failing test, and gets the same review as the plan.
-
-One change was tried before freeze and not taken: registering the output
-controller's word-count decodes and forming the key's first SubWord in the
-keystream's request stage removed the two limiting paths of placement 5, but
-its placement was slower on another reassembly path (runs/place_6.rst), and
-the clock-tree repair had already brought placement 5 within 0.08 ns.
-
-Changes after freeze
---------------------
-
-Each change below has its own commit with the report line that is its reason.
-The bench and coverage passed on each, and the mutants on the last.
-
-.. list-table::
-   :header-rows: 1
-
-   * - change
-     - reason
-   * - Keystream: the first round's key SubWord is formed once in the request
-       stage from key registers loaded every cycle (S-box as a package function).
-     - Worst routed setup path of layout 1, -1.291 ns at ss from
-       ``u_keystream/request_key`` into ``g_unit[*].u_round/round_key``.
-   * - Reassembly: the output queue head is read on its own context port, and
-       the queue-not-empty and word-count decodes are registered, so
-       ``frame_take`` selects no read data.
-     - The path that the keystream change exposed at placement, -1.55 ns into
-       ``u_reassembly/mark_port`` (runs/place_6.rst).
-   * - AXI4-Lite response code in one flop for both channels; GEM keep bits 0
-       and 3 from a constant and the pool flag.
-     - Sign-off ``rtl`` check of layout 1: ``cfg_bresp[1]`` and ``gem_tkeep[0]``
-       differ from a random RTL start, because synthesis merged or tied those
-       registers.
-   * - FEC solver, Chien stage and compactor: register arrays declared packed.
-     - Sign-off ``rtl`` check of layout 1: 487 registers without a partner,
-       because unpacked arrays were mapped as wide registers named after their
-       first word.
-   * - Scan: chain 7 takes the last clk_core flops and every clk_cfg flop
-       through one lock-up latch (``scan_lockup_7``), and ``scan_in[7]`` is
-       timed on clk_core. The plan had no chain crossing clocks.
-     - The clk_cfg chain held 696 flops against about 1,750 on each clk_core
-       chain, outside the 10% balance of the requirements (runs/scan_1.rst).
