@@ -40,6 +40,12 @@ name = ["u_reassembly/g_bank*.u_bank/u_sram/addr*", "u_reassembly/g_bank*.u_bank
         "u_port_table/u_memory/u_sram/addr*", "u_port_table/u_memory/u_sram/wmask0*"]
 reason = "the SRAM views set a 0.04 ns slew limit on address and mask pins that no cell meets; these pins are held to the SDC's 0.75 ns"
 
+# POWER
+# Release 1.1 takes the workload's power 14% below release 1.0's 168.58 mW (layout 6).
+[[goal]]
+figure = "power_mw"
+max = 145.0
+
 # RELEASED VIEWS
 # Committed by make release-views; make handoff rebuilds them from the final database and the sign-off extraction.
 [[rebuilt]]
