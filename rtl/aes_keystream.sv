@@ -168,16 +168,21 @@ module aes_keystream #(
   assign slot_key = active_slot ? key1 : key0;
   assign field_key = to_field(slot_key);
 
-  always_ff @(posedge clk) begin
-    if (block_request) begin
-      fragment_counter <= counter_now + 16'd1;
-      request_state <= to_field({crypto_counter, crypto_counter, crypto_counter[45:10]} ^ slot_key);
-    end
-  end
+  // REQUEST REGISTERS
+  // The gate is the only load strobe of the request registers, so the key registers keep no enable select on
+  // their long way to the units. A unit reads them in the cycle after its request.
+  logic request_clock;
 
-  // The key registers load every cycle, so that no enable select sits on their long way to the units.
-  // A unit reads them only in the cycle after a request, when they still hold that request's key.
-  always_ff @(posedge clk) begin
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (block_request),
+    .test_enable (scan_en),
+    .gclk        (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    fragment_counter <= counter_now + 16'd1;
+    request_state <= to_field({crypto_counter, crypto_counter, crypto_counter[45:10]} ^ slot_key);
     request_key <= field_key;
     request_word <= aes_field_pkg::substitute_word(field_key[31:0]);
   end
@@ -201,8 +206,18 @@ module aes_keystream #(
   end
 
   // DATA LINE
-  logic [LINE_STAGES-1:0][7:0]  line_control;
-  logic [LINE_STAGES-1:0][48:0] line_payload;
+  // The line is a ring of LINE_STAGES entries written in turn, each behind its own clock gate, so an entry
+  // clocks once in LINE_STAGES cycles. The tap reads the entry written LINE_STAGES cycles before, just ahead
+  // of its next write, and the stage ahead of the tap reads the entry written next.
+  logic [LINE_STAGES-1:0]       line_slot;     // one-hot, entry written in this cycle
+  logic [LINE_STAGES-1:0]       ahead_slot;
+  wire  [LINE_STAGES-1:0][7:0]  line_control;
+  wire  [LINE_STAGES-1:0][48:0] line_payload;
+  wire  [LINE_STAGES-1:0][4:0]  line_format;   // lane and count
+  logic [7:0]                   tap_control;
+  logic [48:0]                  tap_payload;
+  logic [7:0]                   ahead_control;
+  logic [4:0]                   ahead_format;
   logic                         tap_valid;
   logic                         tap_start;
   logic                         tap_end;
@@ -218,18 +233,64 @@ module aes_keystream #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line_control <= '0;
+      line_slot <= LINE_STAGES'(1);
     end else begin
-      line_control <= {line_control[LINE_STAGES-2:0], {dl_valid, dl_start, dl_end, dl_eof, dl_sof, dl_lost, cipher_now, error_now}};
+      line_slot <= {line_slot[LINE_STAGES-2:0], line_slot[LINE_STAGES-1]};
     end
   end
 
-  always_ff @(posedge clk) begin
-    line_payload <= {line_payload[LINE_STAGES-2:0], {dl_data, dl_lane, dl_count, dl_port}};
+  assign ahead_slot = {line_slot[LINE_STAGES-2:0], line_slot[LINE_STAGES-1]};
+
+  // Only entry 0 is written while the core is in reset, so every entry's control bits take the reset.
+  for (genvar entry = 0; entry < LINE_STAGES; entry++) begin : g_line
+    logic        entry_clock;
+    logic [7:0]  control;
+    logic [48:0] payload;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (line_slot[entry]),
+      .test_enable (scan_en),
+      .gclk        (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        control <= '0;
+      end else begin
+        control <= {dl_valid, dl_start, dl_end, dl_eof, dl_sof, dl_lost, cipher_now, error_now};
+      end
+    end
+
+    always_ff @(posedge entry_clock) begin
+      payload <= {dl_data, dl_lane, dl_count, dl_port};
+    end
+
+    assign line_control[entry] = control;
+    assign line_payload[entry] = payload;
+    assign line_format[entry] = payload[16:12];
   end
 
-  assign {tap_valid, tap_start, tap_end, tap_eof, tap_sof, tap_lost, tap_cipher, tap_error} = line_control[LINE_STAGES-1];
-  assign {tap_data, tap_lane, tap_count, tap_port} = line_payload[LINE_STAGES-1];
+  // TAP READ
+  always_comb begin
+    tap_control = '0;
+    tap_payload = '0;
+    ahead_control = '0;
+    ahead_format = '0;
+    for (int entry = 0; entry < LINE_STAGES; entry++) begin
+      if (line_slot[entry]) begin
+        tap_control = tap_control | line_control[entry];
+        tap_payload = tap_payload | line_payload[entry];
+      end
+      if (ahead_slot[entry]) begin
+        ahead_control = ahead_control | line_control[entry];
+        ahead_format = ahead_format | line_format[entry];
+      end
+    end
+  end
+
+  assign {tap_valid, tap_start, tap_end, tap_eof, tap_sof, tap_lost, tap_cipher, tap_error} = tap_control;
+  assign {tap_data, tap_lane, tap_count, tap_port} = tap_payload;
 
   // KEYSTREAM SELECT
   // The request decisions are repeated on the data line one stage ahead of the tap, so the
@@ -258,8 +319,8 @@ module aes_keystream #(
   logic [31:0]          byte_mask;
 
   // valid, start, cipher, lane and count of the stage before the tap
-  assign {ahead_valid, ahead_start, ahead_cipher} = {line_control[LINE_STAGES-2][7:6], line_control[LINE_STAGES-2][1]};
-  assign {ahead_lane, ahead_count} = line_payload[LINE_STAGES-2][16:12];
+  assign {ahead_valid, ahead_start, ahead_cipher} = {ahead_control[7:6], ahead_control[1]};
+  assign {ahead_lane, ahead_count} = ahead_format;
   assign ahead_lane_now = ahead_start ? ahead_lane : read_lane;
   assign ahead_phase_now = ahead_start ? 2'd0 : read_phase + 2'd1;
   assign ahead_block = ahead_valid && ahead_cipher && ({1'b0, ahead_lane} + ahead_count > {1'b0, ahead_lane_now}) && (ahead_phase_now == 2'd0);
