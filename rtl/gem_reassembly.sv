@@ -171,6 +171,7 @@ module gem_reassembly (
   logic [DISCARD_MARKS-1:0]  free_mark;
   logic                      table_set;
   logic                      move;
+  logic                      mark_load;
   logic [REASM_CONTEXTS-1:0] move_vector;
   logic [REASM_CONTEXTS-1:0] move_first;
   logic                      move_equal;
@@ -436,7 +437,8 @@ module gem_reassembly (
   assign move_first  = context_mark & (~context_mark + 16'd1);
   assign move_vector = {REASM_CONTEXTS{move}} & move_first;
 
-  assign mark_write      = free_mark & {DISCARD_MARKS{table_set | move}};
+  assign mark_load       = table_set | move;
+  assign mark_write      = free_mark & {DISCARD_MARKS{mark_load}};
   assign clear_mark      = hit_mark & {DISCARD_MARKS{start_word & marked & word_eof}};
   assign mark_valid_next = (mark_valid & ~clear_mark) | mark_write;
 
@@ -448,9 +450,19 @@ module gem_reassembly (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The gate is the only write strobe of the mark table, and the lowest free mark takes the Port-ID.
+  logic mark_clock;
+
+  clock_gate u_mark_gate (
+    .clk         (clk),
+    .enable      (mark_load),
+    .test_enable (scan_en),
+    .gclk        (mark_clock)
+  );
+
+  always_ff @(posedge mark_clock) begin
     for (int m = 0; m < DISCARD_MARKS; m++) begin
-      if (mark_write[m]) begin
+      if (free_mark[m]) begin
         mark_port[m] <= table_set ? word_port : read_port;
       end
     end
@@ -498,10 +510,17 @@ module gem_reassembly (
   assign take_vector     = {REASM_CONTEXTS{frame_take}} & head_select;
   assign queue_fill_next = queue_fill + {4'd0, complete} - {4'd0, frame_take};
 
-  always_ff @(posedge clk) begin
-    if (complete) begin
-      queue_entry[queue_write] <= target_index;
-    end
+  logic queue_clock;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (complete),
+    .test_enable (scan_en),
+    .gclk        (queue_clock)
+  );
+
+  always_ff @(posedge queue_clock) begin
+    queue_entry[queue_write] <= target_index;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
