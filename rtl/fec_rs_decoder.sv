@@ -123,6 +123,7 @@ module fec_rs_decoder #(
   fec_syndrome u_syndrome (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .flush     (flush),
     .in_valid  (in_valid),
     .in_data   (in_data),

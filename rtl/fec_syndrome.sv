@@ -2,6 +2,7 @@
 module fec_syndrome (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         flush,
   input  logic         in_valid,
   input  logic [31:0]  in_data,
@@ -127,16 +128,27 @@ module fec_syndrome (
   end
 
   // QUEUED SET
-  always_ff @(posedge clk) begin
-    if (in_valid && word_ends) begin
-      for (int i = 0; i < 16; i++) begin
-        syn_data[8*i +: 8] <= finished[i];
-      end
-      syn_first <= word_index == 8'd0;
-      syn_shift <= (word_index[1:0] == 2'd1) || (word_index[1:0] == 2'd2);
-      syn_short <= word_index == 8'd152;
-      syn_slot  <= word_slot;
+  // The gate is the only load strobe of the queued set.
+  logic codeword_done;
+  logic set_clock;
+
+  assign codeword_done = in_valid && word_ends;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (codeword_done),
+    .test_enable (scan_en),
+    .gclk        (set_clock)
+  );
+
+  always_ff @(posedge set_clock) begin
+    for (int i = 0; i < 16; i++) begin
+      syn_data[8*i +: 8] <= finished[i];
     end
+    syn_first <= word_index == 8'd0;
+    syn_shift <= (word_index[1:0] == 2'd1) || (word_index[1:0] == 2'd2);
+    syn_short <= word_index == 8'd152;
+    syn_slot  <= word_slot;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -144,7 +156,7 @@ module fec_syndrome (
       syn_ready <= 1'b0;
     end else if (flush) begin
       syn_ready <= 1'b0;
-    end else if (in_valid && word_ends) begin
+    end else if (codeword_done) begin
       syn_ready <= 1'b1;
     end else if (syn_take) begin
       syn_ready <= 1'b0;

@@ -243,7 +243,7 @@ if [[ " $units " == *" fec "* ]]; then
   for mults in ${MULTS:-8 9 17}; do
     yosys_read "$directory/$mults/fec_rs_decoder.v" fec_rs_decoder "RS_KES_MULTS=$mults" $rtl
     result $? "fec $mults fec_rs_decoder yosys read"
-    yosys_read "$directory/$mults/fec_syndrome.v" fec_syndrome "" rtl/fec_syndrome.sv
+    yosys_read "$directory/$mults/fec_syndrome.v" fec_syndrome "" rtl/fec_syndrome.sv rtl/kit/sky130/clock_gate.sv
     result $? "fec $mults fec_syndrome yosys read"
     yosys_read "$directory/$mults/fec_kes.v" fec_kes "RS_KES_MULTS=$mults" rtl/fec_kes.sv rtl/kit/sky130/clock_gate.sv
     result $? "fec $mults fec_kes yosys read"

@@ -26,6 +26,7 @@ module tb_fec_syndrome_kes;
   fec_syndrome u_syndrome (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .flush     (1'b0),
     .in_valid  (in_valid),
     .in_data   (in_data),
