@@ -106,7 +106,8 @@ module tb_fec_syndrome_kes;
 
   // One codeword 0 with the given errors at byte 254 - position; checks syndromes and the monic locator.
   task automatic run_case(input string name, input logic [7:0] error_254, input logic [7:0] error_253,
-                          input logic [127:0] syndromes, input logic [3:0] degree, input logic [23:0] locator);
+                          input logic [127:0] syndromes, input logic [3:0] degree, input logic [23:0] locator,
+                          input logic worked = 1'b1);
     logic [7:0] leading;
     logic [7:0] coefficient;
     @(posedge clk);
@@ -124,6 +125,15 @@ module tb_fec_syndrome_kes;
       $display("ERROR %s: syndromes %032x, expected %032x", name, syn_data, syndromes);
     end
     repeat (70) @(posedge clk);
+    // A codeword whose syndromes are all zero is taken without a solve.
+    if (!worked) begin
+      if (slot_worked[0] !== 1'b0) begin
+        errors++;
+        $display("ERROR %s: solved, expected the zero-syndrome skip", name);
+      end
+      cases++;
+      return;
+    end
     if (slot_degree[3:0] !== degree || !slot_locator_ok[0] || !slot_worked[0]) begin
       errors++;
       $display("ERROR %s: degree %0d ok %0b, expected degree %0d", name, slot_degree[3:0], slot_locator_ok[0], degree);
@@ -151,8 +161,8 @@ module tb_fec_syndrome_kes;
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
     // The unit weighs lane 3 of the codeword's last word (word 63) as x^0, so byte 254 is x^1.
-    // All-zero codeword: every syndrome is 0 and the locator is a constant.
-    run_case("zero", 8'h00, 8'h00, 128'd0, 4'd0, 24'h000001);
+    // All-zero codeword: every syndrome is 0, so the solver is skipped.
+    run_case("zero", 8'h00, 8'h00, 128'd0, 4'd0, 24'h000001, 1'b0);
     // Error 0x01 in byte 254 (x^1): S_i = alpha^i, locator 1 + alpha x.
     run_case("byte 254", 8'h01, 8'h00,
              128'h26_13_87_cd_e8_74_3a_1d_80_40_20_10_08_04_02_01, 4'd1, 24'h000201);
