@@ -564,8 +564,10 @@ this from the synthesized netlist at every run.
 - The pool is a two-column, three-row array in the south-west. The west column
   is mirrored (MY) so that the port-0 sides of both columns face the middle
   channel. Every macro side faces at least 40 um of free core (60 um in the
-  array), and no macro touches the core edge. SRAM top edges sit 0.8 um above
-  a multiple of 6.9 um, where routing tracks line up with the macro pins.
+  array), and no macro touches the core edge. SRAM top edges sit 0.3 um above
+  a multiple of 6.9 um (the global-routing gcell), so that the macro
+  obstruction, which ends 0.62 um below the edge, stays out of the gcell row
+  above the macro.
 - The FEC delay memory and the Port-ID table sit side by side above the pool at
   the west. Logic fills the north region and the strip east of the pool, next
   to the east-edge pins.

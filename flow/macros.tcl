@@ -23,10 +23,12 @@ proc macros_of {master_name} {
   return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
 }
 
-# A routed SRAM column had its top edges 0.8 um above a multiple of 6.9 um; raise each macro to the next such line.
+# The global router closes the vertical edges above every 6.9 um gcell row that a macro obstruction enters, and the
+# SRAM obstructions end 0.62 um below the top edge. Each macro is raised until its top edge lies 0.3 um above a gcell
+# line, so the row over it stays open (at 0.8 um it overflowed, runs/route_1.rst).
 proc place_aligned {inst x y orientation} {
   set height [expr {[[$inst getMaster] getHeight] / 1000.0}]
-  set top [expr {6.9 * ceil(($y + $height - 0.8) / 6.9) + 0.8}]
+  set top [expr {6.9 * ceil(($y + $height - 0.3) / 6.9) + 0.3}]
   set y [expr {0.005 * round(($top - $height) / 0.005)}]
   set x [expr {0.005 * round($x / 0.005)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact

@@ -307,3 +307,12 @@ routing.
      - 0
      - 1,445,050
      - release_1.rst
+   * - global route trials on layout 6's clock-tree database, macros 0.5 um lower
+     - global route
+     - not measured
+     - not measured
+     - not measured
+     - 0 (563 as built)
+     - not run
+     - 1,445,050
+     - route_1.rst

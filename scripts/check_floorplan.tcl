@@ -110,10 +110,10 @@ foreach entry $macros {
     fail [format "%s (%.2f %.2f %.2f %.2f) is not inside the core" $name $x1 $y1 $x2 $y2]
   }
 
-  # A top edge 0.8 um above a multiple of 6.9 um lets the router reach the top pins.
-  set grid_steps [expr {($y2 - 0.8) / 6.9}]
+  # A top edge 0.3 um above a multiple of 6.9 um keeps the obstruction out of the gcell row over the macro.
+  set grid_steps [expr {($y2 - 0.3) / 6.9}]
   if {abs($grid_steps - round($grid_steps)) * 6.9 > 0.005} {
-    fail [format "%s top edge %.3f um is not 0.8 um above a multiple of 6.9 um" $name $y2]
+    fail [format "%s top edge %.3f um is not 0.3 um above a multiple of 6.9 um" $name $y2]
   }
 
   set west [expr {$x1 - $core_x1}]
