@@ -245,6 +245,7 @@ module longclaw_gtc #(
   ploam_fifo u_ploam_fifo (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .push        (ploam_push),
     .push_msg    (ploam_msg),
     .pop         (ploam_pop),

@@ -2,6 +2,7 @@
 module ploam_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        push,
   input  logic [95:0] push_msg,
   input  logic        pop,
@@ -27,10 +28,23 @@ module ploam_fifo (
   assign read  = pop && !empty;
 
   // STORAGE
-  always_ff @(posedge clk) begin
-    if (write) begin
-      entries[write_pointer] <= push_msg;
+  // One clock gate per entry, opened only by a write to that entry
+  for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+    logic        entry_clock;
+    logic [95:0] stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write && write_pointer == 3'(entry)),
+      .test_enable (scan_en),
+      .gclk        (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored <= push_msg;
     end
+
+    assign entries[entry] = stored;
   end
 
   assign head_msg = entries[read_pointer];
