@@ -2,6 +2,7 @@
 module gtc_pcbd_parser (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         fc_valid,
   input  logic [31:0]  fc_data,
@@ -95,16 +96,30 @@ module gtc_pcbd_parser (
   logic [7:0]  message_crc;
   logic        message_check;
 
+  // Message words load only through their clock gates
+  logic [2:0] message_load;
+
+  assign message_load = {at_word2, at_word3, at_word4};
+
+  for (genvar part = 0; part < 3; part++) begin : g_message
+    logic        message_clock;
+    logic [31:0] message_word;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (message_load[part]),
+      .test_enable (scan_en),
+      .gclk        (message_clock)
+    );
+
+    always_ff @(posedge message_clock) begin
+      message_word <= fc_data;
+    end
+
+    assign message[32 * part +: 32] = message_word;
+  end
+
   always_ff @(posedge clk) begin
-    if (at_word2) begin
-      message[95:64] <= fc_data;
-    end
-    if (at_word3) begin
-      message[63:32] <= fc_data;
-    end
-    if (at_word4) begin
-      message[31:0] <= fc_data;
-    end
     if (at_word5) begin
       message_crc <= fc_data[31:24];
     end

@@ -212,6 +212,7 @@ module longclaw_gtc #(
   gtc_pcbd_parser u_pcbd (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .fc_valid           (fc_valid),
     .fc_data            (fc_data),
     .fc_word            (fc_word),
