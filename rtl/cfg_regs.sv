@@ -3,6 +3,7 @@ module cfg_regs (
   // CONTROL CLOCK SIDE
   input  logic         clk_cfg,
   input  logic         rst_cfg_n,
+  input  logic         scan_en,
   input  logic         req_valid,
   input  logic         req_write,
   input  logic [11:0]  req_addr,
@@ -175,19 +176,11 @@ module cfg_regs (
     end
   endfunction
 
-  logic [31:0] alloc_written;
-
-  assign alloc_written = merge_bytes({20'd0, alloc_ids[alloc_index*12 +: 12]}, req_wdata, req_wstrb);
-
   always_ff @(posedge clk_cfg) begin
     if (!rst_cfg_n) begin
       table_enable  <= 1'b0;
       onu_id        <= 8'd0;
       onu_id_valid  <= 1'b0;
-      alloc_ids     <= '0;
-      alloc_valid   <= '0;
-      key0          <= '0;
-      key1          <= '0;
       key_valid     <= 2'b00;
       cfg_phase     <= 1'b0;
       command_valid <= 1'b0;
@@ -212,35 +205,90 @@ module cfg_regs (
         end
       end
 
-      // Writes compare the index against constants because Yosys writes a variable part-select on the
-      // left as a shift with a negative offset, which Verilator reads differently.
-      for (int index = 0; index < 16; index++) begin
-        if (req_valid && req_write && is_alloc && alloc_index == 4'(index)) begin
-          if (req_wstrb[3]) begin
-            alloc_valid[index] <= req_wdata[31];
-          end
-          alloc_ids[index*12 +: 12] <= alloc_written[11:0];
-        end
-      end
-
       if (req_valid && req_write && is_key0) begin
-        for (int word = 0; word < 4; word++) begin
-          if (key_word == 2'(word)) begin
-            key0[word*32 +: 32] <= merge_bytes(key0[word*32 +: 32], req_wdata, req_wstrb);
-          end
-        end
         key_valid[0] <= 1'b0;
       end else if (req_valid && req_write && is_key1) begin
-        for (int word = 0; word < 4; word++) begin
-          if (key_word == 2'(word)) begin
-            key1[word*32 +: 32] <= merge_bytes(key1[word*32 +: 32], req_wdata, req_wstrb);
-          end
-        end
         key_valid[1] <= 1'b0;
       end else if (req_valid && req_write && word_address == ADDR_KEY_CTRL && req_wstrb[0]) begin
         key_valid <= req_wdata[1:0];
       end
     end
+  end
+
+  // ALLOC-ID ENTRIES
+  // Entries and key words load only through their clock gates, which a write to them or the control reset
+  // opens. Every entry takes the same merged word, built from the addressed entry.
+  logic [31:0] alloc_current;
+  logic [31:0] alloc_written;
+
+  assign alloc_current = {alloc_valid[alloc_index], 19'd0, alloc_ids[alloc_index*12 +: 12]};
+  assign alloc_written = merge_bytes(alloc_current, req_wdata, req_wstrb);
+
+  for (genvar index = 0; index < 16; index++) begin : g_alloc
+    logic        alloc_clock;
+    logic [11:0] entry_id;
+    logic        entry_valid;
+
+    clock_gate u_gate (
+      .clk         (clk_cfg),
+      .enable      ((req_valid && req_write && is_alloc && alloc_index == 4'(index)) || !rst_cfg_n),
+      .test_enable (scan_en),
+      .gclk        (alloc_clock)
+    );
+
+    always_ff @(posedge alloc_clock) begin
+      if (!rst_cfg_n) begin
+        entry_id    <= 12'd0;
+        entry_valid <= 1'b0;
+      end else begin
+        entry_id    <= alloc_written[11:0];
+        entry_valid <= alloc_written[31];
+      end
+    end
+
+    assign alloc_ids[12 * index +: 12] = entry_id;
+    assign alloc_valid[index]          = entry_valid;
+  end
+
+  // KEY WORDS
+  for (genvar word = 0; word < 4; word++) begin : g_key_word
+    logic        key0_clock;
+    logic        key1_clock;
+    logic [31:0] key0_word;
+    logic [31:0] key1_word;
+
+    clock_gate u_gate0 (
+      .clk         (clk_cfg),
+      .enable      ((req_valid && req_write && is_key0 && key_word == 2'(word)) || !rst_cfg_n),
+      .test_enable (scan_en),
+      .gclk        (key0_clock)
+    );
+
+    clock_gate u_gate1 (
+      .clk         (clk_cfg),
+      .enable      ((req_valid && req_write && is_key1 && key_word == 2'(word)) || !rst_cfg_n),
+      .test_enable (scan_en),
+      .gclk        (key1_clock)
+    );
+
+    always_ff @(posedge key0_clock) begin
+      if (!rst_cfg_n) begin
+        key0_word <= 32'd0;
+      end else begin
+        key0_word <= merge_bytes(key0_word, req_wdata, req_wstrb);
+      end
+    end
+
+    always_ff @(posedge key1_clock) begin
+      if (!rst_cfg_n) begin
+        key1_word <= 32'd0;
+      end else begin
+        key1_word <= merge_bytes(key1_word, req_wdata, req_wstrb);
+      end
+    end
+
+    assign key0[32 * word +: 32] = key0_word;
+    assign key1[32 * word +: 32] = key1_word;
   end
 
   // LOCAL READ DATA
@@ -453,39 +501,74 @@ module cfg_regs (
   end
 
   // COUNTERS
-  logic [4:0] increment [16];
+  // A gated counter adds its step on every edge of its gate. Steps 2 and 3 are the held counts, not masked
+  // by their valid bits, so that a gate opening without an event still changes the count. Counters 7 and 14
+  // stay on the free clock, because their counts read zero between events and a gate opened out of turn
+  // would not show.
+  logic       counter_event [16];    // gate enables, none for counters 7 and 14
+  logic [4:0] step [16];
 
-  assign increment[0]  = {4'd0, ev_frame};
-  assign increment[1]  = {4'd0, ev_psync_loss};
-  assign increment[2]  = ev_bip_valid ? {1'b0, ev_bip_count} : 5'd0;
-  assign increment[3]  = ev_corr_valid ? {1'b0, ev_corr_count} : 5'd0;
-  assign increment[4]  = {4'd0, ev_uncorr};
-  assign increment[5]  = {4'd0, ev_ploam_crc_err};
-  assign increment[6]  = {4'd0, ev_ploam_overflow};
-  assign increment[7]  = {3'd0, ev_plend_err_count};
-  assign increment[8]  = {4'd0, ev_bwmap_crc_err};
-  assign increment[9]  = {4'd0, ev_hec_corrected};
-  assign increment[10] = {4'd0, ev_hec_uncorrectable};
-  assign increment[11] = {4'd0, ev_frame_out};
-  assign increment[12] = {4'd0, ev_drop_pool};
-  assign increment[13] = {4'd0, ev_drop_context};
-  assign increment[14] = ev_drop_lost;
-  assign increment[15] = {4'd0, ev_key_drop};
+  assign counter_event[0]  = ev_frame;
+  assign counter_event[1]  = ev_psync_loss;
+  assign counter_event[2]  = ev_bip_valid;
+  assign counter_event[3]  = ev_corr_valid;
+  assign counter_event[4]  = ev_uncorr;
+  assign counter_event[5]  = ev_ploam_crc_err;
+  assign counter_event[6]  = ev_ploam_overflow;
+  assign counter_event[8]  = ev_bwmap_crc_err;
+  assign counter_event[9]  = ev_hec_corrected;
+  assign counter_event[10] = ev_hec_uncorrectable;
+  assign counter_event[11] = ev_frame_out;
+  assign counter_event[12] = ev_drop_pool;
+  assign counter_event[13] = ev_drop_context;
+  assign counter_event[15] = ev_key_drop;
+
+  assign step[0]  = 5'd1;
+  assign step[1]  = 5'd1;
+  assign step[2]  = {1'b0, ev_bip_count};
+  assign step[3]  = {1'b0, ev_corr_count};
+  assign step[4]  = 5'd1;
+  assign step[5]  = 5'd1;
+  assign step[6]  = 5'd1;
+  assign step[7]  = {3'd0, ev_plend_err_count};
+  assign step[8]  = 5'd1;
+  assign step[9]  = 5'd1;
+  assign step[10] = 5'd1;
+  assign step[11] = 5'd1;
+  assign step[12] = 5'd1;
+  assign step[13] = 5'd1;
+  assign step[14] = ev_drop_lost;
+  assign step[15] = 5'd1;
 
   for (genvar index = 0; index < 16; index++) begin : g_counter
+    logic        counter_clock;
+    logic [31:0] count;
     logic [32:0] sum;
 
-    assign sum = {1'b0, counter[index]} + {28'd0, increment[index]};
+    assign sum = {1'b0, count} + {28'd0, step[index]};
 
-    always_ff @(posedge clk_core) begin
+    if (index == 7 || index == 14) begin : g_free
+      assign counter_clock = clk_core;
+    end else begin : g_gated
+      clock_gate u_gate (
+        .clk         (clk_core),
+        .enable      (counter_event[index] || !rst_core_n),
+        .test_enable (scan_en),
+        .gclk        (counter_clock)
+      );
+    end
+
+    always_ff @(posedge counter_clock) begin
       if (!rst_core_n) begin
-        counter[index] <= 32'd0;
+        count <= 32'd0;
       end else if (sum[32]) begin
-        counter[index] <= 32'hffffffff;
+        count <= 32'hffffffff;
       end else begin
-        counter[index] <= sum[31:0];
+        count <= sum[31:0];
       end
     end
+
+    assign counter[index] = count;
   end
 
 endmodule

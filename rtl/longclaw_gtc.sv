@@ -486,6 +486,7 @@ module longclaw_gtc #(
   cfg_regs u_regs (
     .clk_cfg              (clk_cfg),
     .rst_cfg_n            (cfg_rst_n),
+    .scan_en              (scan_en),
     .req_valid            (req_valid),
     .req_write            (req_write),
     .req_addr             (req_addr),
