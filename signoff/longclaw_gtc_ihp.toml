@@ -23,6 +23,15 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
+# SCAN
+# The reference is synthesized only. Its scan chains would be stitched at layout as on sky130, and the RTL ties
+# scan_out low, so functional runs hold scan_en and test_mode low.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched at layout, after this synthesis-only reference; the RTL ties scan_out low"
+
 # RESETS
 [[crossing]]
 scheme = "synchroniser"
