@@ -204,7 +204,9 @@ Changes after freeze
 --------------------
 
 Each change below has its own commit with the report line that is its reason.
-The bench and coverage passed on each, and the mutants on the last.
+The bench and coverage passed on each, and the mutants on the last. The
+release 1.1 changes also passed mutants at both levels (sky130 and IHP), each
+on its own and all together (runs/power_2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -234,6 +236,28 @@ The bench and coverage passed on each, and the mutants on the last.
        timed on clk_core. The plan had no chain crossing clocks.
      - The clk_cfg chain held 696 flops against about 1,750 on each clk_core
        chain, outside the 10% balance of the requirements (runs/scan_1.rst).
+   * - Release 1.1: each memory port's clock behind a clock gate enabled by
+       the port's select, in the kit wrappers.
+     - Power of layout 6: 30.4 mW of SRAM clock-pin power, charged on every
+       edge with or without chip select (runs/power_1.rst).
+   * - Release 1.1: PLOAM FIFO entries, PLOAMd words, error counters,
+       Alloc-ID entries and key words behind clock gates, each gate's enable
+       the only load condition.
+     - Power of layout 6: ``u_ploam_fifo/entries`` 2.94 mW, ``u_regs/counter``
+       1.96 mW and smaller groups on flops that clock every cycle and almost
+       never load.
+   * - Release 1.1: keystream data line as a ring of gated entries, request
+       registers, mark table, output queue and queued syndrome set behind
+       clock gates.
+     - Power of layout 6: ``u_keystream/line_payload`` 1.99 mW,
+       ``mark_port`` 0.74 mW, ``syn_data`` 0.53 mW and others.
+   * - Release 1.1: the solver and both Chien and Forney passes skip a
+       codeword whose syndromes are all zero.
+     - Power of layout 6: the three FEC gates open about 60% of cycles on a
+       workload without symbol errors.
+   * - Release 1.1: one-hot lowest-free search in the page allocator.
+     - Timing of layout 6: free_map to free_map, +0.055 ns at ss after three
+       ECO rounds.
 
 Release 1.1 review
 ------------------
