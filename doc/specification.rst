@@ -483,8 +483,63 @@ We derived the budget as follows.
   gate's own delay (0.25 to 0.27 ns at ss on the first SRAM-gated tree), and
   the pin is padded to 0.3 ns before the register mean. Read data leaves the
   SRAM after the falling edge of its clock and is captured on the next rising
-  edge, so an early SRAM clock adds to that half-cycle path and to the hold margin at the SRAM's own inputs. It
-  costs setup at those inputs, which have more than 9 ns of slack.
+  edge, so an early SRAM clock adds to that half-cycle path and to the hold
+  margin at the SRAM's own inputs. It costs setup at those inputs, which have
+  more than 9 ns of slack.
+
+Registers that load rarely sit behind clock gates, so that neither they nor
+the leaf buffers above them switch while the gate is closed. Behind a gate a
+register has no enable of its own, and the gate's enable is its only load
+condition. Gates of registers that are reset through D also open while their
+domain's internal reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gated registers
+     - gates
+     - enable
+   * - AES round units
+     - round state
+     - 7
+     - the unit is computing a block
+   * - FEC solver, Chien and Forney passes
+     - solver, locator and evaluator state
+     - 3
+     - a codeword with FEC on and a syndrome that is not zero
+   * - reassembly
+     - context registers, page links, output buffer
+     - 29
+     - the context, link group or buffer is written
+   * - memory wrappers
+     - SRAM port clocks
+     - 15
+     - the port's select
+   * - PLOAM FIFO
+     - each 96-bit entry
+     - 8
+     - a write to the entry
+   * - PCBd parser
+     - the three PLOAMd words
+     - 3
+     - frame words 2, 3 and 4
+   * - configuration registers
+     - error counters, Alloc-ID entries, key words
+     - 38
+     - an increment, clear or write of the register, or the domain's reset
+   * - keystream
+     - data line entries (a ring of 11), request registers
+     - 12
+     - the entry's turn in the ring, a block request
+   * - reassembly
+     - mark table, output queue
+     - 2
+     - a mark is set or moved, a frame completes
+   * - FEC syndrome unit
+     - queued syndrome set
+     - 1
+     - a codeword ends
 
 Scan: eight chains of equal length, stitched by location after global
 placement. ``scan_en`` forces every clock gate on, and ``test_mode`` bypasses
