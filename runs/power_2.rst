@@ -171,3 +171,111 @@ delay at ss read 0.25 to 0.27 ns (the flow now aims each branch that much
 early). The SRAM pins came out 0.87 to 1.27 ns ahead of the register mean
 before the balance, against 0.70 to 0.84 ns in layout 6, and the balance
 padded them to the 0.3 ns lead.
+
+Results
+-------
+
+The estimate at the clock tree is scripts/power_estimate.sh, the project's own
+gate-level simulation of the locked bench on the clock-tree database with
+placement parasitics (runs/power_estimate.rst). On release 1.0 it read
+168.74 mW at the clock tree against 168.58 mW signed off, and 175.13 against
+175.36 mW on the fec run. Signoff's power check needs a routed and extracted
+layout, so it ran only on layout 7's routed base layout (runs/layout_7.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - RTL
+     - figure
+     - workload (mW)
+     - fec (mW)
+     - random (mW)
+   * - layout 6 (release 1.0), final
+     - 29d26e0
+     - signoff power check
+     - 168.58
+     - 175.36
+     - 176.12
+   * - layout 6, clock tree
+     - 29d26e0
+     - estimate
+     - 168.74
+     - 175.13
+     - not run
+   * - trial S, clock tree
+     - 53168eb, SRAM port gates only
+     - estimate
+     - 142.08
+     - not run
+     - not run
+   * - layout 7, clock tree
+     - 689b063, all but the control-unit gates
+     - estimate
+     - 126.79
+     - not run
+     - not run
+   * - layout 7, routed base
+     - 689b063
+     - signoff power check
+     - 125.50
+     - 132.75
+     - 133.76
+   * - main, clock tree
+     - 3ffd1ce, every lever
+     - estimate
+     - 117.52
+     - 124.51
+     - 125.51
+
+By class at the clock tree (estimate, mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - layout 6
+     - trial S
+     - layout 7
+     - main
+   * - clock network
+     - 34.93
+     - 35.06
+     - 26.21
+     - 21.94
+   * - flops
+     - 31.45
+     - 31.47
+     - 24.99
+     - 19.23
+   * - SRAM macros, Liberty part
+     - 30.34
+     - 3.53
+     - 3.53
+     - 3.53
+   * - other
+     - 24.03
+     - 24.01
+     - 24.06
+     - 24.81
+   * - SRAM macros, the limits' 6 mW each
+     - 48.00
+     - 48.00
+     - 48.00
+     - 48.00
+   * - total
+     - 168.74
+     - 142.08
+     - 126.79
+     - 117.52
+
+The SRAM port gates alone take 26.7 mW off the estimate, nearly all of the
+macros' Liberty clock-pin power, since the workload accesses about 1.6 of the
+15 memory ports in an average cycle. That saving rests on the typical view's
+clock-pin power and is an estimate like every SRAM figure. The register gates,
+the zero-syndrome skip and the tree without dummy loads take another 24.6 mW,
+in the flops' clock pins and in the leaf buffers above them. The keystream's
+ring costs about 1.4 mW of read-select logic, which the other column shows.
+
+On the fec run the decoder works again, and the estimate for main rises from
+117.52 to 124.51 mW, still 50.9 mW below release 1.0 on the same run.

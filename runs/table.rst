@@ -316,3 +316,39 @@ routing.
      - not run
      - 1,445,050
      - route_1.rst
+   * - clock-tree stage of the SRAM-gated RTL (53168eb), release 1.1 trial S
+     - clock tree and repair
+     - -0.011
+     - not measured
+     - met (+0.150)
+     - 553 (global route, macros as in 1.0)
+     - not run
+     - not measured
+     - power_2.rst; power estimate 142.08 mW at the clock tree
+   * - clock-tree trials on trial S's placement (dummy loads, leaf buffers)
+     - clock tree, no repair
+     - -3.138 to -3.043
+     - not measured
+     - -0.362 to -0.256
+     - not run
+     - not run
+     - not measured
+     - power_2.rst; no dummy loads taken
+   * - layout 7 (689b063: all levers but the control-unit gates), release 1.1 trial
+     - global and detailed route, ECO rounds (see record)
+     - -0.493 (base, before the ECO rounds)
+     - -3.75
+     - met (+0.072)
+     - 0
+     - 0
+     - not measured
+     - layout_7.rst; power 125.5 mW (signoff power check on the base layout)
+   * - clock-tree stage of main (3ffd1ce, every lever), release 1.1 trial
+     - clock tree and repair
+     - -0.171
+     - not measured
+     - met (+0.150)
+     - not run
+     - not run
+     - not measured
+     - power_2.rst; power estimate 117.52 mW (fec 124.51, random 125.51)

@@ -1,0 +1,94 @@
+Layout 7: a release 1.1 trial through routing and the first ECO round
+=====================================================================
+
+Run: ``make final`` (8 threads) in a detached checkout of 689b063, ``build``
+linked to an empty cache folder, started at 19:42. That commit holds every
+release 1.1 lever except the control-unit clock gates (PLOAM FIFO, PLOAMd
+words, error counters, Alloc-ID entries and key words), which landed after it
+(3ffd1ce). It is a trial, not a sign-off run: the release still needs one
+``make signoff`` from a clean checkout of the release commit.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis, floorplan, placement
+     - 4, 1 and 28 min
+     - SRAM top edges 0.3 um above a 6.9 um line; placement repair ended at
+       -3.964 ns on its estimates, as release 1.0's placement did
+   * - clock tree and repair
+     - 11 min
+     - 15 SRAM port gates moved beside their pins, their pins 0.78 to 1.10 ns
+       ahead of the register mean before the balance (161 buffers); no dummy
+       loads; setup -0.062 ns on 2 endpoints (``ks_data``), hold +0.150 ns
+   * - global route and antennas
+     - 6 min
+     - **0 gcells over capacity** on every layer (release 1.0: 563); setup
+       -1.191 ns on global-route estimates
+   * - detailed route and antennas
+     - 58 min
+     - 0 violations; antennas 58, 9 and 1 nets over three rounds, 0 left
+   * - sign-off extraction of the base layout, ECO round 1
+     - from 21:32
+     - setup -0.493 ns (TNS -3.75 ns), hold +0.072 ns before repair; 536
+       slew and 2 capacitance pins (release 1.0's base: -0.983 ns, TNS
+       -17.3 ns)
+
+Power
+-----
+
+``signoff run signoff/longclaw_gtc.toml -D variant=base --only power -j 4``
+on the routed base layout, before the ECO rounds, passed with
+``power_mw=125.5``, every pin annotated. ``python3 scripts/power_split.py``
+splits it as follows (release 1.0 from runs/power_1.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (mW)
+     - release 1.0, layout 6
+     - layout 7, base
+   * - SRAM macros, Liberty part
+     - 30.38
+     - 3.57
+   * - SRAM macros, the limits' 6 mW each
+     - 48.00
+     - 48.00
+   * - clock-tree buffers
+     - 34.00
+     - 25.03
+   * - clock gates
+     - 0.10
+     - 0.17
+   * - flops
+     - 31.23
+     - 24.77
+   * - repair buffers
+     - 14.00
+     - 13.13
+   * - other logic
+     - 10.88
+     - 10.84
+   * - total
+     - 168.58
+     - 125.50
+
+The same figure on the locked fec and random runs
+(``signoff/longclaw_gtc_power.toml -D run=fec``, ``-D run=random``) is
+132.75 mW and 133.76 mW (release 1.0: 175.36 and 176.12 mW). The ECO rounds change a few hundred cells and
+will move these figures by little. With the control-unit gates that this
+trial lacks (3ffd1ce) the estimate at the clock tree goes from 126.79 to
+117.52 mW, 5.0 mW of it in the top-level clock tree above those registers
+(runs/power_2.rst).
+
+What did not run
+----------------
+
+The ECO rounds had not ended when this record was written, so setup, hold,
+slew, antennas, DRC, LVS, the RTL comparison, equivalence, gate-level
+simulation and the project's own checks were not judged on this layout.

@@ -21,6 +21,33 @@ run. `signoff run --release` on the same layout then passed with nothing open
 (31 checks, the figures equal to the record). The block is flat, so flat
 timing is signoff's own timing check.
 
+**Release 1.1: in progress, not released.** Release 1.1 takes the workload's
+power to at most 145 mW (a goal of signoff/longclaw_gtc.toml) with the same
+function, outline, pins and limits, on the locked testbench and cases. Main
+holds every lever (runs/power_2.rst): the memory ports' clocks gated by their
+selects, 79 new clock gates over registers that load rarely, a zero-syndrome
+skip in the FEC, a clock tree without dummy loads, a shorter free-page search
+and macros aligned so that global routing ends with no overflow
+(runs/route_1.rst). Neither a `make signoff` of this commit nor `signoff run
+--release` has run yet, so every 1.1 figure below is an estimate or comes from
+a trial, and release 1.0 is still the signed-off one. Release 1.0 builds from
+its commit, 29d26e0.
+
+| power on the bench run | release 1.0 (layout 6, signoff power check) | release 1.1, main (estimate at the clock tree) |
+|---|---|---|
+| workload | 168.58 mW | 117.52 mW |
+| fec | 175.36 mW | 124.51 mW |
+| random | 176.12 mW | 125.51 mW |
+
+The 1.0 figures are signoff's power check on layout 6 (runs/power_1.rst). The
+1.1 figures are scripts/power_estimate.sh on the clock-tree database of main's
+RTL (runs/power_2.rst); on release 1.0 the same estimate read 168.74 mW at the
+clock tree against 168.58 mW signed off (runs/power_estimate.rst). Every
+figure that includes the SRAMs rests on their typical-only Liberty views, and
+the SRAM clock saving (about 27 mW) rests on that view's clock-pin power, so
+it is an estimate. The workload has no symbol errors, so the zero-syndrome
+skip saves more there than on the fec run.
+
 ## Targets and results
 
 Layout figures are from the whole sign-off run of layout 6 (runs/layout_6.rst,
@@ -77,21 +104,34 @@ of six layouts, the last three from one `make signoff` on a clean checkout;
 layout 6 is signed off. signoff/pending holds one row: the IHP reference is
 synthesis only, so it has no final netlist for gatesim.
 
+Open for release 1.1: one `make signoff` from a clean checkout of main, which
+judges the 145 mW goal with every other check, and then `signoff run
+--release`, the released views and the records of the release. Layout 7
+(runs/layout_7.rst) is a trial of most levers through routing; its routed
+base layout drew 125.5 mW in signoff's power check, and its ECO rounds had not
+ended when this was written.
+
 Seen and left alone:
 
-- Setup passes at ss by 0.055 ns, on the page allocator's free-page search
-  (free_map to free_map; about 25 cells deep in trial eco3a's report), which every ECO
-  round has worked on; little margin is left there.
-- Global routing of the base flow leaves several hundred gcells over
-  capacity along the top edges of the macros, where the read-data pins are
-  reached; detailed routing clears them, and the ECO rounds route round
-  them (runs/eco_4.rst names a net that the router took round such an area).
+- Release 1.0 passes setup at ss by 0.055 ns, on the page allocator's
+  free-page search (free_map to free_map). Main searches one-hot instead
+  (16 to 8 cells on that path); on layout 7 the base layout's extraction read
+  -0.493 ns before the ECO rounds, against -0.983 ns for release 1.0's base.
+- Release 1.0's base flow left 563 gcells over capacity at global routing,
+  along the macro top edges. Main places those edges 0.3 um above a 6.9 um
+  gcell line, and layout 7's global route ended with none (runs/route_1.rst).
 - The ECO's estimates of the nets that it changes read 0.13 to 0.35 ns
   optimistic against the extraction; the third round repairs to a 0.25 ns
   setup margin and checks slew on the global routes to cover it.
-- clk_core skew at ss is 1.48 ns with the SRAM pins, up from 1.09 ns in
-  layout 4, because the ECO's useful skew delays the clocks of chosen
-  registers on purpose; setup and hold count it.
+- clk_core skew at ss is 1.48 ns with the SRAM pins in release 1.0, because
+  the ECO's useful skew delays the clocks of chosen registers on purpose;
+  setup and hold count it.
+- The PLOAM FIFO's entry 1, bit 14 stuck at 0 is a mutant that no case of the
+  locked bench can catch, since no PLOAM message sets that bit; the draw of
+  release 1.1 holds it, and both levels pass at exactly 26 of 30.
+- The FEC unit bench (tb/unit/fec/run.sh) reports its Icarus elaboration step
+  as failing, because Icarus 13 cannot elaborate the solver's packed arrays;
+  the four-state check elaborates the RTL with Yosys for that reason.
 
 ## Layout of the repository
 
@@ -123,7 +163,11 @@ level from the checkout and the hand-off views, runs `signoff` on the block
 (whole, recorded) and on the IHP netlist, and then the project's
 own checks (scripts/signoff.sh): scan shift, four-state reset, strobe latency,
 floorplan, pins and utilization, placement, and the clock-tree report at every
-corner and mode. `tb/run.sh` runs the testbench alone. `build/` is a working
+corner and mode. `tb/run.sh` runs the testbench alone. `signoff run
+signoff/longclaw_gtc_power.toml -D run=fec --only power` gives signoff's power
+figure on another run of the bench, and `bash scripts/power_estimate.sh DB
+[run]` is the project's own estimate on a database from the clock tree on
+(runs/power_estimate.rst). `build/` is a working
 folder; it may be a link to a cache folder.
 
 The project needs these tools on the machine: the `signoff` command, which is
