@@ -205,3 +205,32 @@ long as the mutants check alone.
 
 The reasons above were checked by reading the RTL. No proof of our own stands
 behind them, and the check's own proofs did not finish.
+
+Release 1.1 RTL
+---------------
+
+The release 1.1 levers (runs/power_2.rst) moved the draw again. On the RTL of
+main at 3ffd1ce (identical to f88a698, where it was run) the check passes
+with 26 of 30 over all modules (bar 26) and 19 of 20 in control logic (bar
+14), in ``signoff run signoff/longclaw_gtc.toml --only
+lock,design,bench,coverage,mutants -j 3``; the IHP configuration gives the
+same counts. Four survivors are earlier ones under new numbers: 5 (the
+``gem_hec_decoder`` compare, earlier 4), 10, 13 and 108 (``ks_error`` never
+reset, earlier 105). One is new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no port sequence of the cases shows it
+   * - 17 (all)
+     - ``ploam_fifo.sv:43``, ``g_entry[1].stored[14]`` stuck at 0
+     - no PLOAM message that passes through FIFO entry 1 in any case has that
+       bit set, found by reading the cases and not by a run; a message with
+       the bit set would show it, but the cases are locked for this release
+       and cannot take one
+
+The entry's clock gate and its write are seen by the bench: stuck, inverted
+and dropped forms of the new enables fail it, as runs/power_2.rst says. The
+survivor is a gap in the data of the locked cases, not in the gating.

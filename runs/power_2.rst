@@ -103,8 +103,9 @@ mutants bars are 26 of 30 over all modules and 14 of 20 in control logic.
      - the five of release 1.0
 
 The new survivor in the PLOAM FIFO is a gap in the bench's data: no PLOAM
-message of any case has bit 14 of its third word set, so the same mutant
-survives on release 1.0's RTL, and the locked bench cannot be extended.
+message of any case has bit 14 of its third word set, so the same fault would
+go unseen on release 1.0's RTL too (found by reading the cases, not by a run
+on 1.0), and the locked bench cannot be extended.
 
 The ``cfg_regs`` gates first failed at IHP: its mutants check caught 25 of 30,
 because the IHP configuration did not hold ``scan_en`` low, so a stuck
