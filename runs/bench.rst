@@ -231,6 +231,6 @@ reset, earlier 105). One is new.
        the bit set would show it, but the cases are locked for this release
        and cannot take one
 
-The entry's clock gate and its write are seen by the bench: stuck, inverted
-and dropped forms of the new enables fail it, as runs/power_2.rst says. The
-survivor is a gap in the data of the locked cases, not in the gating.
+The entry's clock gate and its write are seen by the bench: stuck and
+inverted forms of the new enables fail it (runs/power_2.rst). The survivor is
+a gap in the data of the locked cases, not in the gating.

@@ -114,6 +114,14 @@ aside as a scan-only change. The IHP configuration now holds ``scan_en`` and
 ``test_mode`` low in functional runs, as sky130's does, and both levels pass
 with every lever in. Both pass at exactly the bar of 26 of 30.
 
+Beyond the draw, the enables of the control-unit gates were mutated by hand
+(185 forms, each run on the locked bench in a scratch copy, not committed).
+Every stuck or inverted enable failed the bench. The 21 survivors all drop
+the reset term of an enable: ten counters that are zero at every core reset
+in the cases, Alloc-ID entries 1, 8 and 12 (depending on the seed) and the
+eight key words, which are write-only. They behave like the existing "never
+reset" mutants of the same registers, and the locked cases cannot show them.
+
 Left out, because no enable of theirs can be mutated into a form that the
 bench sees: the keystream's load copies (112 flops), the allocation records
 (``us_alloc_data``) and the command read data of ``cfg_regs``.
