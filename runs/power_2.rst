@@ -122,6 +122,23 @@ in the cases, Alloc-ID entries 1, 8 and 12 (depending on the seed) and the
 eight key words, which are write-only. They behave like the existing "never
 reset" mutants of the same registers, and the locked cases cannot show them.
 
+Three weaknesses are known, none in the present draw:
+
+- A stuck-on gate of the mark table or of the output queue, taken alone, only
+  loads a free mark entry or the next free queue slot, which the bench cannot
+  see (checked by hand in a scratch copy). The check cannot draw that form,
+  because both gates take an existing strobe net whose every mutation the
+  bench sees.
+- The zero-syndrome skip's forms that never skip are release 1.0's behaviour,
+  so no run of the bench can catch them, and several one-bit forms of the
+  128-input OR act alike. The check's proof stopped at its limit on every
+  survivor of release 1.0, so such a form would stay a survivor if drawn.
+- In the first 11 cycles after a core reset the keystream's ring holds
+  unwritten entries, so ``ks_data``, ``ks_lane``, ``ks_count`` and
+  ``ks_port`` can differ from release 1.0 while ``ks_valid`` and every
+  control bit are 0. The reassembly reads them only with valid, so nothing
+  changes at the ports.
+
 Left out, because no enable of theirs can be mutated into a form that the
 bench sees: the keystream's load copies (112 flops), the allocation records
 (``us_alloc_data``) and the command read data of ``cfg_regs``.
