@@ -86,9 +86,65 @@ trial lacks (3ffd1ce) the estimate at the clock tree goes from 126.79 to
 117.52 mW, 5.0 mW of it in the top-level clock tree above those registers
 (runs/power_2.rst).
 
+Sign-off preview of the base layout
+-----------------------------------
+
+``signoff run signoff/longclaw_gtc.toml -D variant=base -j 6`` on the routed
+base layout, before any ECO round, beside the ECO's own run. It is a preview:
+the layout that the release signs off is the third ECO round's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, bench, structure, crossings, coverage, mutants
+     - pass (mutants on 689b063's RTL)
+   * - gatesim
+     - pass, 24 of 24 (synthesized and final netlists, with the gated SRAM
+       clocks)
+   * - equiv, rtl
+     - pass
+   * - antenna, placement, grid, macros, routing, LVS, IR drop
+     - pass
+   * - parasitics, corners, sdc, constrained, exceptions, power
+     - pass (power 125.5 mW)
+   * - slack
+     - setup at ss -0.493 ns on 24 of 30,993 endpoints, all in
+       ``u_fec/u_count`` (``new_slot_select`` to ``locator_value_1``); hold
+       met
+   * - electrical
+     - 536 slew pins and 2 capacitance pins at ss, the worst 1.907 ns on a
+       wire buffer of the FEC count pass
+   * - clocks
+     - one clock pin at 248.6 ps at tt (limit 150), in a round unit's gated
+       leaf (``g_unit[5].u_round/round_key[38]``)
+   * - rebuilt
+     - error: no hand-off views were built for this layout
+   * - drc
+     - not ended when this record was written
+
+The project's own checks on the same extraction, with the scripts of
+689b063: the clock-tree report at ss in func passes (clk_core 12,332 sinks
+with 15 SRAM clock pins, insertion 6.015 to 7.939 ns, mean 6.624 ns; clk_cfg
+mean 6.361 ns), the known risks pass with the half-cycle SRAM reads at a worst
+setup slack of 2.074 ns at ss (release 1.0: 0.958 ns) and the delineation loop
+at 4.068 ns, and the floorplan check passes (chains of 1,626 to 1,627 flops).
+
+ECO rounds
+----------
+
+Round 1 ran on the base layout's extraction: 24 long routes buffered, 43
+drivers isolated, 2 clock leaf nets split and 24 leaf groups given useful
+skew. Its own layout, extracted for round 2, read setup -0.255 ns (TNS
+-9.71 ns), hold +0.128 ns and 34 slew pins at ss (release 1.0's round 1:
+-0.250 ns, TNS -0.40 ns, 215 slew pins).
+
 What did not run
 ----------------
 
-The ECO rounds had not ended when this record was written, so setup, hold,
-slew, antennas, DRC, LVS, the RTL comparison, equivalence, gate-level
-simulation and the project's own checks were not judged on this layout.
+Rounds 2 and 3 had not ended when this record was written, so the layout
+that make final signs off was not judged. The IHP reference of main (3ffd1ce)
+was synthesized in another checkout: 109,670 cells (signoff's
+``synth_cells``) against the 216,000 ceiling, bench 16 of 16, gatesim 12 of 13
+with its pending row.
