@@ -33,14 +33,16 @@ and macros aligned so that global routing ends with no overflow
 a trial, and release 1.0 is still the signed-off one. Release 1.0 builds from
 its commit, 29d26e0.
 
-| power on the bench run | release 1.0 (layout 6, signoff power check) | release 1.1, main (estimate at the clock tree) |
-|---|---|---|
-| workload | 168.58 mW | 117.52 mW |
-| fec | 175.36 mW | 124.51 mW |
-| random | 176.12 mW | 125.51 mW |
+| power on the bench run | release 1.0 (layout 6 at 29d26e0, signoff power check) | layout 7 at 689b063, routed base (signoff power check) | main at 3ffd1ce (estimate at the clock tree) |
+|---|---|---|---|
+| workload | 168.58 mW | 125.50 mW | 117.52 mW |
+| fec | 175.36 mW | 132.75 mW | 124.51 mW |
+| random | 176.12 mW | 133.76 mW | 125.51 mW |
 
-The 1.0 figures are signoff's power check on layout 6 (runs/power_1.rst). The
-1.1 figures are scripts/power_estimate.sh on the clock-tree database of main's
+The 1.0 figures are signoff's power check on layout 6 (runs/power_1.rst).
+Layout 7 is a trial of every lever but the control-unit gates, measured by the
+same check on its routed layout before the ECO rounds (runs/layout_7.rst). The
+last column is scripts/power_estimate.sh on the clock-tree database of main's
 RTL (runs/power_2.rst); on release 1.0 the same estimate read 168.74 mW at the
 clock tree against 168.58 mW signed off (runs/power_estimate.rst). Every
 figure that includes the SRAMs rests on their typical-only Liberty views, and
