@@ -119,10 +119,19 @@ the layout that the release signs off is the third ECO round's.
    * - clocks
      - one clock pin at 248.6 ps at tt (limit 150), in a round unit's gated
        leaf (``g_unit[5].u_round/round_key[38]``)
+   * - drc
+     - pass
+   * - goals
+     - pass, 3 of 3 (line rate, die area, power_mw at most 145 mW)
    * - rebuilt
      - error: no hand-off views were built for this layout
-   * - drc
-     - not ended when this record was written
+   * - record
+     - fail against release 1.0's recorded figures (power 125.5 against
+       168.58 mW, setup, wire length), as a new layout must until it is
+       recorded
+
+The verdict was SIGNOFF FAIL with 26 checks passing; failed: slack, clocks,
+electrical, rebuilt, record.
 
 The project's own checks on the same extraction, with the scripts of
 689b063: the clock-tree report at ss in func passes (clk_core 12,332 sinks
