@@ -39,6 +39,12 @@ Stages
        slew and 2 capacitance pins (release 1.0's base: -0.983 ns, TNS
        -17.3 ns)
 
+The global-route congestion map (runs/layout_7_congestion.png, made by
+flow/congestion_map.tcl from ``5_1_grt.odb``) shows no gcell over capacity,
+where release 1.0's (runs/congestion.png) had them along every macro top
+edge. runs/layout_7_routed.png is the routed base layout, drawn by
+flow/picture_routed.py from its GDS.
+
 Power
 -----
 
