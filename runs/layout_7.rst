@@ -155,11 +155,23 @@ skew. Its own layout, extracted for round 2, read setup -0.255 ns (TNS
 -9.71 ns), hold +0.128 ns and 34 slew pins at ss (release 1.0's round 1:
 -0.250 ns, TNS -0.40 ns, 215 slew pins).
 
+Round 2 left setup at -0.317 ns (TNS -12.12 ns), hold +0.137 ns and 40 slew
+pins at ss in its own extraction, so the rounds did not converge as they did
+on release 1.0 (round 2 there: -0.254 ns, TNS -3.30 ns). The worst endpoints
+moved into the FEC solver: round 2 began at the enable of a pool bank's read
+gate (``g_bank[0].u_bank/u_read_gate``) on its estimates and round 3 at
+``u_fec/u_kes/delta``, and round 3 delays the clocks of several
+``u_fec/u_kes`` leaf groups by 0.55 to 0.62 ns. The solver's gate enable now
+carries the zero-syndrome test, an OR over the 128 syndrome bits, and a clock
+gate's enable is checked at the gate's clock pin, before the leaves. A
+syndrome-zero flag registered with the queued set would take that OR off the
+path; it was not tried here.
+
 What did not run
 ----------------
 
-Rounds 2 and 3 had not ended when this record was written, so the layout
-that make final signs off was not judged. The IHP reference of main (3ffd1ce)
+Round 3 had not ended when this record was written, so the layout that make
+final signs off was not judged. The IHP reference of main (3ffd1ce)
 was synthesized in another checkout: 109,670 cells (signoff's
 ``synth_cells``) against the 216,000 ceiling, bench 16 of 16, gatesim 12 of 13
 with its pending row.
