@@ -110,8 +110,12 @@ Open for release 1.1: one `make signoff` from a clean checkout of main, which
 judges the 145 mW goal with every other check, and then `signoff run
 --release`, the released views and the records of the release. Layout 7
 (runs/layout_7.rst) is a trial of most levers through routing; its routed
-base layout drew 125.5 mW in signoff's power check, and its ECO rounds had not
-ended when this was written.
+base layout drew 125.5 mW in signoff's power check and passed the power goal,
+DRC, LVS, gate-level simulation, equivalence and the RTL comparison in a
+sign-off preview. Its ECO rounds did not converge as release 1.0's did (setup
+-0.255 ns after round 1, -0.317 ns after round 2, worst in the FEC solver,
+whose gate enable now carries the zero-syndrome test), so timing closure of
+release 1.1 is still open.
 
 Seen and left alone:
 
