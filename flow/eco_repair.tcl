@@ -502,6 +502,20 @@ repair_design -slew_margin 10 -cap_margin 10
 # repair_timing does not buffer their outputs. A logic cell on a failing path whose stage takes over 0.9 ns with an
 # output slew over 0.35 ns, or any logic cell within 0.3 ns of failing with an output slew over 0.55 ns, gets a
 # buf_12 beside it, which then drives the wire.
+# Only a driver whose net carries at least 20 fF is isolated. Below that the slow stage is the cell's own (a222oi_1,
+# xnor3_1), and a buffer only adds one: on layout 7's round 1 an a222oi_1 of the FEC solver at 0.553 ns slew into
+# 5.8 fF (one buf_1) got an isolation buffer that extracted at 0.72 ns, round 2 put a second one in front of the first,
+# and the solver's paths went from +0.141 to -0.317 ns, with 44 useful-skew groups spent on them.
+set isolation_min_load 0.020
+proc net_load {pin} {
+  # The body runs inside with_output_to_variable, so it is passed with the net's name already in it.
+  with_output_to_variable text [list report_net -digits 5 [get_full_name [get_nets -of_objects $pin]]]
+  # One figure, or the minimum and maximum joined by a hyphen.
+  if {![regexp {Total capacitance: *([0-9.]+)(-([0-9.]+))?} $text -> low - high]} {
+    error "eco: no total capacitance in report_net of [get_full_name $pin]"
+  }
+  return [expr {$high eq "" ? $low : $high}]
+}
 set isolated {}
 set isolation_skip {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|diode|fill|tap|decap|conb|sdf|sedf|dfx|dfr|dfs|dlx|sdlclk|dlclk)}
 set count 0
@@ -516,7 +530,8 @@ for {set round 1} {$round <= 3} {incr round} {
         set master [get_property [get_cells -of_objects $pin] ref_name]
         set name [get_full_name $pin]
         if {![regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)} $master] && ![dict exists $isolated $name]
-            && $arrival - $previous > 0.9 && [get_property $pin slew_max] > 0.35} {
+            && $arrival - $previous > 0.9 && [get_property $pin slew_max] > 0.35
+            && [net_load $pin] >= $isolation_min_load} {
           dict set candidates $name [list $master [expr {$arrival - $previous}]]
         }
       }
@@ -530,10 +545,16 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        set name "[$inst getName]/[[$iterm getMTerm] getName]"
-        set pin [sta::find_pin $name]
-        if {$pin ne "NULL" && $pin ne "" && ![dict exists $isolated $name] && [get_property $pin slew_max] > 0.55
-            && [get_property $pin slack_max] < 0.3} {
+        # The key is the timer's name of the pin, as in the search above: the database escapes the brackets of
+        # generate blocks, and with its name as the key a pin found by both searches was isolated twice in one
+        # round (layout 7's round 1, two keystream round-unit outputs).
+        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "NULL" || $pin eq ""} {
+          continue
+        }
+        set name [get_full_name $pin]
+        if {![dict exists $isolated $name] && ![dict exists $candidates $name] && [get_property $pin slew_max] > 0.55
+            && [get_property $pin slack_max] < 0.3 && [net_load $pin] >= $isolation_min_load} {
           dict set candidates $name [list $master 0.0]
         }
       }
