@@ -161,17 +161,20 @@ on release 1.0 (round 2 there: -0.254 ns, TNS -3.30 ns). The worst endpoints
 moved into the FEC solver: round 2 began at the enable of a pool bank's read
 gate (``g_bank[0].u_bank/u_read_gate``) on its estimates and round 3 at
 ``u_fec/u_kes/delta``, and round 3 delays the clocks of several
-``u_fec/u_kes`` leaf groups by 0.55 to 0.62 ns. The solver's gate enable now
-carries the zero-syndrome test, an OR over the 128 syndrome bits, and a clock
-gate's enable is checked at the gate's clock pin, before the leaves. A
-syndrome-zero flag registered with the queued set would take that OR off the
-path; it was not tried here.
+``u_fec/u_kes`` leaf groups by 0.55 to 0.62 ns. This record first named the
+solver's gate enable, which carries the zero-syndrome test, as the likely
+cause; the paths of round 2's extraction show otherwise (runs/eco_5.rst): that
+enable kept +2.54 ns, and the failing paths run from the operand selects
+through an a222oi_1 that rounds 1 and 2 had each given an isolation buffer,
+which added 0.84 ns to them. The ECO's isolation rule was changed for it
+(642626a).
 
 What did not run
 ----------------
 
-Round 3 had not ended when this record was written, so the layout that make
-final signs off was not judged. The IHP reference of main (3ffd1ce)
+Round 3 was stopped with the session that ran it, before its routing, so the
+layout that make final signs off was never built or judged; layout 7 stays a
+trial. The IHP reference of main (3ffd1ce)
 was synthesized in another checkout: 109,670 cells (signoff's
 ``synth_cells``) against the 216,000 ceiling, bench 16 of 16, gatesim 12 of 13
 with its pending row.
