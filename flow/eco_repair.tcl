@@ -586,6 +586,26 @@ set skew_max 1.0
 set skew_margin 0.15
 set skew_stage 0.18
 set skew_groups {}
+# The clock pins of registers and macros behind a clock gate's output, through clock buffers and inverters.
+proc gated_sinks {gate} {
+  set sinks {}
+  set front [get_pins -of_objects $gate -filter "direction==output"]
+  for {set depth 0} {$depth < 12 && [llength $front]} {incr depth} {
+    set next {}
+    foreach driver $front {
+      foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
+        set cell [get_cells -of_objects $load]
+        if {[regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf)} [get_property $cell ref_name]]} {
+          lappend next [get_pins -of_objects $cell -filter "direction==output"]
+        } else {
+          lappend sinks $load
+        }
+      }
+    }
+    set front $next
+  }
+  return $sinks
+}
 # The endpoints are listed first: a later search frees the path ends of an earlier one.
 set failing {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
@@ -602,11 +622,22 @@ foreach item $failing {
     continue
   }
   set outgoing [find_timing_paths -path_delay max -from $clock_pin -group_path_count 1]
-  if {![llength $outgoing]} {
+  set outgoing_slack [expr {[llength $outgoing] ? [get_property [lindex $outgoing 0] slack] : ""}]
+  # From round 3 on, a clock gate whose enable fails gets the same treatment: its clock pin launches nothing, so the
+  # room is that of the paths from the clock pins behind it (through clock buffers), which move with it.
+  if {$eco_round >= 3 && [string match */GATE $endpoint] && [regexp {__s?dlclkp} [get_property [get_cells -of_objects $clock_pin] ref_name]]} {
+    foreach sink [gated_sinks [get_cells -of_objects $clock_pin]] {
+      set paths [find_timing_paths -path_delay max -from $sink -group_path_count 1]
+      if {[llength $paths] && ($outgoing_slack eq "" || [get_property [lindex $paths 0] slack] < $outgoing_slack)} {
+        set outgoing_slack [get_property [lindex $paths 0] slack]
+      }
+    }
+  }
+  if {$outgoing_slack eq ""} {
     continue
   }
   set need [expr {$skew_margin - $slack}]
-  set room [expr {[get_property [lindex $outgoing 0] slack] - 0.3}]
+  set room [expr {$outgoing_slack - 0.3}]
   if {$room < $need} {
     continue
   }
