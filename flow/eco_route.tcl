@@ -8,7 +8,38 @@ set_thread_count $::env(NUM_CORES)
 # ROUTE
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
+# The router can stop with DRT-1231 (a pin without an access point) on a cell that the repair did not touch, when it
+# rips up that cell's routed net near a changed one: on the release 1.1 run's first round,
+# u_reassembly/lost_frames[6]'s RESET_B, with no changed cell within 14 um. The wires of that pin's net are then taken
+# off, so that the router computes the pin's access and joins the net again on its global-route guides, and the route
+# starts again, up to twelve times.
+proc eco_detailed_route {route_args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 12} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+      error $message
+    }
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no cell for pin $pin after DRT-1231"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+      error "eco: DRT-1231 on $pin, which has no routed net to take off"
+    }
+    set net [$iterm getNet]
+    odb::dbWire_destroy [$net getWire]
+    puts "eco: route attempt $attempt stopped at $pin without an access point; the wires of [$net getName] taken off"
+  }
+  error "eco: DRT-1231 still after 12 route attempts"
+}
+eco_detailed_route $route_args
 
 # ANTENNAS
 # Rerouted long nets can break the ratio again. Up to three rounds, as after the base flow's detailed route: one
@@ -18,7 +49,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas_routed.log
 set round 0
 while {[check_antennas] && $round < 3} {
   repair_antennas
-  detailed_route {*}$route_args
+  eco_detailed_route $route_args
   incr round
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
