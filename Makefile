@@ -124,6 +124,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.in
 # (flow/eco_route.tcl), and the flow's final report and GDS. Round 1 (flow variant eco) reads the base layout and its
 # extraction; round 2 (flow variant eco2) reads round 1's layout and its extraction, since the resizer's estimates of
 # the nets that round 1 changed drift from what the router made of them; round 3 (flow variant eco3) reads round 2's.
+# A route that the router stops with DRT-1231 runs again from the repair's database (scripts/eco_route_attempts.sh).
 # ECO_ROUND tells the repair which round it is in. Round 3 is the last stage of make final and make signoff, and the
 # layout that signoff judges. The thread count is fixed, so that a rerun routes alike.
 ECO_THREADS = 8
@@ -149,9 +150,10 @@ $(STAMPS)/eco_repair.out: $(STAMPS)/eco_repair.done
 	$(call hash,$@,$(ECO_RESULTS)/6_eco_grt.odb)
 
 $(STAMPS)/eco_route.in: FORCE $(STAMPS)/eco_repair.out
-	$(call hash,$@,$(STAMPS)/eco_repair.out $(STAMPS)/eco.settings flow/eco_route.tcl flow/padding.tcl)
+	$(call hash,$@,$(STAMPS)/eco_repair.out $(STAMPS)/eco.settings flow/eco_route.tcl flow/padding.tcl scripts/eco_route_attempts.sh)
 $(STAMPS)/eco_route.done: $(STAMPS)/eco_route.in
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
+	sh scripts/eco_route_attempts.sh $(ECO_RESULTS) $(subst /results/,/logs/,$(ECO_RESULTS)) \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
 	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
 	@touch $@
 eco: $(STAMPS)/eco_route.done
@@ -180,9 +182,10 @@ $(STAMPS)/eco2_repair.out: $(STAMPS)/eco2_repair.done
 	$(call hash,$@,$(ECO2_RESULTS)/6_eco_grt.odb)
 
 $(STAMPS)/eco2_route.in: FORCE $(STAMPS)/eco2_repair.out
-	$(call hash,$@,$(STAMPS)/eco2_repair.out $(STAMPS)/eco.settings flow/eco_route.tcl flow/padding.tcl)
+	$(call hash,$@,$(STAMPS)/eco2_repair.out $(STAMPS)/eco.settings flow/eco_route.tcl flow/padding.tcl scripts/eco_route_attempts.sh)
 $(STAMPS)/eco2_route.done: $(STAMPS)/eco2_route.in
-	$(ORFS_ECO2) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
+	sh scripts/eco_route_attempts.sh $(ECO2_RESULTS) $(subst /results/,/logs/,$(ECO2_RESULTS)) \
+	  $(ORFS_ECO2) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
 	$(ORFS_ECO2) do-6_final.sdc do-6_report do-gds
 	@touch $@
 eco2: $(STAMPS)/eco2_route.done
@@ -211,9 +214,10 @@ $(STAMPS)/eco3_repair.out: $(STAMPS)/eco3_repair.done
 	$(call hash,$@,$(ECO3_RESULTS)/6_eco_grt.odb)
 
 $(STAMPS)/eco3_route.in: FORCE $(STAMPS)/eco3_repair.out
-	$(call hash,$@,$(STAMPS)/eco3_repair.out $(STAMPS)/eco.settings flow/eco_route.tcl flow/padding.tcl)
+	$(call hash,$@,$(STAMPS)/eco3_repair.out $(STAMPS)/eco.settings flow/eco_route.tcl flow/padding.tcl scripts/eco_route_attempts.sh)
 $(STAMPS)/eco3_route.done: $(STAMPS)/eco3_route.in
-	$(ORFS_ECO3) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
+	sh scripts/eco_route_attempts.sh $(ECO3_RESULTS) $(subst /results/,/logs/,$(ECO3_RESULTS)) \
+	  $(ORFS_ECO3) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
 	$(ORFS_ECO3) do-6_final.sdc do-6_report do-gds
 	@touch $@
 eco3: $(STAMPS)/eco3_route.done

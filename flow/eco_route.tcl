@@ -10,34 +10,58 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze 
   -droute_end_iter 64 -verbose 1]
 # The router can stop with DRT-1231 (a pin without an access point) on a cell that the repair did not touch, when it
 # rips up that cell's routed net near a changed one: on the release 1.1 run's first round,
-# u_reassembly/lost_frames[6]'s RESET_B, with no changed cell within 14 um. The wires of that pin's net are then taken
-# off, so that the router computes the pin's access and joins the net again on its global-route guides, and the route
-# starts again, up to twelve times.
-proc eco_detailed_route {route_args} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 12} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-      error $message
-    }
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: no cell for pin $pin after DRT-1231"
-    }
-    set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-      error "eco: DRT-1231 on $pin, which has no routed net to take off"
-    }
-    set net [$iterm getNet]
-    odb::dbWire_destroy [$net getWire]
-    puts "eco: route attempt $attempt stopped at $pin without an access point; the wires of [$net getName] taken off"
+# u_reassembly/lost_frames[6]'s RESET_B, with no changed cell within 14 um. A route that stopped so leaves its partial
+# wires in the database (routed again in the same session, the same round kept 5,967 shorts and spacing errors through
+# 64 iterations), so the stage is run again from the repair's database instead: the pin's net is added to
+# 6_eco_unroute.txt and the session ends with exit code 3, and the next session takes off the wires of every net in
+# that file, so that the router computes their pins' access and joins them again on their global-route guides. The
+# Makefile runs the stage up to eight times and clears the file before the first.
+set block [ord::get_db_block]
+set unroute_file $::env(RESULTS_DIR)/6_eco_unroute.txt
+set unrouted {}
+if {[file exists $unroute_file]} {
+  set stream [open $unroute_file]
+  set unrouted [split [string trim [read $stream]] "\n"]
+  close $stream
+}
+foreach name $unrouted {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name, named in $unroute_file"
   }
-  error "eco: DRT-1231 still after 12 route attempts"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: wires of $name taken off before routing (DRT-1231 in an earlier attempt)"
+}
+proc eco_detailed_route {route_args} {
+  global block unroute_file unrouted
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+    error $message
+  }
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: no cell for pin $pin after DRT-1231"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: DRT-1231 on $pin, which has no net"
+  }
+  set name [[$iterm getNet] getName]
+  if {[lsearch -exact $unrouted $name] >= 0} {
+    error "eco: DRT-1231 again on $pin, whose net $name was routed afresh"
+  }
+  set stream [open $unroute_file a]
+  puts $stream $name
+  close $stream
+  puts "eco: route stopped at $pin without an access point; $name added to $unroute_file, the stage runs again"
+  exit 3
 }
 eco_detailed_route $route_args
 
