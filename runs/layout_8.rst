@@ -1,0 +1,128 @@
+Layout 8: the release 1.1 run from a clean checkout of main
+===========================================================
+
+Run: ``git clone`` of main at eb3c2d8 into a fresh folder, ``build`` linked to
+an empty cache folder, HOME unset, ``make signoff NUM_CORES=8`` pinned to
+eight cores, started at 23:12. It is the release candidate of 1.1: every
+lever of runs/power_2.rst, the control-unit gates included. The clone was
+brought forward to later commits of main while the run went on, each time
+before the stage that its change reads, and each such commit changes only ECO
+scripts (the stamps hash the content of each stage's inputs, so the stages
+before kept their results):
+
+.. list-table::
+   :header-rows: 1
+
+   * - time
+     - commit
+     - change, and the first stage that reads it
+   * - 00:07
+     - 642626a
+     - isolation only for drivers of 20 fF or more (runs/eco_5.rst); round 1
+   * - 01:51
+     - 09225e7
+     - useful skew for a failing clock-gate enable, round 3 only; round 1
+       was running, and rounds 1 and 2 run the same code as before
+   * - 02:16
+     - de8d5f3
+     - after round 1's route stopped with DRT-1231 at 01:56: a second route
+       in the same session. Round 1's repair ran again and rebuilt its
+       database to the same hash (``eco/6_eco_grt.odb`` 619c20bf...); the
+       second route kept 5,967 shorts and spacing errors through 64
+       iterations and was stopped at 02:48
+   * - 02:51
+     - 7e06c98
+     - the route stage starts again from the repair's database with the
+       named net unrouted (scripts/eco_route_attempts.sh); round 1's route
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis, floorplan
+     - 23:12 to 23:17
+     -
+   * - placement
+     - 23:17 to 23:42
+     - repair ended at -4.17 ns on its estimates
+   * - clock tree and repair
+     - to 00:03 (21 min)
+     - setup -0.171 ns on the estimates (``u_fec/u_count``), as the 4-thread
+       tree of the same RTL in runs/power_2.rst; 1,708 hold buffers
+   * - global route
+     - to 00:10
+     - 254 gcells over capacity (met3 97, met4 153; layout 7: 0)
+   * - detailed route and antennas
+     - to 01:28
+     - 0 violations after 40 min; antennas 72, 2, 1 and 1 nets over the
+       rounds, one left for the ECO rounds
+   * - sign-off extraction of the base layout
+     - to 01:40
+     - setup -0.510 ns, TNS -7.36 ns on 34 endpoints (18 ``ks_data``, 7
+       round-unit ``inverted``, 6 ``locator_value_1``, 3 ``round_key``);
+       hold -0.064 ns at ff on 10 endpoints (``u_regs`` Alloc-ID entry 5);
+       950 slew and 2 capacitance pins on the ECO's count
+   * - ECO round 1
+     - from 01:41
+     - 17 clock nets split (37 driver copies), 57 drivers isolated, 10
+       useful-skew groups, estimate +0.090 ns; its route stopped twice with
+       DRT-1231 (above), and the third start routes
+
+Power
+-----
+
+``signoff run signoff/longclaw_gtc.toml -D variant=base --only power -j 6``
+on the routed base layout, beside the run on the other seven cores: **116.28
+mW** for the workload, every pin annotated, within the 145 mW goal (release
+1.0: 168.58 mW). ``python3 scripts/power_split.py`` splits it as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (mW)
+     - release 1.0, layout 6
+     - layout 7, base
+     - layout 8, base
+   * - SRAM macros, Liberty part
+     - 30.38
+     - 3.57
+     - 3.57
+   * - SRAM macros, the limits' 6 mW each
+     - 48.00
+     - 48.00
+     - 48.00
+   * - clock-tree buffers
+     - 34.00
+     - 25.03
+     - 20.92
+   * - clock gates
+     - 0.10
+     - 0.17
+     - 0.25
+   * - flops
+     - 31.23
+     - 24.77
+     - 19.01
+   * - repair buffers
+     - 14.00
+     - 13.13
+     - 13.54
+   * - other logic
+     - 10.88
+     - 10.84
+     - 10.99
+   * - total
+     - 168.58
+     - 125.50
+     - 116.28
+
+The same check on the locked fec and random runs
+(``signoff/longclaw_gtc_power.toml -D variant=base -D run=fec``, ``run=random``,
+three threads each) read 123.31 mW and 124.33 mW (release 1.0: 175.36 and
+176.12 mW). The ECO rounds change a few thousand cells and will move the figure by
+little; the release's own figure is the one that its sign-off run reports.
