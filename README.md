@@ -28,27 +28,31 @@ holds every lever (runs/power_2.rst): the memory ports' clocks gated by their
 selects, 79 new clock gates over registers that load rarely, a zero-syndrome
 skip in the FEC, a clock tree without dummy loads, a shorter free-page search
 and macros aligned so that global routing ends with no overflow
-(runs/route_1.rst). Neither a `make signoff` of this commit nor `signoff run
---release` has run yet, so every 1.1 figure below is an estimate or comes from
-a trial, and release 1.0 is still the signed-off one. Release 1.0 builds from
-its commit, 29d26e0.
+(runs/route_1.rst). Its release run, layout 8 (runs/layout_8.rst), is one
+`make signoff` from a clean clone of main; it had passed its routed base
+layout and was in its ECO rounds when this commit was written, so `signoff
+run --release` has not run, every 1.1 figure below comes from that base
+layout or from a trial, and release 1.0 is still the signed-off one. Release
+1.0 builds from its commit, 29d26e0.
 
-| power on the bench run | release 1.0 (layout 6 at 29d26e0, signoff power check) | layout 7 at 689b063, routed base (signoff power check) | main at 3ffd1ce (estimate at the clock tree) |
+| power on the bench run | release 1.0 (layout 6 at 29d26e0, signoff power check) | layout 7 at 689b063, routed base (signoff power check) | layout 8, main, routed base (signoff power check) |
 |---|---|---|---|
-| workload | 168.58 mW | 125.50 mW | 117.52 mW |
-| fec | 175.36 mW | 132.75 mW | 124.51 mW |
-| random | 176.12 mW | 133.76 mW | 125.51 mW |
+| workload | 168.58 mW | 125.50 mW | 116.28 mW |
+| fec | 175.36 mW | 132.75 mW | 123.31 mW |
+| random | 176.12 mW | 133.76 mW | 124.33 mW |
 
 The 1.0 figures are signoff's power check on layout 6 (runs/power_1.rst).
-Layout 7 is a trial of every lever but the control-unit gates, measured by the
-same check on its routed layout before the ECO rounds (runs/layout_7.rst). The
-last column is scripts/power_estimate.sh on the clock-tree database of main's
-RTL (runs/power_2.rst); on release 1.0 the same estimate read 168.74 mW at the
-clock tree against 168.58 mW signed off (runs/power_estimate.rst). Every
-figure that includes the SRAMs rests on their typical-only Liberty views, and
-the SRAM clock saving (about 27 mW) rests on that view's clock-pin power, so
-it is an estimate. The workload has no symbol errors, so the zero-syndrome
-skip saves more there than on the fec run.
+Layout 7 is a trial of every lever but the control-unit gates, and layout 8
+the release run of main with every lever, each measured by the same check on
+its routed layout before the ECO rounds (runs/layout_7.rst,
+runs/layout_8.rst). On the clock-tree database of main's RTL,
+scripts/power_estimate.sh read 117.52 mW (runs/power_2.rst); on release 1.0
+the same estimate read 168.74 mW at the clock tree against 168.58 mW signed
+off (runs/power_estimate.rst). Every figure that includes the SRAMs rests on
+their typical-only Liberty views, and the SRAM clock saving (about 27 mW)
+rests on that view's clock-pin power, so it is an estimate. The workload has
+no symbol errors, so the zero-syndrome skip saves more there than on the fec
+run.
 
 ## Targets and results
 
@@ -106,16 +110,19 @@ of six layouts, the last three from one `make signoff` on a clean checkout;
 layout 6 is signed off. signoff/pending holds one row: the IHP reference is
 synthesis only, so it has no final netlist for gatesim.
 
-Open for release 1.1: one `make signoff` from a clean checkout of main, which
-judges the 145 mW goal with every other check, and then `signoff run
---release`, the released views and the records of the release. Layout 7
-(runs/layout_7.rst) is a trial of most levers through routing; its routed
-base layout drew 125.5 mW in signoff's power check and passed the power goal,
-DRC, LVS, gate-level simulation, equivalence and the RTL comparison in a
-sign-off preview. Its ECO rounds did not converge as release 1.0's did (setup
--0.255 ns after round 1, -0.317 ns after round 2, worst in the FEC solver,
-whose gate enable now carries the zero-syndrome test), so timing closure of
-release 1.1 is still open.
+Open for release 1.1: the end of layout 8's `make signoff` (its three ECO
+rounds, the hand-off views and the whole sign-off run, which judges the
+145 mW goal with every other check), then `signoff run --release`, the
+released views and the records of the release. Layout 7's ECO rounds did not
+converge (-0.255 ns after round 1, -0.317 ns after round 2): the rounds had
+isolated a weak a222oi_1 of the FEC solver behind a buffer twice, which put
+0.84 ns on the solver's paths, and a pool bank's read gate, whose enable
+crosses 2.2 mm through 30 wire buffers, failed in every round. The ECO now
+isolates only drivers of 20 fF or more, gives useful skew to a failing
+clock-gate enable from round 3 on, and starts a route that stops with
+DRT-1231 again from the repair's database (runs/eco_5.rst); on layout 7 the
+rounds then reached -0.167, -0.143 and -0.108 ns, the last on the keystream
+word behind a clock trunk that round 3 splits, which was not changed.
 
 Seen and left alone:
 
