@@ -352,3 +352,57 @@ routing.
      - not run
      - not measured
      - power_2.rst; power estimate 117.52 mW (fec 124.51, random 125.51)
+   * - layout 7, ECO round 1 (own script, 689b063)
+     - ECO round 1, routed
+     - -0.255
+     - -9.71
+     - met (+0.128)
+     - not run
+     - 0
+     - not measured
+     - layout_7.rst, eco_5.rst
+   * - layout 7, ECO round 2 (own script, 689b063)
+     - ECO round 2, routed
+     - -0.317
+     - -12.12
+     - met (+0.137)
+     - not run
+     - 0
+     - not measured
+     - layout_7.rst, eco_5.rst
+   * - trial ecot1: layout 7's round 1, isolation of 20 fF drivers only
+     - ECO round 1, routed
+     - -0.167
+     - -0.26
+     - met (+0.128)
+     - not run
+     - 0
+     - not measured
+     - eco_5.rst
+   * - trial ecot2: round 2 on ecot1
+     - ECO round 2, routed
+     - -0.143
+     - -0.22
+     - met (+0.150)
+     - not run
+     - 0
+     - not measured
+     - eco_5.rst
+   * - trial ecot3b: round 3 on ecot2, useful skew for a gate enable
+     - ECO round 3, routed
+     - -0.108
+     - -0.25
+     - met (+0.104)
+     - not run
+     - 0
+     - not measured
+     - eco_5.rst
+   * - layout 8, base (release 1.1 run, clean clone of main)
+     - detailed route and antennas
+     - -0.510
+     - -7.36
+     - -0.064
+     - 254
+     - 0
+     - not measured
+     - layout_8.rst; power 116.28 mW (fec 123.31, random 124.33), signoff power check on the base layout
