@@ -68,10 +68,25 @@ Stages
        hold -0.064 ns at ff on 10 endpoints (``u_regs`` Alloc-ID entry 5);
        950 slew and 2 capacitance pins on the ECO's count
    * - ECO round 1
-     - from 01:41
+     - 01:41 to 03:28
      - 17 clock nets split (37 driver copies), 57 drivers isolated, 10
        useful-skew groups, estimate +0.090 ns; its route stopped twice with
-       DRT-1231 (above), and the third start routes
+       DRT-1231 (above); from 02:51 the first attempt stopped again at the
+       same pin, and the second, with ``net25957`` unrouted, routed with 0
+       violations and cleared 32 antenna nets in one round
+   * - sign-off extraction of round 1
+     - to 03:35
+     - setup -0.139 ns, TNS -0.32 ns on 4 endpoints, all the FEC solver's
+       operand selects from the queued syndromes (``u_syndrome/syn_data`` to
+       ``u_kes/a_select`` and ``b_select``, through the zero-syndrome test
+       and the next state); hold -0.214 ns at ff (a keystream ring entry's
+       scan input); 483 slew and 5 capacitance pins on the ECO's count,
+       the worst 3.65 ns behind a hold buffer of round 1 in ``u_regs``
+   * - ECO round 2
+     - from 03:36
+     - 2 clock nets split, 4 drivers isolated, 2 useful-skew groups;
+       estimate +0.105 ns, hold +0.150 ns, 88 slew and 1 capacitance pins
+       left on its estimates
 
 Power
 -----
