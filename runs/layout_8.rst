@@ -83,10 +83,22 @@ Stages
        scan input); 483 slew and 5 capacitance pins on the ECO's count,
        the worst 3.65 ns behind a hold buffer of round 1 in ``u_regs``
    * - ECO round 2
-     - from 03:36
+     - 03:36 to 04:12
      - 2 clock nets split, 4 drivers isolated, 2 useful-skew groups;
        estimate +0.105 ns, hold +0.150 ns, 88 slew and 1 capacitance pins
-       left on its estimates
+       left on its estimates; routed on the first attempt, antennas 12 and 1
+       nets
+   * - sign-off extraction of round 2
+     - to 04:20
+     - **setup met, +0.100 ns at ss** (``u_stream/tail_bytes``), hold met in
+       both modes at every corner (worst +0.136 ns at ff); 139 slew pins
+       left (the ECO's count and an OpenSTA check on the same extraction
+       agree), the worst 1.61 ns in the stream reader and 1.46 ns on a
+       keystream ring entry's gated clock
+   * - ECO round 3
+     - from 04:20
+     - repairs slew and the clock trunk, and sets the 0.25 ns setup margin;
+       its layout is the one that the release signs off
 
 Power
 -----
@@ -141,3 +153,18 @@ The same check on the locked fec and random runs
 three threads each) read 123.31 mW and 124.33 mW (release 1.0: 175.36 and
 176.12 mW). The ECO rounds change a few thousand cells and will move the figure by
 little; the release's own figure is the one that its sign-off run reports.
+
+Where the run stood
+-------------------
+
+This record was written while round 3 ran. The timing figures above are from
+the sign-off command's extraction runs that the Makefile makes between the
+rounds (``--only parasitics``, whose timing files were read here); they are
+not a sign-off verdict. Layout 7's rounds had ended at -0.255 and -0.317 ns
+with the script before 642626a (runs/eco_5.rst); layout 8's reached -0.139
+and then +0.100 ns. Round 3, the hand-off views, the whole sign-off run with
+the project's own checks, and ``signoff run --release`` had not run when the
+session that started it ended. The stages are stamped by the content of
+their inputs, so ``make signoff`` in a clone of the same commit with ``build``
+linked to the same cache folder continues from the last stage that
+finished; a clone with an empty ``build`` runs all of it again.
