@@ -29,9 +29,10 @@ selects, 79 new clock gates over registers that load rarely, a zero-syndrome
 skip in the FEC, a clock tree without dummy loads, a shorter free-page search
 and macros aligned so that global routing ends with no overflow
 (runs/route_1.rst). Its release run, layout 8 (runs/layout_8.rst), is one
-`make signoff` from a clean clone of main; it had passed its routed base
-layout and was in its ECO rounds when this commit was written, so `signoff
-run --release` has not run, every 1.1 figure below comes from that base
+`make signoff` from a clean clone of main; after its second ECO round the
+sign-off extraction met setup (+0.100 ns at ss) and hold in both modes at
+every corner, with 139 slew pins left for the third round, which was running
+when this commit was written. `signoff run --release` has not run, every 1.1 figure below comes from that base
 layout or from a trial, and release 1.0 is still the signed-off one. Release
 1.0 builds from its commit, 29d26e0.
 
@@ -110,8 +111,8 @@ of six layouts, the last three from one `make signoff` on a clean checkout;
 layout 6 is signed off. signoff/pending holds one row: the IHP reference is
 synthesis only, so it has no final netlist for gatesim.
 
-Open for release 1.1: the end of layout 8's `make signoff` (its three ECO
-rounds, the hand-off views and the whole sign-off run, which judges the
+Open for release 1.1: the end of layout 8's `make signoff` (its third ECO
+round, the hand-off views and the whole sign-off run, which judges the
 145 mW goal with every other check), then `signoff run --release`, the
 released views and the records of the release. Layout 7's ECO rounds did not
 converge (-0.255 ns after round 1, -0.317 ns after round 2): the rounds had
@@ -122,7 +123,8 @@ isolates only drivers of 20 fF or more, gives useful skew to a failing
 clock-gate enable from round 3 on, and starts a route that stops with
 DRT-1231 again from the repair's database (runs/eco_5.rst); on layout 7 the
 rounds then reached -0.167, -0.143 and -0.108 ns, the last on the keystream
-word behind a clock trunk that round 3 splits, which was not changed.
+word behind a clock trunk that round 3 splits, which was not changed, and on
+layout 8 -0.139 and +0.100 ns after rounds 1 and 2.
 
 Seen and left alone:
 
