@@ -147,6 +147,22 @@ Seen and left alone:
 - The FEC unit bench (tb/unit/fec/run.sh) reports its Icarus elaboration step
   as failing, because Icarus 13 cannot elaborate the solver's packed arrays;
   the four-state check elaborates the RTL with Yosys for that reason.
+- On layout 8 the FEC solver's operand selects, reached from the queued
+  syndromes through the zero-syndrome test (an OR over 128 bits) and the
+  next state, were the only setup misses after ECO round 1 (-0.139 ns); round
+  2 met them. A syndrome-zero flag registered with the queued set, whose own
+  paths keep 3.6 ns, would take the OR off those paths; it is not in the RTL.
+- The detailed router stopped an ECO route with DRT-1231 on a pin of a cell
+  that the repair had not touched (layout 8, round 1, twice at the same pin);
+  the stage now starts again with that net unrouted, and routed on the next
+  attempt. Routing again inside the same session after the error left 5,967
+  shorts, so that is not done.
+- Layout 8's global route left 254 gcells over capacity on met3 and met4,
+  where layout 7's left none with the same macro placement; its detailed
+  route ended with no violation.
+- signoff help closing still says a top edge 0.8 um above 6.9 um routed; with
+  this router 0.3 um gave zero global-route overflow on layout 7 and 0.8 left
+  563 (runs/route_1.rst).
 
 ## Layout of the repository
 
@@ -169,7 +185,8 @@ The test command is `make check`: the testbench, coverage and mutants through
 `signoff`, the flow through global placement on both kits, early sign-off and
 the floorplan and scan checks. `make place` runs the flow through detailed
 placement, and `make final` through GDS and three ECO rounds on the routed
-layout (flow variants eco, eco2 and eco3; eco3 is the layout that is signed off),
+layout (flow variants eco, eco2 and eco3; eco3 is the layout that is signed off;
+scripts/eco_route_attempts.sh runs each round's route),
 with the routed picture and the congestion map. `make handoff` writes the hand-off views into build/handoff
 (GDS, abstract, timing models at three corners, netlist, SPEF and a
 stand-alone SDC for each mode, see doc/integration.rst), and `make
