@@ -97,8 +97,22 @@ Stages
        keystream ring entry's gated clock
    * - ECO round 3
      - from 04:20
-     - repairs slew and the clock trunk, and sets the 0.25 ns setup margin;
-       its layout is the one that the release signs off
+     - 1 clock trunk split, 2 drivers isolated, no useful skew; estimate
+       +0.111 ns, hold +0.150 ns, and **80 slew pins left on its own
+       estimates** (release 1.0's round 3: 0); its layout is the one that
+       the release signs off
+
+Of round 2's 139 slew pins, 79 are antenna diodes on the same nets; of the
+other 60, most lie in the keystream ring's gated clock trees: the clock
+pins of ring entry 5's flops at 0.84 to 0.87 ns at ss, the copies that round
+1's clock splits made of the entry clocks' first buffers (entries 3 and 8,
+0.76 to 0.86 ns at their inputs, behind a first buffer that now drives them
+all), entry 9's gate output at 1.46 ns, and three ring gates' enables at 0.80
+to 1.05 ns. The rest are a hold buffer of round 1 in ``u_regs`` (1.22 ns),
+wire buffers of the stream reader (up to 1.61 ns), the clock trunk that
+round 3 splits, and ``scan_out[3]``. A clock pin at 0.86 ns at ss is far
+over the 150 ps limit at tt, so the clocks check would fail on this layout
+unless round 3 mends those trees, which its own estimates do not show.
 
 Power
 -----
