@@ -32,7 +32,9 @@ and macros aligned so that global routing ends with no overflow
 `make signoff` from a clean clone of main; after its second ECO round the
 sign-off extraction met setup (+0.100 ns at ss) and hold in both modes at
 every corner, with 139 slew pins left for the third round, which was running
-when this commit was written. `signoff run --release` has not run, every 1.1 figure below comes from that base
+when this commit was written and ended its repair with 80 slew pins on its own
+estimates, most of them in the keystream ring's gated clock trees; the
+electrical and clocks checks of the sign-off run are therefore at risk. `signoff run --release` has not run, every 1.1 figure below comes from that base
 layout or from a trial, and release 1.0 is still the signed-off one. Release
 1.0 builds from its commit, 29d26e0.
 
