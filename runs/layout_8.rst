@@ -168,10 +168,26 @@ three threads each) read 123.31 mW and 124.33 mW (release 1.0: 175.36 and
 176.12 mW). The ECO rounds change a few thousand cells and will move the figure by
 little; the release's own figure is the one that its sign-off run reports.
 
+Round 3's layout
+----------------
+
+``signoff run signoff/longclaw_gtc.toml -D variant=eco3 --only parasitics -j 7``
+on round 3's layout (04:55 to 05:02, beside the run), its timing files read,
+and an OpenSTA check of slew and capacitance on the same extraction
+(``report_check_types -max_slew -max_capacitance -violators`` at ss with the
+func SDC): setup **-0.017 ns** at ss on one endpoint (``g_unit[2].u_round``
+``inverted[77]``, within the round unit), hold met in both modes at every
+corner (worst +0.143 ns at ff), and 82 slew pins, 43 of them not antenna
+diodes. This layout, the one that the release would sign off, therefore
+misses setup by 0.017 ns and the slew limit, and the whole sign-off run
+could not pass on it; round 2 had met setup by +0.100 ns, so round 3's
+changes to the clock trunk and its slew repairs cost the round unit its
+margin. It is not a release.
+
 Where the run stood
 -------------------
 
-This record was written while round 3 ran. The timing figures above are from
+This record was written after round 3 had routed. The timing figures above are from
 the sign-off command's extraction runs that the Makefile makes between the
 rounds (``--only parasitics``, whose timing files were read here); they are
 not a sign-off verdict. Layout 7's rounds had ended at -0.255 and -0.317 ns
