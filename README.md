@@ -31,10 +31,10 @@ and macros aligned so that global routing ends with no overflow
 (runs/route_1.rst). Its release run, layout 8 (runs/layout_8.rst), is one
 `make signoff` from a clean clone of main; after its second ECO round the
 sign-off extraction met setup (+0.100 ns at ss) and hold in both modes at
-every corner, with 139 slew pins left for the third round, which was running
-when this commit was written and ended its repair with 80 slew pins on its own
-estimates, most of them in the keystream ring's gated clock trees; the
-electrical and clocks checks of the sign-off run are therefore at risk. `signoff run --release` has not run, every 1.1 figure below comes from that base
+every corner, with 139 slew pins left for the third round, most of them in
+the keystream ring's gated clock trees. The third round's layout, the one that
+would be signed off, misses setup by 0.017 ns on one round-unit register and
+keeps 82 slew pins (runs/layout_8.rst), so layout 8 is not a release. `signoff run --release` has not run, every 1.1 figure below comes from that base
 layout or from a trial, and release 1.0 is still the signed-off one. Release
 1.0 builds from its commit, 29d26e0.
 
@@ -113,10 +113,11 @@ of six layouts, the last three from one `make signoff` on a clean checkout;
 layout 6 is signed off. signoff/pending holds one row: the IHP reference is
 synthesis only, so it has no final netlist for gatesim.
 
-Open for release 1.1: the end of layout 8's `make signoff` (its third ECO
-round, the hand-off views and the whole sign-off run, which judges the
-145 mW goal with every other check), then `signoff run --release`, the
-released views and the records of the release. Layout 7's ECO rounds did not
+Open for release 1.1: slew in the keystream ring's gated clock trees and the
+last 0.017 ns of setup on layout 8's third round, then one `make signoff`
+from a clean checkout that passes (the whole sign-off run judges the 145 mW
+goal with every other check), `signoff run --release`, the released views and
+the records of the release. Layout 7's ECO rounds did not
 converge (-0.255 ns after round 1, -0.317 ns after round 2): the rounds had
 isolated a weak a222oi_1 of the FEC solver behind a buffer twice, which put
 0.84 ns on the solver's paths, and a pool bank's read gate, whose enable
