@@ -191,10 +191,10 @@ This record was written after round 3 had routed. The timing figures above are f
 the sign-off command's extraction runs that the Makefile makes between the
 rounds (``--only parasitics``, whose timing files were read here); they are
 not a sign-off verdict. Layout 7's rounds had ended at -0.255 and -0.317 ns
-with the script before 642626a (runs/eco_5.rst); layout 8's reached -0.139
-and then +0.100 ns. Round 3, the hand-off views, the whole sign-off run with
-the project's own checks, and ``signoff run --release`` had not run when the
-session that started it ended. The stages are stamped by the content of
+with the script before 642626a (runs/eco_5.rst); layout 8's reached -0.139,
++0.100 and -0.017 ns. The IHP synthesis, the hand-off views, the whole
+sign-off run with the project's own checks and ``signoff run --release`` had
+not run when the work on it stopped. The stages are stamped by the content of
 their inputs, so ``make signoff`` in a clone of the same commit with ``build``
 linked to the same cache folder continues from the last stage that
 finished; a clone with an empty ``build`` runs all of it again.

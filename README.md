@@ -34,7 +34,8 @@ sign-off extraction met setup (+0.100 ns at ss) and hold in both modes at
 every corner, with 139 slew pins left for the third round, most of them in
 the keystream ring's gated clock trees. The third round's layout, the one that
 would be signed off, misses setup by 0.017 ns on one round-unit register and
-keeps 82 slew pins (runs/layout_8.rst), so layout 8 is not a release. `signoff run --release` has not run, every 1.1 figure below comes from that base
+keeps 82 slew pins (runs/layout_8.rst), so layout 8 is not a release.
+`signoff run --release` has not run, every 1.1 figure below comes from a base
 layout or from a trial, and release 1.0 is still the signed-off one. Release
 1.0 builds from its commit, 29d26e0.
 
