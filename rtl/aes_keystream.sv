@@ -15,6 +15,7 @@ module aes_keystream #(
   input  logic         dl_end,
   input  logic         dl_eof,
   input  logic [11:0]  dl_port,
+  input  logic         dl_accept,
   input  logic         dl_encrypt,
   input  logic [13:0]  dl_word,
   input  logic [29:0]  dl_sfc,
@@ -30,6 +31,7 @@ module aes_keystream #(
   output logic         ks_end,
   output logic         ks_eof,
   output logic [11:0]  ks_port,
+  output logic         ks_accept,
   output logic         ks_error,
   output logic         ks_sof,
   output logic         ks_lost,
@@ -211,12 +213,12 @@ module aes_keystream #(
   // of its next write, and the stage ahead of the tap reads the entry written next.
   logic [LINE_STAGES-1:0]       line_slot;     // one-hot, entry written in this cycle
   logic [LINE_STAGES-1:0]       ahead_slot;
-  wire  [LINE_STAGES-1:0][7:0]  line_control;
+  wire  [LINE_STAGES-1:0][8:0]  line_control;
   wire  [LINE_STAGES-1:0][48:0] line_payload;
   wire  [LINE_STAGES-1:0][4:0]  line_format;   // lane and count
-  logic [7:0]                   tap_control;
+  logic [8:0]                   tap_control;
   logic [48:0]                  tap_payload;
-  logic [7:0]                   ahead_control;
+  logic [8:0]                   ahead_control;
   logic [4:0]                   ahead_format;
   logic                         tap_valid;
   logic                         tap_start;
@@ -226,6 +228,7 @@ module aes_keystream #(
   logic                         tap_lost;
   logic                         tap_cipher;
   logic                         tap_error;
+  logic                         tap_accept;
   logic [31:0]                  tap_data;
   logic [1:0]                   tap_lane;
   logic [2:0]                   tap_count;
@@ -244,7 +247,7 @@ module aes_keystream #(
   // Only entry 0 is written while the core is in reset, so every entry's control bits take the reset.
   for (genvar entry = 0; entry < LINE_STAGES; entry++) begin : g_line
     logic        entry_clock;
-    logic [7:0]  control;
+    logic [8:0]  control;
     logic [48:0] payload;
 
     clock_gate u_gate (
@@ -258,7 +261,7 @@ module aes_keystream #(
       if (!rst_n) begin
         control <= '0;
       end else begin
-        control <= {dl_valid, dl_start, dl_end, dl_eof, dl_sof, dl_lost, cipher_now, error_now};
+        control <= {dl_valid, dl_start, dl_end, dl_eof, dl_sof, dl_lost, cipher_now, error_now, dl_accept};
       end
     end
 
@@ -289,7 +292,7 @@ module aes_keystream #(
     end
   end
 
-  assign {tap_valid, tap_start, tap_end, tap_eof, tap_sof, tap_lost, tap_cipher, tap_error} = tap_control;
+  assign {tap_valid, tap_start, tap_end, tap_eof, tap_sof, tap_lost, tap_cipher, tap_error, tap_accept} = tap_control;
   assign {tap_data, tap_lane, tap_count, tap_port} = tap_payload;
 
   // KEYSTREAM SELECT
@@ -319,7 +322,7 @@ module aes_keystream #(
   logic [31:0]          byte_mask;
 
   // valid, start, cipher, lane and count of the stage before the tap
-  assign {ahead_valid, ahead_start, ahead_cipher} = {ahead_control[7:6], ahead_control[1]};
+  assign {ahead_valid, ahead_start, ahead_cipher} = {ahead_control[8:7], ahead_control[2]};
   assign {ahead_lane, ahead_count} = ahead_format;
   assign ahead_lane_now = ahead_start ? ahead_lane : read_lane;
   assign ahead_phase_now = ahead_start ? 2'd0 : read_phase + 2'd1;
@@ -395,6 +398,7 @@ module aes_keystream #(
       ks_sof <= 1'b0;
       ks_lost <= 1'b0;
       ks_error <= 1'b0;
+      ks_accept <= 1'b0;
     end else begin
       ks_valid <= tap_valid;
       ks_start <= tap_start;
@@ -403,6 +407,7 @@ module aes_keystream #(
       ks_sof <= tap_sof;
       ks_lost <= tap_lost;
       ks_error <= tap_error;
+      ks_accept <= tap_accept;
     end
   end
 
@@ -420,6 +425,9 @@ module aes_keystream #(
   assign tap_needed = {1'b0, tap_lane} + tap_count > {1'b0, read_lane};
 
   assert property (@(posedge clk) disable iff (!rst_n) !(tap_valid && tap_cipher && tap_needed && !unit_ready[read_unit]));
+
+  // A rejected fragment is never marked encrypted, so it requests no keystream and raises no ks_error
+  assert property (@(posedge clk) disable iff (!rst_n) !(dl_valid && dl_start && dl_encrypt && !dl_accept));
 
   // The key select above relies on this
   assert property (@(posedge clk) disable iff (!rst_n) !(dl_sof && dl_valid));

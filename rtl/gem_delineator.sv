@@ -31,6 +31,7 @@ module gem_delineator (
   output logic        dl_end,
   output logic        dl_eof,
   output logic [11:0] dl_port,
+  output logic        dl_accept,
   output logic        dl_encrypt,
   output logic [13:0] dl_word,
   output logic [29:0] dl_sfc,
@@ -361,7 +362,7 @@ module gem_delineator (
   assign lk_port  = record_port[0];
 
   // OUTPUT
-  // A word that holds a new header carries only the previous fragment's payload, so it is judged by the old accept bit.
+  // A word that holds a new header carries only the previous fragment's payload, so it takes the old accept bit.
   logic        fragment_accept;
   logic        fragment_encrypt;
   logic [11:0] fragment_port;
@@ -378,7 +379,7 @@ module gem_delineator (
 
   always_ff @(posedge clk) begin
     if (record_header[RECORD_STAGES-1]) begin
-      fragment_encrypt <= lk_encrypt;
+      fragment_encrypt <= lk_encrypt && lk_accept;
       fragment_port    <= record_port[RECORD_STAGES-1];
       fragment_eof     <= record_eof[RECORD_STAGES-1];
     end
@@ -388,13 +389,15 @@ module gem_delineator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dl_valid             <= 1'b0;
+      dl_accept            <= 1'b0;
       dl_sof               <= 1'b0;
       dl_lost              <= 1'b0;
       lost_pending         <= 1'b0;
       ev_hec_corrected     <= 1'b0;
       ev_hec_uncorrectable <= 1'b0;
     end else begin
-      dl_valid             <= record_payload[RECORD_STAGES-1] && fragment_accept;
+      dl_valid             <= record_payload[RECORD_STAGES-1];
+      dl_accept            <= fragment_accept;
       dl_sof               <= record_sof[RECORD_STAGES-1];
       lost_pending         <= record_lost[RECORD_STAGES-1];
       dl_lost              <= lost_pending;

@@ -1,4 +1,4 @@
-// GEM fragment reassembly into the page pool, with frame contexts and discard marks.
+// GEM fragment reassembly into the page pool, with frame contexts, Port-ID boundary bits and an output queue.
 module gem_reassembly (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,6 +13,7 @@ module gem_reassembly (
   input  logic        ks_end,
   input  logic        ks_eof,
   input  logic [11:0] ks_port,
+  input  logic        ks_accept,
   input  logic        ks_error,
   input  logic        ks_lost,
 
@@ -32,7 +33,7 @@ module gem_reassembly (
 );
 
   localparam int REASM_CONTEXTS = 16;
-  localparam int DISCARD_MARKS  = 16;
+  localparam int OUTPUT_FRAMES  = 32;
   localparam int BANKS          = 6;
 
   // CONTEXTS
@@ -42,14 +43,9 @@ module gem_reassembly (
   wire  [REASM_CONTEXTS-1:0][13:0] context_length;   // bytes, the low two bits count the held bytes
   wire  [REASM_CONTEXTS-1:0][23:0] context_held;     // bytes not yet written, first in 7:0
   logic [REASM_CONTEXTS-1:0]       context_open;
-  logic [REASM_CONTEXTS-1:0]       context_done;
+  logic [REASM_CONTEXTS-1:0]       context_done;     // complete, waiting for room in the output queue
   logic [REASM_CONTEXTS-1:0]       context_pages;    // dropped chain still to release
-  logic [REASM_CONTEXTS-1:0]       context_mark;     // holds the discard mark of its Port-ID
   logic [REASM_CONTEXTS-1:0]       context_busy;
-
-  // MARKS
-  logic [DISCARD_MARKS-1:0][11:0] mark_port;
-  logic [DISCARD_MARKS-1:0]       mark_valid;
 
   // WORD STAGE
   logic                      word_valid;
@@ -61,24 +57,35 @@ module gem_reassembly (
   logic                      word_end;
   logic                      word_eof;
   logic [11:0]               word_port;
+  logic                      word_accept;
   logic                      word_error;
+  logic                      word_boundary;     // the Port-ID's last fragment ended its frame
   logic [REASM_CONTEXTS-1:0] hit_open;
   logic [REASM_CONTEXTS-1:0] word_source;       // context whose fields the word extends
-  logic [REASM_CONTEXTS-1:0] hit_held_mark;
-  logic [DISCARD_MARKS-1:0]  hit_mark;
 
   // FRAGMENT IN PROGRESS
   logic                      fragment_active;
   logic [REASM_CONTEXTS-1:0] fragment_context;
   logic [REASM_CONTEXTS-1:0] fragment_context_next;
-  logic                      fragment_eof;
+
+  // WAITING FRAMES
+  logic [REASM_CONTEXTS-1:0][3:0] wait_entry;
+  logic [3:0]                     wait_write;
+  logic [3:0]                     wait_read;
+  logic [4:0]                     wait_fill;
+  logic [4:0]                     wait_fill_next;
+  logic                           waiting;
 
   // OUTPUT QUEUE
-  logic [REASM_CONTEXTS-1:0][3:0] queue_entry;
-  logic [3:0]                     queue_write;
-  logic [3:0]                     queue_read;
-  logic [4:0]                     queue_fill;
-  logic [4:0]                     queue_fill_next;
+  wire  [OUTPUT_FRAMES-1:0][11:0] output_port;
+  wire  [OUTPUT_FRAMES-1:0][7:0]  output_head;
+  wire  [OUTPUT_FRAMES-1:0][13:0] output_length;
+  wire  [OUTPUT_FRAMES-1:0][23:0] output_held;
+  logic [4:0]                     output_write;
+  logic [4:0]                     output_read;
+  logic [5:0]                     output_fill;
+  logic [5:0]                     output_fill_next;
+  logic                           output_full;
 
   // RELEASE OF DROPPED CHAINS
   logic [REASM_CONTEXTS-1:0] chain_pick;
@@ -101,7 +108,7 @@ module gem_reassembly (
 
   // EVENT STAGE
   logic [REASM_CONTEXTS-1:0] lost_frames;
-  logic                      error_frame;
+  logic                      dropped_frame;
 
   // allocator and output controller
   logic         alloc_take;
@@ -125,8 +132,9 @@ module gem_reassembly (
 
   // word decisions
   logic                      start_word;
+  logic                      rejected;
+  logic                      framed;
   logic                      any_open;
-  logic                      marked;
   logic [REASM_CONTEXTS-1:0] free_context;
   logic                      any_free;
   logic [REASM_CONTEXTS-1:0] target;
@@ -144,11 +152,12 @@ module gem_reassembly (
   logic                      first_page;
   logic                      need_page;
   logic                      pool_drop;
-  logic                      error_drop;
+  logic                      open_drop;
   logic                      drop;
-  logic                      keep_context;
   logic                      store;
   logic                      complete;
+  logic                      queue_direct;
+  logic                      wait_push;
   logic [7:0]                head_new;
   logic [7:0]                tail_new;
   logic [13:0]               length_new;
@@ -156,30 +165,21 @@ module gem_reassembly (
   logic [REASM_CONTEXTS-1:0] context_write;
   logic [REASM_CONTEXTS-1:0] drop_vector;
   logic [REASM_CONTEXTS-1:0] open_after_word;
-  logic [REASM_CONTEXTS-1:0] last_in_progress;
-  logic [REASM_CONTEXTS-1:0] lost_marks;
   logic [REASM_CONTEXTS-1:0] open_next;
-  logic [REASM_CONTEXTS-1:0] mark_held_next;
-  logic [REASM_CONTEXTS-1:0] clear_held_mark;
-  logic [REASM_CONTEXTS-1:0] take_vector;
-  logic [3:0]                target_index;
-  logic [3:0]                queue_head;
-
-  // mark decisions
-  logic                      no_context;
-  logic                      mark_room;
-  logic [DISCARD_MARKS-1:0]  free_mark;
-  logic                      table_set;
-  logic                      move;
-  logic                      mark_load;
-  logic [REASM_CONTEXTS-1:0] move_vector;
-  logic [REASM_CONTEXTS-1:0] move_first;
-  logic                      move_equal;
-  logic [DISCARD_MARKS-1:0]  mark_write;
-  logic [DISCARD_MARKS-1:0]  clear_mark;
-  logic [DISCARD_MARKS-1:0]  mark_valid_next;
   logic                      context_drop;
-  logic                      error_count;
+  logic                      fragment_drop;
+
+  // output queue decisions
+  logic                      move;
+  logic [REASM_CONTEXTS-1:0] move_vector;
+  logic [3:0]                target_index;
+  logic [3:0]                wait_index;
+  logic                      output_load;
+  logic [OUTPUT_FRAMES-1:0]  output_entry_load;
+  logic [11:0]               load_port;
+  logic [7:0]                load_head;
+  logic [13:0]               load_length;
+  logic [23:0]               load_held;
 
   // chain release decisions
   logic [REASM_CONTEXTS-1:0] chain_vector;
@@ -189,18 +189,18 @@ module gem_reassembly (
   logic [7:0]                pick_count;
 
   // context read ports
-  logic [REASM_CONTEXTS-1:0] head_select;
-  logic [REASM_CONTEXTS-1:0] read_select;
-  logic [11:0]               read_port;
+  logic [REASM_CONTEXTS-1:0] wait_select;
+  logic [11:0]               wait_port;
+  logic [7:0]                wait_head;
+  logic [13:0]               wait_length;
+  logic [23:0]               wait_held;
   logic [7:0]                read_head;
   logic [13:0]               read_length;
 
   // lookup
   logic [REASM_CONTEXTS-1:0] port_equal;
-  logic [DISCARD_MARKS-1:0]  mark_equal;
   logic                      same_port;
   logic [REASM_CONTEXTS-1:0] equal_next;
-  logic [DISCARD_MARKS-1:0]  mark_equal_next;
 
   logic [4:0] lost_total;
 
@@ -216,36 +216,30 @@ module gem_reassembly (
   end
 
   always_ff @(posedge clk) begin
-    word_data  <= ks_data;
-    word_lane  <= ks_lane;
-    word_count <= ks_count;
-    word_start <= ks_start;
-    word_end   <= ks_end;
-    word_eof   <= ks_eof;
-    word_port  <= ks_port;
-    word_error <= ks_error;
+    word_data   <= ks_data;
+    word_lane   <= ks_lane;
+    word_count  <= ks_count;
+    word_start  <= ks_start;
+    word_end    <= ks_end;
+    word_eof    <= ks_eof;
+    word_port   <= ks_port;
+    word_accept <= ks_accept;
+    word_error  <= ks_error;
   end
 
   // LOOKUP
-  // The compare sees the tables before this cycle's word, so the hits are corrected with its effects.
+  // The compare sees the contexts before this cycle's word, so the hits are corrected with its effects.
   always_comb begin
     for (int c = 0; c < REASM_CONTEXTS; c++) begin
       port_equal[c] = context_port[c] == ks_port;
     end
-    for (int m = 0; m < DISCARD_MARKS; m++) begin
-      mark_equal[m] = mark_port[m] == ks_port;
-    end
   end
 
-  assign same_port  = word_port == ks_port;
-  assign move_equal = |(port_equal & move_vector);
+  assign same_port = word_port == ks_port;
 
   always_comb begin
     for (int c = 0; c < REASM_CONTEXTS; c++) begin
       equal_next[c] = context_write[c] ? same_port : port_equal[c];
-    end
-    for (int m = 0; m < DISCARD_MARKS; m++) begin
-      mark_equal_next[m] = mark_write[m] ? (table_set ? same_port : move_equal) : mark_equal[m];
     end
   end
 
@@ -253,28 +247,42 @@ module gem_reassembly (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hit_open      <= '0;
-      word_source   <= '0;
-      hit_held_mark <= '0;
-      hit_mark      <= '0;
+      hit_open    <= '0;
+      word_source <= '0;
     end else begin
-      hit_open      <= equal_next & open_next;
-      word_source   <= ks_start ? (equal_next & open_next) : fragment_context_next;
-      hit_held_mark <= equal_next & mark_held_next;
-      hit_mark      <= mark_equal_next & mark_valid_next;
+      hit_open    <= equal_next & open_next;
+      word_source <= ks_start ? (equal_next & open_next) : fragment_context_next;
     end
   end
 
+  // BOUNDARY BITS
+  // Every fragment start writes its end-of-frame bit, accepted or not, and a loss clears every bit.
+  gem_boundary_table u_boundary (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .read       (ks_valid & ks_start),
+    .read_port  (ks_port),
+    .read_bit   (word_boundary),
+    .write      (start_word),
+    .write_port (word_port),
+    .write_bit  (word_eof),
+    .clear      (word_lost)
+  );
+
   // CONTEXT SELECTION
+  // A rejected fragment is never stored. An accepted one without an open context begins a frame only at a
+  // boundary of its Port-ID, and is otherwise thrown away uncounted.
   assign start_word   = word_valid & word_start;
+  assign rejected     = start_word & ~word_accept;
+  assign framed       = start_word & word_accept & (any_open | word_boundary);
   assign any_open     = |hit_open;
-  assign marked       = |hit_held_mark | |hit_mark;
-  assign context_busy = context_open | context_done | context_pages | context_mark;
+  assign context_busy = context_open | context_done | context_pages;
   assign free_context = ~context_busy & (context_busy + 16'd1);
   assign any_free     = ~&context_busy;
 
   assign target = word_start ? (any_open ? hit_open : free_context) : fragment_context;
-  assign accept = word_valid & (word_start ? (~marked & ~word_error & (any_open | any_free)) : fragment_active);
+  assign accept = word_valid & (word_start ? (framed & ~word_error & (any_open | any_free)) : fragment_active);
   assign new_context = word_start & ~any_open;
 
   always_comb begin
@@ -323,52 +331,33 @@ module gem_reassembly (
   assign tail_new   = need_page ? alloc_page : tail_old;
 
   // DROPS AND COMPLETION
-  assign pool_drop    = accept & need_page & ~alloc_ready;
-  assign error_drop   = start_word & ~marked & word_error & (any_open | any_free);
-  assign drop         = pool_drop | error_drop;
-  assign keep_context = ~new_context | ~word_eof;
-  assign store        = accept & ~pool_drop;
-  assign complete     = store & word_end & word_eof;
+  // A rejected fragment or ks_error drops the open frame of its Port-ID.
+  assign pool_drop = accept & need_page & ~alloc_ready;
+  assign open_drop = start_word & any_open & (~word_accept | word_error);
+  assign drop      = pool_drop | open_drop;
+  assign store     = accept & ~pool_drop;
+  assign complete  = store & word_end & word_eof;
 
-  // A context opened only to hold the mark of a dropped first fragment still takes its Port-ID.
-  assign context_write = target & {REASM_CONTEXTS{store | (drop & new_context & keep_context)}};
-  assign drop_vector   = target & {REASM_CONTEXTS{drop & keep_context}};
-  assign clear_held_mark = hit_held_mark & {REASM_CONTEXTS{start_word & marked & word_eof}};
+  // A complete frame goes straight to the output queue unless the queue is full or earlier frames wait.
+  assign queue_direct = complete & ~waiting & ~output_full;
+  assign wait_push    = complete & ~queue_direct;
+
+  assign context_write = target & {REASM_CONTEXTS{store & ~queue_direct}};
+  assign drop_vector   = target & {REASM_CONTEXTS{drop & ~new_context}};
 
   assign open_after_word = (context_open & ~(target & {REASM_CONTEXTS{complete | drop}}))
                          | (target & {REASM_CONTEXTS{store & new_context & ~complete}});
   assign open_next       = word_lost ? '0 : open_after_word;
-
-  // A loss inside a last fragment leaves nothing of that frame to follow, so its Port-ID is not marked.
-  always_comb begin
-    last_in_progress = '0;
-    if (word_valid) begin
-      if (store && !word_end && word_eof) begin
-        last_in_progress = target;
-      end
-    end else if (fragment_active && fragment_eof) begin
-      last_in_progress = fragment_context;
-    end
-  end
-
-  assign lost_marks     = word_lost ? (open_after_word & ~last_in_progress) : '0;
-  assign mark_held_next = (context_mark & ~clear_held_mark & ~move_vector)
-                        | (drop_vector & {REASM_CONTEXTS{~word_eof}})
-                        | lost_marks;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       context_open  <= '0;
       context_done  <= '0;
       context_pages <= '0;
-      context_mark  <= '0;
     end else begin
       context_open  <= open_next;
-      context_done  <= (context_done & ~take_vector) | (target & {REASM_CONTEXTS{complete}});
-      context_pages <= (context_pages & ~chain_vector)
-                     | (drop_vector & {REASM_CONTEXTS{~new_context}})
-                     | (word_lost ? open_after_word : '0);
-      context_mark  <= mark_held_next;
+      context_done  <= (context_done & ~move_vector) | (target & {REASM_CONTEXTS{wait_push}});
+      context_pages <= (context_pages & ~chain_vector) | drop_vector | (word_lost ? open_after_word : '0);
     end
   end
 
@@ -419,61 +408,14 @@ module gem_reassembly (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_word) begin
-      fragment_eof <= word_eof;
-    end
-  end
-
-  // DISCARD MARKS
-  assign no_context = start_word & ~marked & ~any_open & ~any_free;
-  assign mark_room  = ~&mark_valid;
-  assign free_mark  = ~mark_valid & (mark_valid + 16'd1);
-  assign table_set  = no_context & ~word_eof & mark_room;
-
-  // Marks held by contexts move to the table only between fragment starts, so a start never meets a move.
-  // A move also waits for the context read port.
-  assign move        = ~start_word & mark_room & (|context_mark) & ~frame_take & ~chain_load;
-  assign move_first  = context_mark & (~context_mark + 16'd1);
-  assign move_vector = {REASM_CONTEXTS{move}} & move_first;
-
-  assign mark_load       = table_set | move;
-  assign mark_write      = free_mark & {DISCARD_MARKS{mark_load}};
-  assign clear_mark      = hit_mark & {DISCARD_MARKS{start_word & marked & word_eof}};
-  assign mark_valid_next = (mark_valid & ~clear_mark) | mark_write;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mark_valid <= '0;
-    end else begin
-      mark_valid <= mark_valid_next;
-    end
-  end
-
-  // The gate is the only write strobe of the mark table, and the lowest free mark takes the Port-ID.
-  logic mark_clock;
-
-  clock_gate u_mark_gate (
-    .clk         (clk),
-    .enable      (mark_load),
-    .test_enable (scan_en),
-    .gclk        (mark_clock)
-  );
-
-  always_ff @(posedge mark_clock) begin
-    for (int m = 0; m < DISCARD_MARKS; m++) begin
-      if (free_mark[m]) begin
-        mark_port[m] <= table_set ? word_port : read_port;
-      end
-    end
-  end
-
   // EVENTS
-  assign context_drop = no_context & (~word_error | (~word_eof & ~mark_room));
-  assign error_count  = start_word & ~marked & word_error & ~(no_context & ~word_eof & ~mark_room);
+  // Counter 14 takes the open frame that a rejected fragment or ks_error drops, or the frame that a failing
+  // fragment begins.
+  assign context_drop  = framed & ~any_open & ~any_free & ~word_error;
+  assign fragment_drop = (framed & word_error) | (rejected & any_open);
 
   always_comb begin
-    lost_total = {4'd0, error_frame};
+    lost_total = {4'd0, dropped_frame};
     for (int c = 0; c < REASM_CONTEXTS; c++) begin
       lost_total = lost_total + {4'd0, lost_frames[c]};
     end
@@ -482,20 +424,21 @@ module gem_reassembly (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_frames     <= '0;
-      error_frame     <= 1'b0;
+      dropped_frame   <= 1'b0;
       ev_drop_pool    <= 1'b0;
       ev_drop_context <= 1'b0;
       ev_drop_lost    <= 5'd0;
     end else begin
       lost_frames     <= word_lost ? open_after_word : '0;
-      error_frame     <= error_count;
+      dropped_frame   <= fragment_drop;
       ev_drop_pool    <= pool_drop;
       ev_drop_context <= context_drop;
       ev_drop_lost    <= lost_total;
     end
   end
 
-  // OUTPUT QUEUE
+  // WAITING FRAMES
+  // Contexts whose frames wait for room in the output queue, in completion order.
   always_comb begin
     target_index = 4'd0;
     for (int c = 0; c < REASM_CONTEXTS; c++) begin
@@ -505,71 +448,113 @@ module gem_reassembly (
     end
   end
 
-  assign queue_head      = queue_entry[queue_read];
-  assign head_select     = 16'd1 << queue_head;
-  assign take_vector     = {REASM_CONTEXTS{frame_take}} & head_select;
-  assign queue_fill_next = queue_fill + {4'd0, complete} - {4'd0, frame_take};
+  assign wait_index     = wait_entry[wait_read];
+  assign wait_select    = 16'd1 << wait_index;
+  assign move           = waiting & ~output_full;
+  assign move_vector    = {REASM_CONTEXTS{move}} & wait_select;
+  assign wait_fill_next = wait_fill + {4'd0, wait_push} - {4'd0, move};
 
-  logic queue_clock;
+  logic wait_clock;
 
-  clock_gate u_queue_gate (
+  clock_gate u_wait_gate (
     .clk         (clk),
-    .enable      (complete),
+    .enable      (wait_push),
     .test_enable (scan_en),
-    .gclk        (queue_clock)
+    .gclk        (wait_clock)
   );
 
-  always_ff @(posedge queue_clock) begin
-    queue_entry[queue_write] <= target_index;
+  always_ff @(posedge wait_clock) begin
+    wait_entry[wait_write] <= target_index;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_write <= 4'd0;
-      queue_read  <= 4'd0;
-      queue_fill  <= 5'd0;
-      frame_valid <= 1'b0;
+      wait_write <= 4'd0;
+      wait_read  <= 4'd0;
+      wait_fill  <= 5'd0;
+      waiting    <= 1'b0;
     end else begin
-      queue_write <= queue_write + {3'd0, complete};
-      queue_read  <= queue_read + {3'd0, frame_take};
-      queue_fill  <= queue_fill_next;
-      frame_valid <= queue_fill_next != 5'd0;
+      wait_write <= wait_write + {3'd0, wait_push};
+      wait_read  <= wait_read + {3'd0, move};
+      wait_fill  <= wait_fill_next;
+      waiting    <= wait_fill_next != 5'd0;
     end
   end
 
-  // CONTEXT READ PORTS
-  // The output controller reads the queue head on a port of its own, so frame_take stays out of every
-  // read select. The second port serves a chain release, then a mark move, and both wait while a frame
-  // is taken, as they did on the shared port.
+  // The oldest waiting frame is read on its own context port.
   always_comb begin
-    frame_port   = '0;
-    frame_head   = '0;
-    frame_length = '0;
-    frame_tail   = '0;
+    wait_port   = '0;
+    wait_head   = '0;
+    wait_length = '0;
+    wait_held   = '0;
     for (int c = 0; c < REASM_CONTEXTS; c++) begin
-      if (head_select[c]) begin
-        frame_port   = frame_port | context_port[c];
-        frame_head   = frame_head | context_head[c];
-        frame_length = frame_length | context_length[c];
-        frame_tail   = frame_tail | context_held[c];
+      if (wait_select[c]) begin
+        wait_port   = wait_port | context_port[c];
+        wait_head   = wait_head | context_head[c];
+        wait_length = wait_length | context_length[c];
+        wait_held   = wait_held | context_held[c];
       end
     end
   end
 
-  assign read_select = (chain_picked & ~chain_valid) ? chain_pick : move_first;
+  // OUTPUT QUEUE
+  // Waiting frames have the write port while any wait, so the queue keeps completion order.
+  assign output_load       = queue_direct | move;
+  assign output_entry_load = {OUTPUT_FRAMES{output_load}} & (32'd1 << output_write);
+  assign output_fill_next  = output_fill + {5'd0, output_load} - {5'd0, frame_take};
 
-  always_comb begin
-    read_port   = '0;
-    read_head   = '0;
-    read_length = '0;
-    for (int c = 0; c < REASM_CONTEXTS; c++) begin
-      if (read_select[c]) begin
-        read_port   = read_port | context_port[c];
-        read_head   = read_head | context_head[c];
-        read_length = read_length | context_length[c];
-      end
+  assign load_port   = move ? wait_port : word_port;
+  assign load_head   = move ? wait_head : head_new;
+  assign load_length = move ? wait_length : length_new;
+  assign load_held   = move ? wait_held : held_new;
+
+  for (genvar e = 0; e < OUTPUT_FRAMES; e++) begin : g_output
+    logic        entry_clock;
+    logic [11:0] port;
+    logic [7:0]  head;
+    logic [13:0] length;
+    logic [23:0] held;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (output_entry_load[e]),
+      .test_enable (scan_en),
+      .gclk        (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      port   <= load_port;
+      head   <= load_head;
+      length <= load_length;
+      held   <= load_held;
+    end
+
+    assign output_port[e]   = port;
+    assign output_head[e]   = head;
+    assign output_length[e] = length;
+    assign output_held[e]   = held;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_write <= 5'd0;
+      output_read  <= 5'd0;
+      output_fill  <= 6'd0;
+      output_full  <= 1'b0;
+      frame_valid  <= 1'b0;
+    end else begin
+      output_write <= output_write + {4'd0, output_load};
+      output_read  <= output_read + {4'd0, frame_take};
+      output_fill  <= output_fill_next;
+      output_full  <= output_fill_next == 6'(OUTPUT_FRAMES);
+      frame_valid  <= output_fill_next != 6'd0;
     end
   end
+
+  assign frame_port   = output_port[output_read];
+  assign frame_head   = output_head[output_read];
+  assign frame_length = output_length[output_read];
+  assign frame_tail   = output_held[output_read];
 
   // CHAIN RELEASE
   // A dropped context is picked in one cycle and its head and page count loaded in the next, when its pages
@@ -577,7 +562,7 @@ module gem_reassembly (
   // The chain is then walked a page a cycle on the link port, in the cycles the output controller leaves.
   assign chain_picked = |chain_pick;
   assign chain_step   = chain_valid & walk_ready & ~page_release;
-  assign chain_load   = chain_picked & ~chain_valid & ~frame_take;
+  assign chain_load   = chain_picked & ~chain_valid;
   assign chain_vector = {REASM_CONTEXTS{chain_load}} & chain_pick;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -587,6 +572,17 @@ module gem_reassembly (
       chain_pick <= context_pages & (~context_pages + 16'd1);
     end else if (chain_load) begin
       chain_pick <= '0;
+    end
+  end
+
+  always_comb begin
+    read_head   = '0;
+    read_length = '0;
+    for (int c = 0; c < REASM_CONTEXTS; c++) begin
+      if (chain_pick[c]) begin
+        read_head   = read_head | context_head[c];
+        read_length = read_length | context_length[c];
+      end
     end
   end
 

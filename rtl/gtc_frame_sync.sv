@@ -105,17 +105,28 @@ module gtc_frame_sync (
             position <= 14'd1;
           end
         end
+        // A terminal miss takes a PSync found at another offset of the same compare. At the expected word
+        // position_next is 1, as after a take in HUNT.
         PRESYNC: begin
           position <= position_next;
           if (expected) begin
             misses <= '0;
-            state  <= hit ? SYNC : HUNT;
+            if (hit) begin
+              state <= SYNC;
+            end else if (found) begin
+              offset <= found_offset;
+            end else begin
+              state <= HUNT;
+            end
           end
         end
         default: begin
           position <= position_next;
           if (lose) begin
-            state <= HUNT;
+            state <= found ? PRESYNC : HUNT;
+            if (found) begin
+              offset <= found_offset;
+            end
           end else if (expected) begin
             misses <= hit ? 3'd0 : misses + 3'd1;
           end

@@ -280,6 +280,7 @@ module longclaw_gtc #(
   logic        dl_end;
   logic        dl_eof;
   logic [11:0] dl_port;
+  logic        dl_accept;
   logic        dl_encrypt;
   logic [13:0] dl_word;
   logic [29:0] dl_sfc;
@@ -321,6 +322,7 @@ module longclaw_gtc #(
     .dl_end               (dl_end),
     .dl_eof               (dl_eof),
     .dl_port              (dl_port),
+    .dl_accept            (dl_accept),
     .dl_encrypt           (dl_encrypt),
     .dl_word              (dl_word),
     .dl_sfc               (dl_sfc),
@@ -357,6 +359,7 @@ module longclaw_gtc #(
   logic         ks_end;
   logic         ks_eof;
   logic [11:0]  ks_port;
+  logic         ks_accept;
   logic         ks_error;
   logic         ks_sof;
   logic         ks_lost;
@@ -383,6 +386,7 @@ module longclaw_gtc #(
     .dl_end          (dl_end),
     .dl_eof          (dl_eof),
     .dl_port         (dl_port),
+    .dl_accept       (dl_accept),
     .dl_encrypt      (dl_encrypt),
     .dl_word         (dl_word),
     .dl_sfc          (dl_sfc),
@@ -396,6 +400,7 @@ module longclaw_gtc #(
     .ks_end          (ks_end),
     .ks_eof          (ks_eof),
     .ks_port         (ks_port),
+    .ks_accept       (ks_accept),
     .ks_error        (ks_error),
     .ks_sof          (ks_sof),
     .ks_lost         (ks_lost),
@@ -429,6 +434,7 @@ module longclaw_gtc #(
     .ks_end          (ks_end),
     .ks_eof          (ks_eof),
     .ks_port         (ks_port),
+    .ks_accept       (ks_accept),
     .ks_error        (ks_error),
     .ks_lost         (ks_lost),
     .gem_tvalid      (gem_tvalid),

@@ -216,7 +216,7 @@ fi
 if [[ " $units " == *" reasm "* ]]; then
   directory=$out/reasm
   rtl="rtl/kit/sky130/mem_pool_bank.sv rtl/kit/sky130/clock_gate.sv rtl/page_allocator.sv rtl/gem_stream_out.sv
-    rtl/gem_reassembly.sv"
+    rtl/gem_boundary_table.sv rtl/gem_reassembly.sv"
   yosys_read "$directory/gem_reassembly.v" gem_reassembly "" $rtl
   result $? "reasm gem_reassembly yosys read"
   bench_copy tb/unit/reasm/gem_reassembly_tb.sv "$directory/gem_reassembly_tb.sv"
@@ -228,7 +228,8 @@ if [[ " $units " == *" reasm "* ]]; then
   result $? "reasm build yosys"
   runs "reasm" "$directory" "^TEST PASS" "+test=random +seed=1" "+test=unfragmented +seed=1" "+test=lanes +seed=1" \
     "+test=one_byte +seed=1" "+test=pool +seed=1" "+test=contexts +seed=1" "+test=lost +seed=1" \
-    "+test=error +seed=1" "+test=mixed +seed=1"
+    "+test=error +seed=1" "+test=mixed +seed=1" "+test=boundary +seed=1" "+test=reject +seed=1" \
+    "+test=queue +seed=1" "+test=burst +seed=1" "+test=reset +seed=1"
 fi
 
 # FEC

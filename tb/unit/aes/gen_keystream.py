@@ -10,13 +10,13 @@ KS_LATENCY = 12
 INPUT_FIELDS = [
     ("present", 1), ("key0", 128), ("key1", 128), ("key_valid", 2), ("ks_arm", 1), ("ks_arm_sfc", 30),
     ("dl_valid", 1), ("dl_data", 32), ("dl_lane", 2), ("dl_count", 3), ("dl_start", 1), ("dl_end", 1),
-    ("dl_eof", 1), ("dl_port", 12), ("dl_encrypt", 1), ("dl_word", 14), ("dl_sfc", 30), ("dl_sof", 1),
-    ("dl_lost", 1),
+    ("dl_eof", 1), ("dl_port", 12), ("dl_accept", 1), ("dl_encrypt", 1), ("dl_word", 14), ("dl_sfc", 30),
+    ("dl_sof", 1), ("dl_lost", 1),
 ]
 OUTPUT_FIELDS = [
     ("ks_valid", 1), ("ks_data", 32), ("ks_lane", 2), ("ks_count", 3), ("ks_start", 1), ("ks_end", 1),
-    ("ks_eof", 1), ("ks_port", 12), ("ks_error", 1), ("ks_sof", 1), ("ks_lost", 1), ("ev_key_drop", 1),
-    ("active_slot", 1), ("switch_armed", 1), ("armed_sfc", 30), ("ev_key_switched", 1),
+    ("ks_eof", 1), ("ks_port", 12), ("ks_accept", 1), ("ks_error", 1), ("ks_sof", 1), ("ks_lost", 1),
+    ("ev_key_drop", 1), ("active_slot", 1), ("switch_armed", 1), ("armed_sfc", 30), ("ev_key_switched", 1),
 ]
 
 
@@ -52,7 +52,10 @@ class Stream:
         self.cycle(ks_arm=1, ks_arm_sfc=sfc)
 
     def frame(self, sfc, items, first_byte=20, header=5, bubbles=0.0, arm_at=None):
-        """One frame: items are ("frag", length, encrypt, cut) or ("gap", bytes)."""
+        """One frame: items are ("frag", length, encrypt, cut[, accept]) or ("gap", bytes).
+
+        A rejected fragment (accept 0) is never marked encrypted, as the delineator sends it.
+        """
         self.sfc = sfc
         self.cycle(dl_sof=1)
         layout = []
@@ -61,10 +64,11 @@ class Stream:
             if item[0] == "gap":
                 position += item[1]
                 continue
-            _, length, encrypt, cut = item
+            _, length, encrypt, cut = item[:4]
+            accept = item[4] if len(item) > 4 else 1
             position += header
-            fragment = {"first": position, "length": length, "encrypt": encrypt, "cut": cut,
-                        "port": self.random.getrandbits(12), "eof": self.random.getrandbits(1)}
+            fragment = {"first": position, "length": length, "encrypt": encrypt and accept, "cut": cut,
+                        "accept": accept, "port": self.random.getrandbits(12), "eof": self.random.getrandbits(1)}
             layout.append(fragment)
             position += length
         owner = {}
@@ -92,7 +96,8 @@ class Stream:
                 continue
             self.cycle(dl_valid=1, dl_data=self.random.getrandbits(32), dl_lane=lanes[0], dl_count=len(lanes),
                        dl_start=int(first // 4 == word), dl_end=int(last // 4 == word), dl_eof=fragment["eof"],
-                       dl_port=fragment["port"], dl_encrypt=fragment["encrypt"], dl_word=word, **extra)
+                       dl_port=fragment["port"], dl_accept=fragment["accept"], dl_encrypt=fragment["encrypt"],
+                       dl_word=word, **extra)
             while self.random.random() < bubbles:
                 self.cycle()
 
@@ -119,9 +124,10 @@ def expected(cycles):
         if not record.get("dl_valid", 0):
             continue
         key_ok = (record["key_valid"] >> slot) & 1
+        encrypt = record["dl_encrypt"] and record["dl_accept"]
         if record["dl_start"]:
             key = record["key1" if slot else "key0"].to_bytes(16, "big")
-            fragment = {"cipher": record["dl_encrypt"] and key_ok, "key": key, "offset": 0,
+            fragment = {"cipher": encrypt and key_ok, "key": key, "offset": 0,
                         "counter": (record["dl_sfc"] << 16) | record["dl_word"]}
         data = record["dl_data"]
         for lane in range(record["dl_lane"], record["dl_lane"] + record["dl_count"]):
@@ -131,10 +137,10 @@ def expected(cycles):
                     blocks[(fragment["key"], index)] = aes_golden.encrypt_block(fragment["key"], aes_golden.counter_block(index))
                 data ^= blocks[(fragment["key"], index)][fragment["offset"] % 16] << (24 - 8 * lane)
             fragment["offset"] += 1
-        error = int(bool(record["dl_start"] and record["dl_encrypt"] and not key_ok))
+        error = int(bool(record["dl_start"] and encrypt and not key_ok))
         out.update(ks_valid=1, ks_data=data, ks_lane=record["dl_lane"], ks_count=record["dl_count"],
                    ks_start=record["dl_start"], ks_end=record["dl_end"], ks_eof=record["dl_eof"],
-                   ks_port=record["dl_port"], ks_error=error, ev_key_drop=error)
+                   ks_port=record["dl_port"], ks_accept=record["dl_accept"], ks_error=error, ev_key_drop=error)
     for time in range(1, total):
         for name in ("active_slot", "switch_armed", "armed_sfc"):
             outputs[time].setdefault(name, outputs[time - 1].get(name, 0))
@@ -149,7 +155,7 @@ def fragments_test(stream):
         size = 0
         while size < 9000:
             length = stream.random.choice(lengths + [stream.random.randint(1, 64)])
-            items.append(("frag", length, int(stream.random.random() < 0.8), 0))
+            items.append(("frag", length, int(stream.random.random() < 0.8), 0, int(stream.random.random() < 0.85)))
             if stream.random.random() < 0.3:
                 items.append(("gap", stream.random.randint(1, 9)))
             size += length + 8
@@ -167,6 +173,7 @@ def burst_test(stream):
     stream.frame(sfc + 2, [("frag", 17, 1, 0)] * 500 + [("frag", 1, 1, 0)] * 500)
     short = [1, 1, 1, 1, 2, 3, 16, 17, 18, 32, 33]
     stream.frame(sfc + 3, [("frag", stream.random.choice(short), 1, 0) for _ in range(2000)])
+    stream.frame(sfc + 4, [("frag", 1, 1, 0), ("frag", stream.random.choice(short), 0, 0, 0)] * 1000)
     stream.idle(KS_LATENCY + 2)
 
 
@@ -196,7 +203,7 @@ def switch_test(stream):
 
 
 def invalid_test(stream):
-    mixed = [("frag", 20, 1, 0), ("frag", 5, 0, 0), ("frag", 1, 1, 0), ("frag", 64, 1, 0)]
+    mixed = [("frag", 20, 1, 0), ("frag", 5, 0, 0), ("frag", 1, 1, 0), ("frag", 64, 1, 0), ("frag", 9, 0, 0, 0)]
     stream.keys["key_valid"] = 1
     stream.frame(100, mixed * 3)
     stream.arm(102)

@@ -6,6 +6,7 @@ module tb_aes_keystream #(
 
   localparam int INPUT_BITS = 392;
   localparam int OUTPUT_BITS = 92;
+  localparam int INPUT_USED = 391;
   localparam int DEPTH = 65536;
 
   logic                   clk = 1'b0;
@@ -33,6 +34,7 @@ module tb_aes_keystream #(
   logic         dl_end;
   logic         dl_eof;
   logic [11:0]  dl_port;
+  logic         dl_accept;
   logic         dl_encrypt;
   logic [13:0]  dl_word;
   logic [29:0]  dl_sfc;
@@ -40,7 +42,7 @@ module tb_aes_keystream #(
   logic         dl_lost;
 
   assign {present, key0, key1, key_valid, ks_arm, ks_arm_sfc, dl_valid, dl_data, dl_lane, dl_count, dl_start, dl_end,
-          dl_eof, dl_port, dl_encrypt, dl_word, dl_sfc, dl_sof, dl_lost} = stimulus[INPUT_BITS-3:0];
+          dl_eof, dl_port, dl_accept, dl_encrypt, dl_word, dl_sfc, dl_sof, dl_lost} = stimulus[INPUT_USED-1:0];
 
   // OUTPUTS
   logic         ks_valid;
@@ -51,6 +53,7 @@ module tb_aes_keystream #(
   logic         ks_end;
   logic         ks_eof;
   logic [11:0]  ks_port;
+  logic         ks_accept;
   logic         ks_error;
   logic         ks_sof;
   logic         ks_lost;
@@ -74,6 +77,7 @@ module tb_aes_keystream #(
     .dl_end          (dl_end),
     .dl_eof          (dl_eof),
     .dl_port         (dl_port),
+    .dl_accept       (dl_accept),
     .dl_encrypt      (dl_encrypt),
     .dl_word         (dl_word),
     .dl_sfc          (dl_sfc),
@@ -87,6 +91,7 @@ module tb_aes_keystream #(
     .ks_end          (ks_end),
     .ks_eof          (ks_eof),
     .ks_port         (ks_port),
+    .ks_accept       (ks_accept),
     .ks_error        (ks_error),
     .ks_sof          (ks_sof),
     .ks_lost         (ks_lost),
@@ -109,9 +114,9 @@ module tb_aes_keystream #(
   task automatic compare(input int cycle);
     logic [OUTPUT_BITS-1:0] actual;
     logic [OUTPUT_BITS-1:0] mask;
-    actual = {2'b00, ks_valid, ks_data, ks_lane, ks_count, ks_start, ks_end, ks_eof, ks_port, ks_error, ks_sof, ks_lost,
-              ev_key_drop, active_slot, switch_armed, armed_sfc, ev_key_switched};
-    mask = {2'b00, 1'b1, {52{ks_valid}}, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 30'h3fffffff, 1'b1};
+    actual = {1'b0, ks_valid, ks_data, ks_lane, ks_count, ks_start, ks_end, ks_eof, ks_port, ks_accept, ks_error, ks_sof,
+              ks_lost, ev_key_drop, active_slot, switch_armed, armed_sfc, ev_key_switched};
+    mask = {1'b0, 1'b1, {53{ks_valid}}, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 30'h3fffffff, 1'b1};
     if ((actual & mask) !== (expect_record & mask)) begin
       if (errors < 10) begin
         $display("FAIL: cycle %0d got %023h expected %023h", cycle, actual & mask, expect_record & mask);
@@ -134,7 +139,7 @@ module tb_aes_keystream #(
     for (int cycle = 0; cycle < DEPTH; cycle++) begin
       stimulus = inputs[cycle];
       expect_record = outputs[cycle];
-      if (stimulus[INPUT_BITS-3] !== 1'b1) begin
+      if (stimulus[INPUT_USED-1] !== 1'b1) begin
         break;
       end
       compare(cycle);

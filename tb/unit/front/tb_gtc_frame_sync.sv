@@ -345,6 +345,55 @@ module tb_gtc_frame_sync;
     run_line("false lock");
   endtask
 
+  // The PSync comes 14 bits late but ends in the word of the missed one, so the miss takes it at the new offset.
+  task automatic presync_slip();
+    int frame;
+    clear_line();
+    put_random_bits(96 + 7);
+    frame = put_frame(PSYNC);
+    expect_strobe(psync_end[frame], 1);
+    put_random_bits(14);
+    frame = put_frame(PSYNC);
+    expect_strobe(psync_end[frame], 1);
+    frame = put_frame(PSYNC);
+    expect_strobe(psync_end[frame], 2);
+    expect_pass(frame);
+    put_random_bits(320);
+    expect_tail(frame);
+    run_line("presync slip");
+  endtask
+
+  // The same slip in SYNC: four misses are bridged, and the fifth is a loss that takes the new offset.
+  task automatic sync_slip();
+    int frame;
+    int flywheel_bit;
+    clear_line();
+    put_random_bits(96 + 7);
+    frame = put_frame(PSYNC);
+    expect_strobe(psync_end[frame], 1);
+    frame = put_frame(PSYNC);
+    expect_strobe(psync_end[frame], 2);
+    expect_pass(frame);
+    flywheel_bit = psync_end[frame];
+    put_random_bits(14);
+    for (int miss = 0; miss < 5; miss++) begin
+      frame = put_frame(PSYNC);
+      flywheel_bit += FRAME_BITS;
+      expect_strobe(flywheel_bit, miss == 4 ? 1 : 2);
+      if (miss < 4) begin
+        expect_pass_at(flywheel_bit);
+      end else begin
+        lost_cycles.push_back(strobe_at(flywheel_bit));
+      end
+    end
+    frame = put_frame(PSYNC);
+    expect_strobe(psync_end[frame], 2);
+    expect_pass(frame);
+    put_random_bits(320);
+    expect_tail(frame);
+    run_line("sync slip");
+  endtask
+
   initial begin
     errors = 0;
     checks = 0;
@@ -358,6 +407,8 @@ module tb_gtc_frame_sync;
     flywheel();
     false_lock();
     slip();
+    presync_slip();
+    sync_slip();
     $display("%0d passed, %0d failed", scenarios_passed, scenarios_failed);
     if (errors == 0) $display("TEST PASS");
     else $display("TEST FAIL");

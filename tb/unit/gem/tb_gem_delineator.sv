@@ -35,6 +35,7 @@ module tb_gem_delineator;
   logic        dl_end;
   logic        dl_eof;
   logic [11:0] dl_port;
+  logic        dl_accept;
   logic        dl_encrypt;
   logic [13:0] dl_word;
   logic [29:0] dl_sfc;
@@ -111,7 +112,8 @@ module tb_gem_delineator;
 
   // OBSERVER
   bit          in_fragment = 1'b0;
-  logic [13:0] fragment_tag;
+  logic [14:0] fragment_tag;
+  int          rejected_fragments = 0;
 
   always @(negedge clk) begin
     if (rst_n) begin
@@ -132,10 +134,11 @@ module tb_gem_delineator;
             errors++;
             $display("ERROR %0t: start inside a fragment", $time);
           end
-          push_observed(make_token(TOKEN_BEGIN, 14'd0, {16'd0, dl_eof, dl_encrypt, dl_port}));
-          fragment_tag = {dl_eof, dl_encrypt, dl_port};
+          push_observed(make_token(TOKEN_BEGIN, 14'd0, {15'd0, dl_accept, dl_eof, dl_encrypt, dl_port}));
+          fragment_tag = {dl_accept, dl_eof, dl_encrypt, dl_port};
           in_fragment  = 1'b1;
-        end else if (!in_fragment || fragment_tag != {dl_eof, dl_encrypt, dl_port}) begin
+          rejected_fragments += int'(!dl_accept);
+        end else if (!in_fragment || fragment_tag != {dl_accept, dl_eof, dl_encrypt, dl_port}) begin
           errors++;
           $display("ERROR %0t: payload word outside a fragment or fields changed", $time);
         end
@@ -311,6 +314,7 @@ module tb_gem_delineator;
 
   // MODEL
   // Bytes from the partition start to the end of what was received are delineated one header at a time.
+  // Every fragment with payload leaves, with the table's accept bit; a rejected fragment is never marked encrypted.
   task automatic model_take(input logic [26:0] fields, input int position, input int limit, output bit overrun);
     logic [11:0] pli;
     logic [11:0] port;
@@ -324,16 +328,15 @@ module tb_gem_delineator;
     expected_lookups.push_back(port);
     overrun = position + 5 + pli > limit;
     stop    = overrun ? limit : position + 5 + pli;
-    if (table_accept[port]) begin
-      for (int b = position + 5; b < stop; b++) begin
-        if (b == position + 5) begin
-          push_expected(make_token(TOKEN_BEGIN, 14'd0, {16'd0, fields[0], table_encrypt[port], port}));
-        end
-        push_expected(make_token(TOKEN_BYTE, 14'(b / 4), {22'd0, frame_bytes[b]}));
+    for (int b = position + 5; b < stop; b++) begin
+      if (b == position + 5) begin
+        push_expected(make_token(TOKEN_BEGIN, 14'd0,
+                                 {15'd0, table_accept[port], fields[0], table_accept[port] && table_encrypt[port], port}));
       end
-      if (!overrun) begin
-        push_expected(make_token(TOKEN_END, 14'd0, 30'd0));
-      end
+      push_expected(make_token(TOKEN_BYTE, 14'(b / 4), {22'd0, frame_bytes[b]}));
+    end
+    if (!overrun) begin
+      push_expected(make_token(TOKEN_END, 14'd0, 30'd0));
     end
     if (overrun) begin
       push_expected(make_token(TOKEN_LOST, 14'd0, 30'd0));
@@ -519,6 +522,10 @@ module tb_gem_delineator;
   endtask
 
   task automatic check_coverage();
+    if (rejected_fragments == 0) begin
+      errors++;
+      $display("ERROR no rejected fragment");
+    end
     if (decoys[0] == 0 || decoys[1] == 0 || resyncs[1] == 0) begin
       errors++;
       $display("ERROR decoys before %0d after %0d, hunts ending in the failed word %0d", decoys[0], decoys[1], resyncs[1]);
@@ -626,8 +633,8 @@ module tb_gem_delineator;
 
     compare_streams();
     check_coverage();
-    $display("tb_gem_delineator: %0d tokens, %0d lookups, %0d corrected, %0d uncorrectable, %0d decoys, %0d/%0d hunts in the failed word",
-             total_tokens, total_lookups, total_corrected, total_uncorrectable,
+    $display("tb_gem_delineator: %0d tokens, %0d lookups, %0d rejected, %0d corrected, %0d uncorrectable, %0d decoys, %0d/%0d hunts in the failed word",
+             total_tokens, total_lookups, rejected_fragments, total_corrected, total_uncorrectable,
              decoys[0] + decoys[1], resyncs[1], resyncs[0] + resyncs[1]);
     $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
     if (errors != 0) begin

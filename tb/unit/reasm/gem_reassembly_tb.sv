@@ -15,6 +15,7 @@ module gem_reassembly_tb;
   logic        ks_end = 1'b0;
   logic        ks_eof = 1'b0;
   logic [11:0] ks_port = '0;
+  logic        ks_accept = 1'b0;
   logic        ks_error = 1'b0;
   logic        ks_lost = 1'b0;
   logic        gem_tvalid;
@@ -40,6 +41,7 @@ module gem_reassembly_tb;
     .ks_end          (ks_end),
     .ks_eof          (ks_eof),
     .ks_port         (ks_port),
+    .ks_accept       (ks_accept),
     .ks_error        (ks_error),
     .ks_lost         (ks_lost),
     .gem_tvalid      (gem_tvalid),
@@ -72,6 +74,7 @@ module gem_reassembly_tb;
   int         delivered = 0;
   int         skipped = 0;
   int         abandoned = 0;
+  int         unseen = 0;
   int         frames_completed = 0;
   int         drops_pool = 0;
   int         drops_context = 0;
@@ -179,6 +182,10 @@ module gem_reassembly_tb;
     gem_tready <= ($urandom_range(99) < ready_percent);
   end
 
+  // BOUNDARY MODEL
+  // The boundary bit of each Port-ID as the stream sets it, which decides whether a frame is seen at all.
+  bit boundary[4096];
+
   // DRIVER
   task automatic idle(input int count);
     repeat (count) begin
@@ -199,18 +206,20 @@ module gem_reassembly_tb;
     ks_end   <= 1'b0;
     ks_error <= 1'b0;
     ks_lost  <= 1'b1;
+    boundary = '{default: 1'b0};
   endtask
 
   // Sends bytes [first, first+size) of a frame as one fragment. With cut > 0 only that many words go out.
   // Returns the number of bytes sent.
   task automatic send_fragment(input byte_queue frame, input int first, input int size, input int port,
                                input bit eof, input bit error, input int start_lane, input bit scatter,
-                               input int cut, output int sent);
+                               input int cut, output int sent, input bit accept = 1'b1);
     int position;
     int words;
     position = first;
     words = 0;
     sent = 0;
+    boundary[port] = eof;
     while (position < first + size) begin
       int lane;
       int count;
@@ -229,20 +238,34 @@ module gem_reassembly_tb;
         data[31 - 8 * (lane + i) -: 8] = frame[position + i];
       end
       @(posedge clk);
-      ks_valid <= 1'b1;
-      ks_data  <= data;
-      ks_lane  <= 2'(lane);
-      ks_count <= 3'(count);
-      ks_start <= (position == first);
-      ks_end   <= (position + count == first + size);
-      ks_eof   <= eof;
-      ks_port  <= 12'(port);
-      ks_error <= error && (position == first);
-      ks_lost  <= 1'b0;
+      ks_valid  <= 1'b1;
+      ks_data   <= data;
+      ks_lane   <= 2'(lane);
+      ks_count  <= 3'(count);
+      ks_start  <= (position == first);
+      ks_end    <= (position + count == first + size);
+      ks_eof    <= eof;
+      ks_port   <= 12'(port);
+      ks_accept <= accept;
+      ks_error  <= error && accept && (position == first);
+      ks_lost   <= 1'b0;
       position += count;
       sent += count;
       words++;
     end
+  endtask
+
+  // Sends a whole fragment from lane 0; the test expects its frames itself.
+  task automatic fragment(input byte_queue frame, input int first, input int size, input int port, input bit eof,
+                          input bit accept = 1'b1);
+    int sent;
+    send_fragment(frame, first, size, port, eof, 1'b0, 0, 1'b0, 0, sent, accept);
+  endtask
+
+  task automatic expect_frame(input byte_queue frame, input int port);
+    expected_bytes.push_back(frame);
+    expected_port.push_back(port);
+    frames_completed++;
   endtask
 
   // FRAME SOURCES
@@ -251,7 +274,9 @@ module gem_reassembly_tb;
   byte_queue  slot_frame[];
   int         slot_sent[];
   bit         slot_busy[];
+  bit         slot_seen[];           // the frame began at a boundary of its Port-ID with an accepted fragment
   int         frame_serial = 0;
+  int         port_pool[$];
 
   function automatic byte_queue make_frame(input int length);
     byte_queue frame;
@@ -262,11 +287,29 @@ module gem_reassembly_tb;
     return frame;
   endfunction
 
+  // Picks count distinct Port-IDs for the slots and puts each at a boundary with a one-byte last fragment,
+  // which is thrown away unless its Port-ID was at a boundary already.
+  task automatic make_pool(input int count);
+    byte_queue frame;
+    port_pool.delete();
+    while (port_pool.size() < count) begin
+      int port;
+      port = $urandom_range(4095);
+      if (port inside {port_pool}) continue;
+      port_pool.push_back(port);
+    end
+    foreach (port_pool[i]) begin
+      frame = make_frame(1);
+      if (boundary[port_pool[i]]) expect_frame(frame, port_pool[i]);
+      fragment(frame, 0, 1, port_pool[i], 1'b1);
+    end
+  endtask
+
   function automatic int fresh_port();
     int port;
     bit taken;
     do begin
-      port = $urandom_range(4095);
+      port = port_pool[$urandom_range(port_pool.size() - 1)];
       taken = 1'b0;
       for (int s = 0; s < slot_count; s++) begin
         if (slot_busy[s] && slot_port[s] == port) taken = 1'b1;
@@ -281,6 +324,7 @@ module gem_reassembly_tb;
     slot_frame = new[count];
     slot_sent  = new[count];
     slot_busy  = new[count];
+    slot_seen  = new[count];
   endtask
 
   task automatic load_slot(input int s, input int length);
@@ -290,29 +334,41 @@ module gem_reassembly_tb;
     slot_busy[s]  = 1'b1;
   endtask
 
-  // Sends the next fragment of slot s and retires the frame when its last fragment went out.
+  // Sends the next fragment of slot s and retires the frame when its last fragment went out. Only a frame that
+  // began at a boundary is expected or counted as a drop; the others are thrown away uncounted.
   task automatic step_slot(input int s, input int max_fragment, input int error_percent, input bit scatter,
-                           input int cut);
+                           input int cut, input int reject_percent = 0);
     int remaining;
     int size;
     int sent;
     bit eof;
     bit error;
+    bit accept;
     remaining = slot_frame[s].size() - slot_sent[s];
     size = $urandom_range(max_fragment < remaining ? max_fragment : remaining, 1);
     eof = (size == remaining);
     error = ($urandom_range(99) < error_percent);
-    send_fragment(slot_frame[s], slot_sent[s], size, slot_port[s], eof, error, $urandom_range(3), scatter, cut, sent);
+    accept = ($urandom_range(99) >= reject_percent);
+    if (slot_sent[s] == 0) begin
+      slot_seen[s] = accept && boundary[slot_port[s]];
+    end
+    send_fragment(slot_frame[s], slot_sent[s], size, slot_port[s], eof, error, $urandom_range(3), scatter, cut, sent,
+                  accept);
     slot_sent[s] += sent;
     if (eof && sent == size) begin
-      expected_bytes.push_back(slot_frame[s]);
-      expected_port.push_back(slot_port[s]);
+      if (slot_seen[s]) begin
+        expected_bytes.push_back(slot_frame[s]);
+        expected_port.push_back(slot_port[s]);
+      end else begin
+        unseen++;
+      end
       frames_completed++;
       slot_busy[s] = 1'b0;
     end
     // A last fragment cut by a loss leaves nothing of its frame to follow, so the frame is abandoned.
     if (eof && sent < size) begin
-      abandoned++;
+      if (slot_seen[s]) abandoned++;
+      else unseen++;
       frames_completed++;
       slot_busy[s] = 1'b0;
     end
@@ -321,7 +377,7 @@ module gem_reassembly_tb;
   // Runs frames over slots until total frames completed, each slot picking a new frame when free.
   task automatic run_slots(input int slots, input int total, input int min_length, input int max_length,
                            input int max_fragment, input int max_gap, input int error_percent, input bit scatter,
-                           input int lost_per_mille);
+                           input int lost_per_mille, input int reject_percent = 0);
     int started;
     int goal;
     started = frames_completed;
@@ -343,7 +399,7 @@ module gem_reassembly_tb;
         end
         lost();
       end else begin
-        step_slot(s, max_fragment, error_percent, scatter, 0);
+        step_slot(s, max_fragment, error_percent, scatter, 0, reject_percent);
       end
       idle($urandom_range(max_gap));
     end
@@ -368,8 +424,7 @@ module gem_reassembly_tb;
     free_pages = $countones(dut.u_allocator.free_map) + int'(dut.u_allocator.alloc_ready);
     if (free_pages != PAGES) fail($sformatf("%0d pages still held", PAGES - free_pages));
     if (dut.context_busy != '0) fail($sformatf("contexts still busy %h", dut.context_busy));
-    if (dut.mark_valid != '0) fail($sformatf("marks still set %h", dut.mark_valid));
-    if (dut.queue_fill != '0) fail("output queue not empty");
+    if (dut.output_fill != '0 || dut.wait_fill != '0) fail("output queue not empty");
     if (dut.u_stream.active) fail("output controller clock still enabled");
     if (delivered != frame_events) fail($sformatf("%0d frames seen, %0d counted", delivered, frame_events));
     if (skipped + abandoned != drops_pool + drops_context + drops_lost) begin
@@ -382,9 +437,22 @@ module gem_reassembly_tb;
     if (skipped != 0 || drops_pool + drops_context + drops_lost != 0) fail("frames dropped in a run without drops");
   endtask
 
+  task automatic expect_counts(input int frames, input int pool, input int contexts, input int lost);
+    if (delivered != frames || drops_pool != pool || drops_context != contexts || drops_lost != lost) begin
+      fail($sformatf("%0d frames and drops %0d/%0d/%0d, expected %0d frames and drops %0d/%0d/%0d", delivered,
+                     drops_pool, drops_context, drops_lost, frames, pool, contexts, lost));
+    end
+  endtask
+
+  task automatic settle();
+    idle(1);
+    repeat (20) @(posedge clk);
+  endtask
+
   // TESTS
   task automatic test_random();
     ready_percent = 70;
+    make_pool(64);
     run_slots(6, 3000, 1, 300, 80, 6, 0, 1'b0, 0);
     drain();
     check_idle();
@@ -397,13 +465,12 @@ module gem_reassembly_tb;
     int port;
     open_slots(1);
     ready_percent = 100;
+    make_pool(64);
     for (int length = 1; length <= 4095; length++) begin
       frame = make_frame(length);
-      port = $urandom_range(4095);
+      port = port_pool[$urandom_range(63)];
       send_fragment(frame, 0, length, port, 1'b1, 1'b0, length % 4, 1'b0, 0, sent);
-      expected_bytes.push_back(frame);
-      expected_port.push_back(port);
-      frames_completed++;
+      expect_frame(frame, port);
       idle(1);
     end
     drain();
@@ -413,12 +480,15 @@ module gem_reassembly_tb;
 
   task automatic test_lanes();
     ready_percent = 80;
+    make_pool(64);
     run_slots(10, 1500, 1, 200, 9, 2, 0, 1'b1, 0);
     drain();
     check_idle();
     expect_no_drops();
   endtask
 
+  // Every Port-ID's first frame after reset is thrown away, back to back over neighbours of one group, and
+  // each later frame is delivered.
   task automatic test_one_byte();
     byte_queue frame;
     int sent;
@@ -428,19 +498,21 @@ module gem_reassembly_tb;
     for (int n = 0; n < 20000; n++) begin
       frame = make_frame(1);
       port = n % 4096;
+      if (boundary[port]) expect_frame(frame, port);
+      else unseen++;
       send_fragment(frame, 0, 1, port, 1'b1, 1'b0, $urandom_range(3), 1'b0, 0, sent);
-      expected_bytes.push_back(frame);
-      expected_port.push_back(port);
-      frames_completed++;
     end
+    make_pool(64);
     run_slots(12, 2000, 1, 12, 1, 0, 0, 1'b0, 0);
     drain();
     check_idle();
     expect_no_drops();
+    if (unseen < 4096) fail($sformatf("only %0d frames thrown away", unseen));
   endtask
 
   task automatic test_pool();
     ready_percent = 5;
+    make_pool(48);
     run_slots(12, 600, 500, 4095, 400, 1, 0, 1'b0, 0);
     drain();
     check_idle();
@@ -449,6 +521,7 @@ module gem_reassembly_tb;
 
   task automatic test_contexts();
     ready_percent = 2;
+    make_pool(48);
     run_slots(16, 1500, 1, 120, 40, 1, 0, 1'b0, 0);
     drain();
     check_idle();
@@ -457,14 +530,17 @@ module gem_reassembly_tb;
 
   task automatic test_lost();
     ready_percent = 60;
+    make_pool(32);
     run_slots(12, 2000, 1, 600, 60, 2, 0, 1'b0, 15);
     drain();
     check_idle();
     if (drops_lost == 0) fail("no loss drop was provoked");
+    if (unseen == 0) fail("no frame was thrown away after a loss");
   endtask
 
   task automatic test_error();
     ready_percent = 60;
+    make_pool(48);
     run_slots(12, 2000, 1, 600, 60, 2, 8, 1'b1, 0);
     drain();
     check_idle();
@@ -473,10 +549,222 @@ module gem_reassembly_tb;
 
   task automatic test_mixed();
     ready_percent = 30;
-    run_slots(16, 3000, 1, 2000, 120, 1, 3, 1'b1, 5);
+    make_pool(40);
+    run_slots(16, 3000, 1, 2000, 120, 1, 3, 1'b1, 5, 2);
     drain();
     check_idle();
     expect_shared_port();
+  endtask
+
+  // Boundary bits: tails of frames not seen to begin are thrown away uncounted, also right after the write
+  // or the loss that decides them.
+  task automatic test_boundary();
+    byte_queue frame;
+    ready_percent = 100;
+
+    // after reset
+    frame = make_frame(50);
+    fragment(frame, 0, 20, 100, 1'b0);
+    fragment(frame, 20, 30, 100, 1'b1);
+    idle(3);
+    frame = make_frame(30);
+    fragment(frame, 0, 30, 100, 1'b1);
+    expect_frame(frame, 100);
+    idle(3);
+
+    // a last fragment, then at once a frame on the same Port-ID and on its neighbours in the group
+    frame = make_frame(3);
+    fragment(frame, 0, 3, 200, 1'b1);
+    frame = make_frame(8);
+    fragment(frame, 0, 8, 200, 1'b1);
+    expect_frame(frame, 200);
+    frame = make_frame(1);
+    fragment(frame, 0, 1, 201, 1'b1);
+    frame = make_frame(5);
+    fragment(frame, 0, 5, 201, 1'b1);
+    expect_frame(frame, 201);
+    frame = make_frame(2);
+    fragment(frame, 0, 2, 200, 1'b1);
+    expect_frame(frame, 200);
+
+    // a rejected first fragment, then at once an accepted continuation
+    frame = make_frame(40);
+    fragment(frame, 0, 12, 200, 1'b0, 1'b0);
+    fragment(frame, 12, 28, 200, 1'b1);
+    frame = make_frame(9);
+    fragment(frame, 0, 9, 200, 1'b1);
+    expect_frame(frame, 200);
+    idle(2);
+
+    // a loss, then at once a frame, which cannot be known to begin there
+    lost();
+    frame = make_frame(6);
+    fragment(frame, 0, 6, 100, 1'b1);
+    frame = make_frame(7);
+    fragment(frame, 0, 7, 100, 1'b1);
+    expect_frame(frame, 100);
+    frame = make_frame(70);
+    fragment(frame, 0, 30, 201, 1'b0);
+    fragment(frame, 30, 40, 201, 1'b1);
+    frame = make_frame(70);
+    fragment(frame, 0, 30, 201, 1'b0);
+    fragment(frame, 30, 40, 201, 1'b1);
+    expect_frame(frame, 201);
+
+    // the highest and lowest Port-IDs
+    for (int port = 0; port < 4096; port += 4095) begin
+      frame = make_frame(4);
+      fragment(frame, 0, 4, port, 1'b1);
+      frame = make_frame(4);
+      fragment(frame, 0, 4, port, 1'b1);
+      expect_frame(frame, port);
+    end
+
+    drain();
+    check_idle();
+    expect_no_drops();
+    expect_counts(9, 0, 0, 0);
+  endtask
+
+  // Rejected fragments are never stored and drop the open frame of their Port-ID once.
+  task automatic test_reject();
+    byte_queue frame;
+    ready_percent = 100;
+    for (int port = 10; port < 13; port++) begin
+      frame = make_frame(1);
+      fragment(frame, 0, 1, port, 1'b1);
+    end
+
+    // a rejected middle fragment
+    frame = make_frame(300);
+    fragment(frame, 0, 100, 10, 1'b0);
+    fragment(frame, 100, 100, 10, 1'b0, 1'b0);
+    fragment(frame, 200, 100, 10, 1'b1);
+    expect_frame(frame, 10);
+    frame = make_frame(20);
+    fragment(frame, 0, 20, 10, 1'b1);
+    expect_frame(frame, 10);
+
+    // a rejected last fragment ends the frame, so the next one begins
+    frame = make_frame(200);
+    fragment(frame, 0, 150, 11, 1'b0);
+    idle(2);
+    fragment(frame, 150, 50, 11, 1'b1, 1'b0);
+    expect_frame(frame, 11);
+    frame = make_frame(21);
+    fragment(frame, 0, 21, 11, 1'b1);
+    expect_frame(frame, 11);
+
+    // rejected fragments without an open frame count nothing
+    frame = make_frame(30);
+    fragment(frame, 0, 30, 12, 1'b1, 1'b0);
+    frame = make_frame(22);
+    fragment(frame, 0, 22, 12, 1'b1);
+    expect_frame(frame, 12);
+    frame = make_frame(60);
+    fragment(frame, 0, 30, 12, 1'b0, 1'b0);
+    fragment(frame, 30, 30, 12, 1'b1);
+    frame = make_frame(23);
+    fragment(frame, 0, 23, 12, 1'b1);
+    expect_frame(frame, 12);
+
+    drain();
+    check_idle();
+    expect_counts(4, 0, 0, 2);
+    if (skipped != 2) fail($sformatf("%0d frames dropped by rejected fragments, expected 2", skipped));
+
+    // random rejects among accepted traffic
+    make_pool(32);
+    run_slots(12, 2000, 1, 600, 60, 2, 2, 1'b1, 0, 6);
+    drain();
+    check_idle();
+  endtask
+
+  // Output queue: behind a stalled output, the first frame is held by the output controller, 32 more wait in
+  // the queue and 16 in their contexts, and only then is a frame dropped for contexts. Frames leave in
+  // completion order.
+  task automatic test_queue();
+    byte_queue frame;
+    ready_percent = 0;
+    make_pool(52);
+    idle(2);
+    for (int n = 0; n < 33; n++) begin
+      frame = make_frame($urandom_range(100, 20));
+      fragment(frame, 0, frame.size(), port_pool[n], 1'b1);
+      expect_frame(frame, port_pool[n]);
+    end
+    settle();
+    if (dut.output_fill != 6'd32 || dut.context_busy != '0) begin
+      fail($sformatf("%0d frames queued with contexts %h busy", dut.output_fill, dut.context_busy));
+    end
+    for (int n = 33; n < 49; n++) begin
+      frame = make_frame($urandom_range(100, 20));
+      fragment(frame, 0, frame.size(), port_pool[n], 1'b1);
+      expect_frame(frame, port_pool[n]);
+    end
+    settle();
+    if (dut.context_done != 16'hffff || dut.wait_fill != 5'd16) fail("completed frames not waiting in contexts");
+    frame = make_frame(80);
+    fragment(frame, 0, 40, port_pool[49], 1'b0);
+    fragment(frame, 40, 40, port_pool[49], 1'b1);
+    expect_frame(frame, port_pool[49]);
+    frame = make_frame(30);
+    fragment(frame, 0, 30, port_pool[50], 1'b1);
+    expect_frame(frame, port_pool[50]);
+    settle();
+    if (drops_context != 2) fail($sformatf("%0d frames dropped for contexts, expected 2", drops_context));
+    drain();
+    check_idle();
+    expect_counts(49, 0, 2, 0);
+    if (skipped != 2) fail($sformatf("%0d frames skipped, expected 2", skipped));
+  endtask
+
+  // A long frame leaves while short ones complete at line rate, and none is dropped with the output always ready.
+  task automatic test_burst();
+    byte_queue frame;
+    int port;
+    ready_percent = 100;
+    make_pool(16);
+    for (int round = 0; round < 3; round++) begin
+      frame = make_frame(4095);
+      fragment(frame, 0, frame.size(), port_pool[0], 1'b1);
+      expect_frame(frame, port_pool[0]);
+      for (int n = 0; n < 40; n++) begin
+        frame = make_frame(64);
+        port = port_pool[1 + $urandom_range(14)];
+        fragment(frame, 0, frame.size(), port, 1'b1);
+        expect_frame(frame, port);
+      end
+    end
+    drain();
+    check_idle();
+    expect_no_drops();
+    expect_counts(123, 0, 0, 0);
+  endtask
+
+  // One clock edge of reset clears every boundary bit, so the first frame on each Port-ID after it is thrown
+  // away. The reset changes away from the rising edge, so that the gated group clocks see it as the free clock does.
+  task automatic test_reset();
+    byte_queue frame;
+    ready_percent = 100;
+    make_pool(64);
+    run_slots(8, 400, 1, 200, 60, 2, 0, 1'b0, 0);
+    drain();
+    @(negedge clk);
+    rst_n <= 1'b0;
+    @(negedge clk);
+    rst_n <= 1'b1;
+    boundary = '{default: 1'b0};
+    foreach (port_pool[i]) begin
+      frame = make_frame(8);
+      fragment(frame, 0, frame.size(), port_pool[i], 1'b1);
+      unseen++;
+    end
+    run_slots(8, 400, 1, 200, 60, 2, 0, 1'b0, 0);
+    drain();
+    check_idle();
+    expect_no_drops();
+    expect_counts(800, 0, 0, 0);
   endtask
 
   // MAIN
@@ -485,6 +773,7 @@ module gem_reassembly_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     repeat (4) @(posedge clk);
+    @(negedge clk);
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);
     case (test_name)
@@ -497,10 +786,16 @@ module gem_reassembly_tb;
       "lost":         test_lost();
       "error":        test_error();
       "mixed":        test_mixed();
+      "boundary":     test_boundary();
+      "reject":       test_reject();
+      "queue":        test_queue();
+      "burst":        test_burst();
+      "reset":        test_reset();
       default:        fail({"unknown test ", test_name});
     endcase
-    $display("%s seed %0d: %0d frames sent, %0d delivered, %0d dropped (pool %0d, context %0d, loss or error %0d), %0d beats in %0d cycles",
-             test_name, seed, frames_completed, delivered, skipped, drops_pool, drops_context, drops_lost, beats, cycles);
+    $display("%s seed %0d: %0d frames sent, %0d delivered, %0d dropped (pool %0d, context %0d, loss, error or reject %0d), %0d not seen to begin, %0d beats in %0d cycles",
+             test_name, seed, frames_completed, delivered, skipped, drops_pool, drops_context, drops_lost, unseen, beats,
+             cycles);
     if (failures == 0) $display("TEST PASS");
     else $display("TEST FAIL %0d errors", failures);
     $finish;
