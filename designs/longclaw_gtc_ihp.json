@@ -25,6 +25,7 @@
     "rtl/aes_keystream.sv",
     "rtl/page_allocator.sv",
     "rtl/gem_stream_out.sv",
+    "rtl/gem_boundary_table.sv",
     "rtl/gem_reassembly.sv",
     "rtl/cfg_axi_lite.sv",
     "rtl/cfg_regs.sv",
@@ -44,7 +45,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=fec", "+test=hec", "+test=sync", "+test=pcbd", "+test=keyswitch",
-                 "+test=pool", "+test=reset_core", "+test=reset_cfg", "+test=axi", "+test=random", "+test=random2"]
+                 "+test=pool", "+test=reset_core", "+test=reset_cfg", "+test=axi", "+test=random", "+test=random2",
+                 "+test=slip", "+test=tails", "+test=burst", "+test=reject"]
   },
   "spec": "doc/specification.rst",
   "model": "model/",

@@ -1,7 +1,7 @@
 import os
 import sys
 
-from model import receiver
+from model import frame, receiver
 from model import registers as reg
 from model import transmitter as tx
 from model.scenario import KEY_A, KEY_B, Scenario, basic_config
@@ -48,8 +48,10 @@ def workload():
     for length in lengths:
         s.user(s.random.randrange(1, 4096), length, encrypt=True)
     s.lead()
-    for _ in range(2):
-        s.frame()
+    spec = s.frame(fill=False)
+    s.prime(spec, sorted({user.port for user in s.pending}))
+    s.pack(spec)
+    s.frame()
     s.frame(cut=False)
     s.pending.clear()
     s.tail()
@@ -262,6 +264,7 @@ def pool():
 
     # context exhaustion, each dropped fragment followed in the next word by a continuation
     spec = s.frame(fill=False)
+    s.prime(spec, ports + big + [lost_port, lost_port + 1])
     heads = [s.make(port, 200) for port in ports]
     for user in heads[16:]:
         user.expect = False
@@ -295,6 +298,7 @@ def pool():
     s.place(spec, other)
     s.place(spec, s.make(lost_port, 777))
     s.place(spec, s.make(lost_port + 1, 555))
+    s.prime(spec, big)
 
     # pool exhaustion under a full stall, which also shows any page that the drops above failed to free
     s.at(W * 5 - 1500, reg.TREADY, data=0)
@@ -417,8 +421,8 @@ def axi():
     s.at(cycle, reg.READ, reg.PLOAM_STATUS, None)
     s.at(cycle, reg.WRITE, *reg.table_read(0x010 // 4))
     s.at(cycle, reg.READ, reg.TABLE_STATUS, None)
-    s.at(cycle, reg.READ, reg.COUNTER + 4 * reg.FRAMES, None)
-    s.at(cycle, reg.READ, reg.COUNTER + 4 * reg.GEM_DELIVERED, None)
+    s.at(W * 3 + 6000, reg.READ, reg.COUNTER + 4 * reg.FRAMES, None)
+    s.at(W * 3 + 6000, reg.READ, reg.COUNTER + 4 * reg.GEM_DELIVERED, None)
     s.at(cycle, reg.READ_SLVERR, 0x018)
     s.tail()
     return s
@@ -470,6 +474,186 @@ def random_mix(name, seed, frames, shift):
     return s
 
 
+def slip():
+    s = Scenario("slip", 113)
+    ports = [0x0A0, 0x0A1, 0x0A2, 0x0A3]
+    basic_config(s, {port: (True, port % 2 == 0) for port in ports}, ONU, allocs=[0x0B1, 0x0B2])
+
+    def traffic(spec, count=16, prime=False):
+        if prime:
+            s.prime(spec, ports)
+        for _ in range(count):
+            port = s.random.choice(ports)
+            s.user(port, s.random.randint(1, 1500), encrypt=port % 2 == 0)
+        s.pack(spec, cut=False)
+        s.pending.clear()
+
+    # PRESYNC miss: the next PSync comes 14 bits late, its last bit in the word of the missed one
+    s.lead(fec=False, shift=7)
+    s.frame(fec=False, fill=False, shift_before=14)
+    spec = s.frame(fec=False, fill=False, allocations=[Allocation(0x0B1, 1, 10, 20), Allocation(0x0B2, 2, 30, 40)],
+                   ploam=ploam(ONU, 0x61, b"presync"))
+    traffic(spec, prime=True)
+    traffic(s.frame(fec=False, fill=False))
+
+    # fifth miss in SYNC: four corrupted PSyncs, then one 9 bits late in the window of the expected one
+    for _ in range(4):
+        traffic(s.frame(fec=False, fill=False, psync_flips=0x00FF0000), 8)
+    s.frame(fec=False, fill=False, shift_before=9)
+    spec = s.frame(fec=False, fill=False, allocations=[Allocation(0x0B2, 3, 50, 60)], ploam=ploam(ONU, 0x62, b"sync"))
+    traffic(spec, prime=True)
+    s.tail(fec=False)
+    return s
+
+
+def tails():
+    s = Scenario("tails", 114)
+    early = [0x0C0 + i for i in range(8)]
+    steady = [0x0D0 + i for i in range(12)]
+    fresh = [0x0E0 + i for i in range(8)]
+    nogem = [0x0F0, 0x0F1]
+    basic_config(s, {port: (True, False) for port in early + steady + fresh + nogem}, ONU)
+
+    def heads(ports, spec, first=(100, 150)):
+        users = [s.make(port, s.random.randint(300, 600), expect=False) for port in ports]
+        for user in users:
+            s.place(spec, user, s.random.randint(*first))
+        return users
+
+    def whole(ports, spec, count, expect=True):
+        for _ in range(count):
+            s.place(spec, s.make(s.random.choice(ports), s.random.randint(64, 1500), expect=expect))
+
+    # first fragments in the frame that ends the hunt after reset, last fragments in the first frame in SYNC
+    spec = s.frame(fec=False, fill=False, shift_before=3)
+    s.idle_until(spec, frame.FRAME_BYTES - 1300)
+    opened = heads(early, spec)
+    spec = s.frame(fec=False, fill=False)
+    for user in opened:
+        s.place(spec, user)
+    s.prime(spec, steady + nogem)
+    whole(early + steady, spec, 12)
+
+    # loss after three missed PSyncs and one more whose frame ends with first fragments on new Port-IDs
+    for _ in range(3):
+        whole(steady + early, s.frame(fec=False, fill=False, psync_flips=0x0000FF00), 12)
+    spec = s.frame(fec=False, fill=False, psync_flips=0x0000FF00)
+    whole(steady, spec, 8)
+    s.idle_until(spec, frame.FRAME_BYTES - 1200)
+    cut = heads(fresh, spec, (130, 145))
+    spec = s.frame(fec=False, fill=False, psync_flips=0x0000FF00)
+    unseen = heads(steady, spec)
+    s.frame(fec=False, fill=False, shift_before=13)
+    spec = s.frame(fec=False, fill=False)
+    for user in cut + unseen:
+        s.place(spec, user)
+    whole(fresh + steady, spec, 16)
+
+    # frame whose two Plend copies fail, carrying first fragments
+    spec = s.frame(fec=False, fill=False, plend_crc_errors=(True, True))
+    whole(nogem, spec, 3, expect=False)
+    unseen = heads(nogem, spec)
+    spec = s.frame(fec=False, fill=False)
+    for user in unseen:
+        s.place(spec, user)
+    s.prime(spec, steady)
+    whole(nogem + steady, spec, 12)
+    s.tail(fec=False)
+    return s
+
+
+def burst():
+    s = Scenario("burst", 115)
+    long_port = 0x100
+    short_ports = [0x101 + i for i in range(15)]
+    basic_config(s, {port: (True, port % 3 == 0) for port in [long_port] + short_ports}, ONU)
+
+    def fill(spec, long_length, short_count, short_length):
+        while True:
+            group = [s.make(long_port, long_length, encrypt=long_port % 3 == 0)]
+            for _ in range(s.random.randint(*short_count)):
+                port = s.random.choice(short_ports)
+                group.append(s.make(port, s.random.randint(*short_length), encrypt=port % 3 == 0))
+            for user in group:
+                if s.space(spec) < 5 + len(user.payload):
+                    return
+                s.place(spec, user)
+
+    s.lead(fec=False, shift=19)
+    for index in range(2):
+        spec = s.frame(fec=False, fill=False)
+        if index == 0:
+            s.prime(spec, [long_port] + short_ports)
+        fill(spec, 1518, (24, 31), (64, 64))
+    for _ in range(2):
+        fill(s.frame(fec=False, fill=False), 4095, (20, 40), (1, 64))
+    s.tail(fec=False)
+    return s
+
+
+def reject():
+    s = Scenario("reject", 116)
+    ports = [0x140 + i for i in range(8)]
+    switched = 0x150
+    gated = 0x160
+    basic_config(s, {port: (True, False) for port in ports + [switched, gated]}, ONU,
+                 keys=((0, KEY_A), (1, KEY_B)), key_valid=3, allocs=[0x0C5, 0x0C6])
+    config = list(s.config)
+    s.lead(fec=False, shift=5)
+    spec = s.frame(fec=False, fill=False, allocations=[Allocation(0x0C5, 1, 2, 3)], ploam=ploam(ONU, 0x71, b"before"))
+    s.prime(spec, ports + [switched, gated])
+    for port in ports:
+        s.place(spec, s.make(port, s.random.randint(64, 463)))
+
+    # control reset 100 cycles before the next PSync, configuration written again with table_enable last
+    spec = s.frame(fec=False, fill=False)
+    users = [s.make(port, s.random.randint(300, 900), expect=False) for port in ports]
+    for user in users:
+        s.place(spec, user, s.random.randint(100, 200))
+    start = W * 3
+    s.at(start - 100, reg.RESET_CFG, data=10)
+    for address, data in config:
+        if address == reg.CTRL:
+            data = reg.ctrl_value(False, ONU)
+        s.at(start - 100, reg.WRITE, address, data)
+    s.at(start + 3000, reg.WRITE, reg.CTRL, reg.ctrl_value(True, ONU))
+    s.at(start + 4000, reg.READ, reg.CTRL, reg.ctrl_value(True, ONU))
+    spec = s.frame(fec=False, fill=False)
+    s.idle_until(spec, 1600)
+    for user in users[:4]:
+        s.place(spec, user)
+    for user in users[4:]:
+        s.place(spec, user, s.random.randint(50, 100))
+    spec = s.frame(fec=False, fill=False, allocations=[Allocation(0x0C6, 4, 5, 6)], ploam=ploam(ONU, 0x72, b"after"))
+    for port in ports[:4]:
+        s.place(spec, s.make(port, s.random.randint(64, 463)))
+    for user in users[4:]:
+        s.place(spec, user)
+    for port in ports[4:]:
+        s.place(spec, s.make(port, s.random.randint(64, 463)))
+
+    # accept bit, then table_enable, cleared and set again while a frame is open
+    for index, port in enumerate((switched, gated)):
+        first = W * (5 + 2 * index)
+        if port == switched:
+            s.at(first + 2000, reg.WRITE, *reg.table_write(port // 4, 0))
+            s.at(first + 5000, reg.WRITE, *reg.table_write(port // 4, 1))
+        else:
+            s.at(first + 2000, reg.WRITE, reg.CTRL, reg.ctrl_value(False, ONU))
+            s.at(first + 5000, reg.WRITE, reg.CTRL, reg.ctrl_value(True, ONU))
+        user = s.make(port, 2000, expect=False)
+        spec = s.frame(fec=False, fill=False)
+        s.place(spec, user, 300)
+        s.idle_until(spec, 12000)
+        s.place(spec, user, 300)
+        spec = s.frame(fec=False, fill=False)
+        s.place(spec, user)
+        s.place(spec, s.make(port, s.random.randint(64, 463)))
+        s.place(spec, s.make(ports[index], s.random.randint(64, 463)))
+    s.tail(fec=False)
+    return s
+
+
 RUNS = {
     "workload": workload,
     "fec": fec,
@@ -483,6 +667,10 @@ RUNS = {
     "axi": axi,
     "random": lambda: random_mix("random", 111, 4, 20),
     "random2": lambda: random_mix("random2", 112, 3, 26),
+    "slip": slip,
+    "tails": tails,
+    "burst": burst,
+    "reject": reject,
 }
 
 

@@ -1,4 +1,6 @@
-from dataclasses import dataclass, field
+import bisect
+import math
+from dataclasses import dataclass, field, replace
 
 from model import aes, codes, frame, rs
 from model import registers as reg
@@ -10,9 +12,12 @@ GUARD = 600  # no decision may depend on a register change closer than this
 AXI_CYCLES = 16
 SYNC_CYCLES = 2
 CONTEXTS = 16
+OUTPUT_FRAMES = 32
+OUTPUT_DELAY = 20  # last byte of a frame to its first beat
+OUTPUT_SLACK = 64  # error of the model's output estimate against the reassembly
+READY_SHIFTS = (-GUARD, 0, GUARD)
 PAGES = 192
 PAGE_BYTES = 64
-DISCARD_MARKS = 16
 MAX_FRAME = 12288
 PLOAM_DEPTH = 8
 READ_POINT = 5000
@@ -76,8 +81,13 @@ def detect_cycle(start):
     return start // 32 + 1
 
 
+def compare_word(start):
+    """rx word that holds the last bit; PSyncs with the same one are found in the same compare."""
+    return (start + 31) // 32
+
+
 def strobe_cycle(start):
-    return (start + 31) // 32 + 3
+    return compare_word(start) + 3
 
 
 @dataclass
@@ -91,6 +101,9 @@ class SyncEvent:
 def frame_sync(positions, limit_cycle, resets):
     """Return strobe cycles and frame and loss events; resets are (start, end) cycles."""
     found = set(positions)
+    compares = {}
+    for position in positions:
+        compares.setdefault(compare_word(position), []).append(position)
     strobes = []
     events = []
     states = []
@@ -106,12 +119,15 @@ def frame_sync(positions, limit_cycle, resets):
 
     state = HUNT
     cycle = 0
+    hunt_word = 0
     expected = 0
     misses = 0
     index = 0
     while cycle < limit_cycle:
         if state == HUNT:
-            while index < len(positions) and (detect_cycle(positions[index]) < cycle or in_reset(detect_cycle(positions[index]))):
+            while index < len(positions) and (detect_cycle(positions[index]) < cycle
+                                              or compare_word(positions[index]) < hunt_word
+                                              or in_reset(detect_cycle(positions[index]))):
                 index += 1
             if index == len(positions):
                 break
@@ -140,6 +156,7 @@ def frame_sync(positions, limit_cycle, resets):
             break
         strobes.append(strobe_cycle(expected))
         present = expected in found
+        terminal = False
         if state == PRESYNC:
             if present:
                 state = SYNC
@@ -147,20 +164,31 @@ def frame_sync(positions, limit_cycle, resets):
                 misses = 0
                 events.append(SyncEvent(target, "frame", expected, True))
             else:
-                state = HUNT
-                states.append((target, HUNT))
+                terminal = True
         else:
             misses = 0 if present else misses + 1
             if misses == M2:
                 events.append(SyncEvent(target, "lost"))
-                state = HUNT
-                states.append((target, HUNT))
+                terminal = True
             else:
                 events.append(SyncEvent(target, "frame", expected, False))
-        # The hunt includes the window in which a miss sends the state back to HUNT.
-        cycle = target if state == HUNT else target + 1
+        if terminal:
+            # A PSync at another offset of the same compare is taken at once; the hunt covers later compares.
+            others = [start for start in compares.get(compare_word(expected), []) if start != expected]
+            if others:
+                state = PRESYNC
+                states.append((target, PRESYNC))
+                expected = max(others) + frame.FRAME_BITS
+                cycle = target + 1
+                continue
+            state = HUNT
+            states.append((target, HUNT))
+            hunt_word = compare_word(expected) + 1
+            cycle = target
+            continue
+        cycle = target + 1
         expected += frame.FRAME_BITS
-    return strobes, events, states
+    return sorted(set(strobes)), events, states
 
 
 # DATA STRUCTURES
@@ -177,8 +205,48 @@ class Delivered:
     segment: int
     port: int
     payload: bytes
-    complete: int
-    end: int = 0
+    finish: float  # last byte in the reassembly
+    begin: float = 0.0  # taken from the output queue
+    end: float = 0.0  # last beat accepted
+
+
+@dataclass(frozen=True)
+class Registers:
+    ctrl: int = 0
+    alloc: tuple = (0,) * 16
+    keys: tuple = ((0,) * 4, (0,) * 4)
+    key_valid: tuple = (False, False)
+    table: tuple = (0,) * 1024
+
+
+def apply_write(registers, address, data):
+    if address == reg.CTRL:
+        return replace(registers, ctrl=data & 0xFF03)
+    if reg.ALLOC_ID <= address < reg.ALLOC_ID + 64:
+        alloc = list(registers.alloc)
+        alloc[(address - reg.ALLOC_ID) // 4] = data & 0x80000FFF
+        return replace(registers, alloc=tuple(alloc))
+    if reg.KEY0 <= address < reg.KEY1 + 16:
+        slot = (address - reg.KEY0) // 16
+        keys = [list(words) for words in registers.keys]
+        keys[slot][(address % 16) // 4] = data
+        valid = list(registers.key_valid)
+        valid[slot] = False
+        return replace(registers, keys=tuple(tuple(words) for words in keys), key_valid=tuple(valid))
+    if address == reg.KEY_CTRL:
+        return replace(registers, key_valid=(bool(data & 1), bool(data & 2)))
+    if address == reg.TABLE_CMD and not data >> 31:
+        table = list(registers.table)
+        table[(data >> 16) & 0x3FF] = data & 0xFF
+        return replace(registers, table=tuple(table))
+    return registers
+
+
+def port_entry(registers, port):
+    """Accept and encrypt bits as the delineator passes them; both are 0 while table_enable is 0."""
+    entry = registers.table[port // 4] >> (2 * (port % 4))
+    accepted = bool(registers.ctrl & 1 and entry & 1)
+    return accepted, accepted and bool(entry & 2)
 
 
 class Receiver:
@@ -198,18 +266,14 @@ class Receiver:
         self.reset_core_state()
         self.delivered = []
         self.allocations = []
-        self.tready = [(0, 0xFFFFFFFF)]
-        self.changes = {}
         self.action_index = 0
         self.read_results = {}
         self.notes = []
-        for action in self.actions:
-            if action.kind == reg.WRITE:
-                self.changes.setdefault(self.resource(action.address, action.data), []).append(action.end)
-            elif action.kind == reg.RESET_CFG:
-                for name in ("ctrl", "alloc", "key0", "key1", "table"):
-                    self.changes.setdefault(name, []).append(action.start)
-                    self.changes.setdefault(name, []).append(action.end)
+        self.zone = None
+        self.ready_schedule = [(0, 0xFFFFFFFF)]
+        self.ready_schedule += [(a.start, a.data) for a in self.actions if a.kind == reg.TREADY]
+        self.history = self.register_history(config)
+        self.history_times = [time for time, _ in self.history]
 
     # REGISTERS
 
@@ -231,34 +295,43 @@ class Receiver:
         self.armed_sfc = 0
         self.active_slot = 0
         self.contexts = {}
-        self.marks = set()
+        self.boundary = set()
         self.queue = []
+        self.outputs = []
+        self.stream_free = [0] * len(READY_SHIFTS)
         self.irq = 0
         self.sync_state = HUNT
         self.gem_state = HUNT
         self.previous = None
 
-    def resource(self, address, data):
-        if address == reg.CTRL:
-            return "ctrl"
-        if reg.ALLOC_ID <= address < reg.ALLOC_ID + 64:
-            return "alloc"
-        if reg.KEY0 <= address < reg.KEY0 + 16:
-            return "key0"
-        if reg.KEY1 <= address < reg.KEY1 + 16:
-            return "key1"
-        if address == reg.KEY_CTRL:
-            return "keyctrl"
-        if address == reg.TABLE_CMD and not data >> 31:
-            return "table"
-        return "other"
+    def register_history(self, config):
+        """Register values that the datapath uses, from each write's end and each control reset's start."""
+        registers = Registers()
+        for address, data in config:
+            registers = apply_write(registers, address, data)
+        history = [(-math.inf, registers)]
+        for action in self.actions:
+            if action.kind == reg.WRITE:
+                registers = apply_write(registers, action.address, action.data)
+                history.append((action.end, registers))
+            elif action.kind == reg.RESET_CFG:
+                registers = Registers(table=registers.table)
+                history.append((action.start, registers))
+        return history
 
-    def check(self, name, time):
-        for change in self.changes.get(name, []):
-            if abs(change - time) < GUARD:
-                raise AmbiguousTiming(f"{name} used at cycle {time} near a change at cycle {change}")
-        if name in ("key0", "key1"):
-            self.check("keyctrl", time)
+    def registers_at(self, time):
+        return self.history[bisect.bisect_right(self.history_times, time) - 1][1]
+
+    def stable(self, time, decide, what):
+        """Return a decision on the registers; it must be the same anywhere within GUARD of time."""
+        values = {decide(self.registers_at(time - GUARD))}
+        low = bisect.bisect_right(self.history_times, time - GUARD)
+        high = bisect.bisect_right(self.history_times, time + GUARD)
+        for _, registers in self.history[low:high]:
+            values.add(decide(registers))
+        if len(values) > 1:
+            raise AmbiguousTiming(f"{what} at cycle {time} near a register change")
+        return values.pop()
 
     def write(self, address, data, time):
         if address == reg.CTRL:
@@ -344,7 +417,7 @@ class Receiver:
     # TIMELINE
 
     def advance(self, time):
-        """Apply timeline actions that end before time; return True when a core reset intervenes."""
+        """Apply timeline actions that start by time; return True when a core reset intervenes."""
         reset = False
         while self.action_index < len(self.actions) and self.actions[self.action_index].start <= time:
             action = self.actions[self.action_index]
@@ -355,48 +428,49 @@ class Receiver:
             elif action.kind == reg.READ:
                 self.read_results[id(action)] = self.read(action.address, action.start)
             elif action.kind == reg.RESET_CORE:
-                self.deliver_until(action.start)
                 self.reset_core_state()
+                self.stream_free = [action.end] * len(READY_SHIFTS)
                 self.segment += 1
                 reset = True
             elif action.kind == reg.RESET_CFG:
                 self.reset_registers()
-            elif action.kind == reg.TREADY:
-                self.tready.append((action.start, action.data))
         return reset
 
     # OUTPUT STREAM
 
-    def ready_density(self, time):
+    def ready_density(self, time, shift):
         pattern = 0xFFFFFFFF
-        for start, value in self.tready:
-            if start <= time:
+        for start, value in self.ready_schedule:
+            if start + shift <= time:
                 pattern = value
         return bin(pattern).count("1") / 32
 
-    def next_ready_change(self, time):
-        for start, _ in self.tready:
-            if start > time:
-                return start
-        for action in self.actions[self.action_index:]:
-            if action.kind == reg.TREADY and action.start > time:
-                return action.start
+    def next_ready_change(self, time, shift):
+        for start, _ in self.ready_schedule:
+            if start + shift > time:
+                return start + shift
         return None
 
-    def deliver_until(self, time):
-        """Estimate delivery of queued frames up to time; pages are freed at the last beat."""
-        while self.queue:
-            head = self.queue[0]
-            begin = max(head.complete + 20, getattr(self, "stream_free", 0))
-            beats = (len(head.payload) + 3) // 4
+    def send(self, entry):
+        """Estimate when the output takes a completed frame and when its last beat leaves.
+
+        The gem_tready pattern changes at bench cycles, which the latency of the block moves by up to
+        GUARD against the model's times, so the estimate is made for the pattern moved by -GUARD, 0 and
+        +GUARD.
+        """
+        entry.begins = []
+        entry.ends = []
+        for index, shift in enumerate(READY_SHIFTS):
+            begin = max(entry.finish + OUTPUT_DELAY, self.stream_free[index])
             cursor = begin
-            remaining = beats
+            remaining = (len(entry.payload) + 3) // 4
             while remaining > 0:
-                density = self.ready_density(cursor)
-                change = self.next_ready_change(cursor)
+                density = self.ready_density(cursor, shift)
+                change = self.next_ready_change(cursor, shift)
                 if density == 0:
                     if change is None:
-                        return
+                        cursor = math.inf
+                        break
                     cursor = change
                     continue
                 span = remaining / density
@@ -406,17 +480,35 @@ class Receiver:
                     continue
                 cursor += span
                 remaining = 0
-            end = int(cursor) + 1
-            if end > time:
-                return
-            head.end = end
-            self.stream_free = end
-            self.queue.pop(0)
-            self.count(reg.GEM_DELIVERED, end)
+            entry.begins.append(begin)
+            entry.ends.append(cursor)
+            self.stream_free[index] = cursor
+        entry.begin = entry.begins[1]
+        entry.end = entry.ends[1]
 
-    def pages_in_use(self, time):
-        open_pages = sum(context.pages for context in self.contexts.values())
-        return open_pages + sum(self.frame_pages(len(entry.payload), True) for entry in self.queue)
+    def deliver_until(self, time):
+        while self.queue and self.queue[0].end <= time:
+            entry = self.queue.pop(0)
+            self.count(reg.GEM_DELIVERED, math.ceil(entry.end))
+
+    def output_bounds(self, time, held):
+        """Least and most that completed frames can hold at time; held(entry, index, cycle) for one estimate."""
+        self.outputs = [entry for entry in self.outputs if max(entry.ends) > time - OUTPUT_SLACK]
+        low = min(sum(held(entry, index, time + OUTPUT_SLACK) for entry in self.outputs)
+                  for index in range(len(READY_SHIFTS)))
+        high = max(sum(held(entry, index, time - OUTPUT_SLACK) for entry in self.outputs)
+                   for index in range(len(READY_SHIFTS)))
+        return low, high
+
+    def held_pages(self, entry, index, cycle):
+        """Pages leave the pool as the output reads them."""
+        pages = self.frame_pages(len(entry.payload), True)
+        begin, end = entry.begins[index], entry.ends[index]
+        if cycle < begin:
+            return pages
+        if cycle >= end:
+            return 0
+        return math.ceil(pages * (end - cycle) / (end - begin))
 
     @staticmethod
     def frame_pages(length, complete):
@@ -425,19 +517,25 @@ class Receiver:
 
     # REASSEMBLY
 
-    def drop(self, port, counter, time, mark):
-        context = self.contexts.pop(port, None)
-        if mark:
-            if len(self.marks) < DISCARD_MARKS:
-                self.marks.add(port)
-            else:
-                counter = reg.DROP_CONTEXT
+    def lost(self, time):
+        for _ in self.contexts:
+            self.count(reg.DROP_LOSS, time)
+            self.event(4)
+        self.contexts.clear()
+        self.boundary.clear()
+
+    def drop(self, port, counter, time):
+        self.contexts.pop(port, None)
         self.count(counter, time)
         self.event(4)
 
-    def lost(self, time):
-        for port in list(self.contexts):
-            self.drop(port, reg.DROP_LOSS, time, True)
+    def contexts_full(self, time):
+        """Open frames and completed frames waiting for room in the output queue take the contexts."""
+        low, high = self.output_bounds(time, lambda entry, index, cycle: int(entry.begins[index] > cycle))
+        full = [len(self.contexts) + max(0, waiting - OUTPUT_FRAMES) >= CONTEXTS for waiting in (low, high)]
+        if full[0] != full[1]:
+            raise AmbiguousTiming(f"context decision at cycle {time} depends on output timing")
+        return full[0]
 
     def allocate(self, context, length, complete, time):
         """Grow a context to length bytes; return False when the pool is out of pages."""
@@ -445,45 +543,56 @@ class Receiver:
         extra = needed - context.pages
         if extra <= 0:
             return True
-        self.deliver_until(time - GUARD)
-        early = self.pages_in_use(time) + extra > PAGES
-        self.deliver_until(time + GUARD)
-        late = self.pages_in_use(time) + extra > PAGES
-        if early != late:
+        open_pages = sum(other.pages for other in self.contexts.values())
+        low, high = self.output_bounds(time, self.held_pages)
+        out = [open_pages + held + extra > PAGES for held in (low, high)]
+        if out[0] != out[1]:
             raise AmbiguousTiming(f"pool decision at cycle {time} depends on output timing")
-        if late:
+        if out[0]:
             return False
         context.pages = needed
         return True
 
-    def fragment(self, port, last, payload, time):
-        if port in self.marks:
-            if last:
-                self.marks.discard(port)
-            return
+    def fragment(self, port, last, payload, time, finish, accepted=True, key_error=False, uncertain=False):
+        """One fragment found in SYNC; uncertain when a frame sync loss may cut it before the reassembly."""
+        framed = port in self.boundary
+        if last:
+            self.boundary.add(port)
+        else:
+            self.boundary.discard(port)
         context = self.contexts.get(port)
+        if not accepted:
+            if context is not None:
+                self.drop(port, reg.DROP_LOSS, time)
+            return
+        if context is None and not framed:
+            return
+        if key_error:
+            self.drop(port, reg.DROP_LOSS, time)
+            return
+        if uncertain and (context is None or last):
+            raise AmbiguousTiming(f"frame on Port-ID {port:#x} at cycle {time} may be cut by a frame sync loss")
         if context is None:
-            if not last and len(self.contexts) >= CONTEXTS:
-                self.drop(port, reg.DROP_CONTEXT, time, True)
+            if self.contexts_full(time):
+                self.count(reg.DROP_CONTEXT, time)
+                self.event(4)
                 return
-            if last and len(self.contexts) >= CONTEXTS:
-                raise AmbiguousTiming(f"unfragmented frame at cycle {time} with every context open")
-            self.deliver_until(time + GUARD)
-            if not last and len(self.contexts) + len(self.queue) >= CONTEXTS:
-                raise AmbiguousTiming(f"context decision at cycle {time} depends on queued frames")
             context = Context(port)
             if not last:
                 self.contexts[port] = context
         length = len(context.data) + len(payload)
         if length > MAX_FRAME or not self.allocate(context, length, last, time):
-            self.contexts.pop(port, None)
-            self.drop(port, reg.DROP_POOL, time, not last)
+            if uncertain:
+                raise AmbiguousTiming(f"pool drop on Port-ID {port:#x} at cycle {time} near a frame sync loss")
+            self.drop(port, reg.DROP_POOL, time)
             return
         context.data += payload
         if last:
             self.contexts.pop(port, None)
-            entry = Delivered(self.segment, port, bytes(context.data), time)
+            entry = Delivered(self.segment, port, bytes(context.data), finish)
+            self.send(entry)
             self.queue.append(entry)
+            self.outputs.append(entry)
             self.delivered.append(entry)
 
     # FRAME PROCESSING
@@ -496,10 +605,16 @@ class Receiver:
         value = (self.stream >> shift) & ((1 << frame.FRAME_BITS) - 1)
         return value.to_bytes(frame.FRAME_BYTES, "big")
 
-    def process_frame(self, event):
+    def cut(self, line_byte, what):
+        """Words this close to a frame sync loss may be dropped inside the pipeline."""
+        if self.zone is not None and line_byte >= self.zone:
+            raise AmbiguousTiming(f"{what} at line byte {line_byte} may be cut by a frame sync loss")
+
+    def process_frame(self, event, loss_follows=False):
         line = self.frame_bytes(event.start)
         sof = event.cycle
         raw = bytearray(frame.scramble(line))
+        self.zone = frame.FRAME_BYTES - 4 * (LATENCY + GUARD) if loss_follows else None
         yield sof + LATENCY
         self.count(reg.FRAMES, sof)
 
@@ -507,15 +622,17 @@ class Receiver:
         first, corrected = rs.decode(bytes(raw[0:frame.CODEWORD]))
         indication = (first[4] if first is not None else raw[4]) >> 7
         data = bytearray()
-        excluded = bytearray()
         if indication:
             for start, end in frame.codeword_spans():
                 block, symbols = rs.decode(bytes(raw[start:end]))
                 if block is None:
+                    self.cut(end - 1, "uncorrectable codeword")
                     self.count(reg.FEC_UNCORRECTABLE, sof + LATENCY + start // 4)
                     self.event(1)
                     block = bytes(raw[start:end])
                 else:
+                    if symbols:
+                        self.cut(end - 1, "corrected codeword")
                     self.count(reg.FEC_CORRECTED, sof + LATENCY + start // 4, symbols)
                 data += block[:-16]
             raw_data = bytearray()
@@ -545,8 +662,6 @@ class Receiver:
             self.armed = False
             self.event(5)
         slot = self.active_slot
-        self.check(f"key{slot}", sof + LATENCY)
-        slot_valid = self.key_valid[slot]
 
         # PLOAMD
         yield time_of(20)
@@ -555,8 +670,8 @@ class Receiver:
             self.count(reg.PLOAM_CRC, time_of(20))
         else:
             onu_id = ploam[0]
-            self.check("ctrl", time_of(20))
-            own = (self.ctrl & 2) and onu_id == (self.ctrl >> 8) & 0xFF
+            own = self.stable(time_of(20), lambda r: bool(r.ctrl & 2 and onu_id == (r.ctrl >> 8) & 0xFF),
+                              "ONU-ID match")
             if own or onu_id == 0xFF:
                 if ploam[1] == 0x13:
                     self.armed = True
@@ -595,8 +710,8 @@ class Receiver:
                 self.count(reg.BWMAP_CRC, time_of(position))
                 continue
             alloc_id = structure[0] << 4 | structure[1] >> 4
-            self.check("alloc", time_of(position))
-            if any(entry >> 31 and entry & 0xFFF == alloc_id for entry in self.alloc):
+            if self.stable(time_of(position), lambda r: any(entry >> 31 and entry & 0xFFF == alloc_id
+                                                            for entry in r.alloc), "Alloc-ID match"):
                 self.allocations.append((self.segment, structure[:7]))
 
         # GEM PARTITION
@@ -613,6 +728,7 @@ class Receiver:
             if state == SYNC:
                 header, bits = codes.hec_decode(line_header)
                 if header is None:
+                    self.cut(frame.line_byte(position, fec), "uncorrectable header")
                     self.count(reg.HEC_UNCORRECTABLE, time_of(position))
                     self.event(2)
                     self.lost(time_of(position))
@@ -621,6 +737,7 @@ class Receiver:
                     position += 1
                     continue
                 if bits:
+                    self.cut(frame.line_byte(position, fec), "corrected header")
                     self.count(reg.HEC_CORRECTED, time_of(position))
             else:
                 header = line_header ^ codes.HEADER_MASK
@@ -636,44 +753,44 @@ class Receiver:
             if payload_end > end:
                 self.notes.append(f"PLI beyond the partition at data byte {position}")
                 payload_end = end
+            position = payload_end
             if state == HUNT:
                 state = PRESYNC
                 self.gem_state = PRESYNC
-                position = payload_end
                 continue
-            if state == PRESYNC:
-                state = SYNC
-                self.gem_state = SYNC
-                position = payload_end
+            # The header that moves PRESYNC to SYNC delivers its fragment.
+            state = SYNC
+            self.gem_state = SYNC
+            if pli == 0:
                 continue
-            position = payload_end
-            if header == 0:
-                continue
-            self.check("table", time_of(payload_start - 5))
-            self.check("ctrl", time_of(payload_start - 5))
-            entry = self.table[port // 4] >> (2 * (port % 4))
-            if not (self.ctrl & 1) or not entry & 1:
-                continue
+            accepted, encrypt = self.stable(time_of(payload_start - 5), lambda r: port_entry(r, port),
+                                            f"Port-ID {port:#x} lookup")
             payload = bytes(data[payload_start:payload_end])
             fragment_time = time_of(payload_start)
-            if entry & 2:
-                if not slot_valid and port not in self.marks:
+            uncertain = self.zone is not None and frame.line_byte(payload_end - 1, fec) >= self.zone
+            key_error = False
+            if encrypt:
+                if self.stable(fragment_time, lambda r: r.key_valid[slot], f"key slot {slot} valid bit"):
+                    words = self.stable(fragment_time, lambda r: r.keys[slot], f"key slot {slot}")
+                    key = b"".join(word.to_bytes(4, "big") for word in words)
+                    counter = aes.fragment_counter(superframe, payload_start // 4)
+                    payload = aes.apply(key, counter, payload)
+                else:
+                    if uncertain:
+                        raise AmbiguousTiming(f"key error at cycle {fragment_time} near a frame sync loss")
+                    key_error = True
                     self.count(reg.DROP_KEY, fragment_time)
-                    self.drop(port, reg.DROP_LOSS, fragment_time, not pti & 1)
-                    continue
-                if slot_valid:
-                    self.check(f"key{slot}", fragment_time)
-                key = b"".join(word.to_bytes(4, "big") for word in self.keys[slot])
-                counter = aes.fragment_counter(superframe, payload_start // 4)
-                payload = aes.apply(key, counter, payload)
-            self.fragment(port, bool(pti & 1), payload, fragment_time)
+                    self.event(4)
+            self.fragment(port, bool(pti & 1), payload, fragment_time, time_of(payload_end - 1), accepted,
+                          key_error, uncertain)
+        self.zone = None
 
     def run(self):
         self.stream = int.from_bytes(b"".join(w.to_bytes(4, "big") for w in self.words), "big")
         positions, _, _ = psync_positions(self.words)
         resets = [(a.start, a.end) for a in self.actions if a.kind == reg.RESET_CORE]
         self.strobes, events, self.sync_states = frame_sync(positions, self.read_cycle, resets)
-        for event in events:
+        for number, event in enumerate(events):
             if self.advance(event.cycle):
                 self.previous = None
             if event.kind == "lost":
@@ -684,11 +801,13 @@ class Receiver:
                 self.sync_state = HUNT
                 continue
             self.sync_state = SYNC
-            steps = self.process_frame(event)
+            loss_follows = number + 1 < len(events) and events[number + 1].kind == "lost"
+            steps = self.process_frame(event, loss_follows)
             for time in steps:
                 if self.advance(time):
                     steps.close()
                     self.previous = None
+                    self.zone = None
                     break
         self.advance(self.read_cycle - 1)
         self.deliver_until(self.read_cycle)

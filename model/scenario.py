@@ -98,6 +98,11 @@ class Scenario:
             self.intended.append((user.port, user.payload))
         return item
 
+    def prime(self, spec, ports):
+        """One-byte frames that bring each Port-ID to a frame boundary; the block throws them away."""
+        for port in ports:
+            self.place(spec, self.make(port, 1, expect=False))
+
     def idle(self, spec, count=1):
         for _ in range(count):
             spec.items.append(GemItem(0, False, b"", idle=True))

@@ -17,7 +17,9 @@ class LoopTest(unittest.TestCase):
         for length in (1, 17, 33, 4095, 2000, 3000, 4095, 4095):
             s.user(0x10 if length % 2 else 0x11, length, encrypt=bool(length % 2))
         s.lead()
-        s.frame(allocations=[Allocation(0x42, 1, 2, 3), Allocation(0x43, 1, 2, 3)])
+        spec = s.frame(allocations=[Allocation(0x42, 1, 2, 3), Allocation(0x43, 1, 2, 3)], fill=False)
+        s.prime(spec, [0x10, 0x11])
+        s.pack(spec)
         s.frame(fec=False, cut=False)
         s.tail()
         words, result = self.run_scenario(s)
@@ -28,6 +30,7 @@ class LoopTest(unittest.TestCase):
         self.assertEqual(result["counters"][reg.FRAMES], 4)
         self.assertEqual(result["counters"][reg.GEM_DELIVERED], 8)
         self.assertEqual(sum(result["counters"][1:11]), 0)
+        self.assertEqual(sum(result["counters"][12:16]), 0)
 
     def test_bit_offset_strobe(self):
         s = Scenario("offset", 8)

@@ -1,0 +1,200 @@
+import unittest
+
+from model import frame, receiver
+from model import registers as reg
+from model.scenario import Scenario, basic_config
+from model.transmitter import Allocation
+
+FRAME_BITS = frame.FRAME_BITS
+W = frame.FRAME_WORDS
+
+
+def run(scenario):
+    words = scenario.words()
+    scenario.timeline.sort(key=lambda action: action[0])
+    return receiver.Receiver(words, scenario.config, scenario.timeline).run()
+
+
+def delivered(result):
+    return [(port, payload) for _, port, payload in result["gem"]]
+
+
+class FrameSyncTest(unittest.TestCase):
+    def test_presync_miss_takes_psync_of_same_compare(self):
+        slipped = 7 + FRAME_BITS + 14
+        positions = [7, slipped, slipped + FRAME_BITS, slipped + 2 * FRAME_BITS]
+        strobes, events, states = receiver.frame_sync(positions, 4 * W, [])
+        self.assertEqual(states[:3], [(1, receiver.PRESYNC), (W + 1, receiver.PRESYNC), (2 * W + 1, receiver.SYNC)])
+        self.assertEqual(strobes[:3], [4, W + 4, 2 * W + 4])
+        self.assertEqual(events[0].start, slipped + FRAME_BITS)
+        self.assertTrue(events[0].first)
+
+    def test_presync_miss_hunts_later_compares(self):
+        late = 7 + FRAME_BITS + 40
+        positions = [7, late, late + FRAME_BITS, late + 2 * FRAME_BITS]
+        strobes, events, states = receiver.frame_sync(positions, 4 * W, [])
+        self.assertEqual([state for _, state in states[:4]],
+                         [receiver.PRESYNC, receiver.HUNT, receiver.PRESYNC, receiver.SYNC])
+        self.assertEqual(strobes[:3], [4, W + 4, W + 5])
+        self.assertEqual(events[0].start, late + FRAME_BITS)
+
+    def test_fifth_miss_in_sync_moves_to_presync(self):
+        positions = [0, FRAME_BITS] + [FRAME_BITS * 7 + 9 + FRAME_BITS * i for i in range(3)]
+        strobes, events, states = receiver.frame_sync(positions, 10 * W, [])
+        kinds = [event.kind for event in events]
+        self.assertEqual(kinds, ["frame"] * 5 + ["lost", "frame", "frame"])
+        self.assertEqual(states[-2:], [(7 * W + 1, receiver.PRESYNC), (8 * W + 1, receiver.SYNC)])
+        self.assertEqual(len([cycle for cycle in strobes if 7 * W <= cycle < 8 * W]), 1)
+        self.assertTrue(events[6].first)
+
+
+class ReassemblyTest(unittest.TestCase):
+    def setUp(self):
+        self.scenario = Scenario("rules", 21)
+        basic_config(self.scenario, {0x10: (True, False), 0x11: (True, False), 0x12: (False, False)}, onu_id=3)
+        self.scenario.lead(fec=False)
+
+    def test_first_frame_of_each_port_is_thrown_away(self):
+        s = self.scenario
+        spec = s.frame(fec=False, fill=False)
+        first = s.make(0x10, 100, expect=False)
+        s.place(spec, first, 40)
+        s.place(spec, first)
+        s.place(spec, s.make(0x11, 30, expect=False))
+        kept = [s.make(0x10, 50), s.make(0x11, 60)]
+        for user in kept:
+            s.place(spec, user)
+        s.tail(fec=False)
+        result = run(s)
+        self.assertEqual(delivered(result), s.intended)
+        self.assertEqual(len(s.intended), 2)
+        self.assertEqual(sum(result["counters"][12:16]), 0)
+
+    def test_loss_clears_every_boundary(self):
+        s = self.scenario
+        spec = s.frame(fec=False, fill=False)
+        s.prime(spec, [0x10, 0x11])
+        open_frame = s.make(0x10, 300, expect=False)
+        s.place(spec, open_frame, 100)
+        s.tail(fec=False)
+        spec = s.frames[-1]
+        spec.plend_crc_errors = (True, True)
+        spec = s.frame(fec=False, fill=False)
+        s.place(spec, open_frame)
+        tail = s.make(0x11, 200, expect=False)
+        tail.sent = 0
+        s.place(spec, s.make(0x11, 80, expect=False))
+        after = s.make(0x10, 70)
+        s.place(spec, after)
+        s.place(spec, s.make(0x11, 90))
+        s.tail(fec=False)
+        result = run(s)
+        self.assertEqual(delivered(result), s.intended)
+        self.assertEqual(result["counters"][reg.DROP_LOSS], 1)
+
+    def test_header_that_makes_gem_sync_delivers_its_fragment(self):
+        s = self.scenario
+        spec = s.frame(fec=False, fill=False)
+        s.prime(spec, [0x10, 0x11])
+        s.idle_until(spec, 2000)
+        pattern = 0x1000000001 | 1 << 20
+        s.place(spec, s.hunt_safe(0x10, 40, pattern), hec_flips=pattern)
+        s.place(spec, s.make(0x10, 1, expect=False))
+        s.place(spec, s.make(0x11, 1, expect=False))
+        s.place(spec, s.make(0x11, 50))
+        s.place(spec, s.make(0x10, 60, expect=False))
+        s.place(spec, s.make(0x10, 70))
+        s.tail(fec=False)
+        result = run(s)
+        self.assertEqual(delivered(result), s.intended)
+        self.assertEqual(len(s.intended), 2)
+        self.assertEqual(result["counters"][reg.HEC_UNCORRECTABLE], 1)
+
+    def test_rejected_fragment_drops_open_frame(self):
+        s = self.scenario
+        spec = s.frame(fec=False, fill=False)
+        s.prime(spec, [0x10, 0x11])
+        cut = s.make(0x10, 900, expect=False)
+        ended = s.make(0x11, 900, expect=False)
+        s.place(spec, cut, 100)
+        s.place(spec, ended, 100)
+        spec = s.frame(fec=False, fill=False)
+        s.idle_until(spec, 8000)
+        s.place(spec, cut, 100)
+        s.place(spec, ended)
+        start = W * 2
+        s.at(start + 1000, reg.WRITE, reg.CTRL, reg.ctrl_value(False, 3))
+        s.at(start + 5000, reg.WRITE, reg.CTRL, reg.ctrl_value(True, 3))
+        spec = s.frame(fec=False, fill=False)
+        s.place(spec, cut)
+        s.place(spec, s.make(0x10, 64))
+        s.place(spec, s.make(0x11, 65))
+        s.place(spec, s.make(0x12, 66, expect=False))
+        s.tail(fec=False)
+        result = run(s)
+        self.assertEqual(delivered(result), s.intended)
+        self.assertEqual(len(s.intended), 2)
+        self.assertEqual(result["counters"][reg.DROP_LOSS], 2)
+
+    def test_rejected_fragment_near_a_table_change_is_ambiguous(self):
+        s = self.scenario
+        spec = s.frame(fec=False, fill=False)
+        s.prime(spec, [0x10])
+        s.idle_until(spec, 4000)
+        s.place(spec, s.make(0x10, 10))
+        s.at(W + 300 + 1000, reg.WRITE, *reg.table_write(0x10 // 4, 0))
+        s.tail(fec=False)
+        with self.assertRaises(receiver.AmbiguousTiming):
+            run(s)
+
+    def test_completed_frames_leave_their_contexts(self):
+        s = self.scenario
+        ports = [0x10, 0x11]
+        spec = s.frame(fec=False, fill=False)
+        s.prime(spec, ports)
+        for index in range(3):
+            s.place(spec, s.make(0x10, 4000))
+            for _ in range(40):
+                s.place(spec, s.make(0x11, s.random.randint(1, 64)))
+        s.tail(fec=False)
+        result = run(s)
+        self.assertEqual(delivered(result), s.intended)
+        self.assertEqual(result["counters"][reg.DROP_CONTEXT], 0)
+
+    def test_stalled_output_holds_queue_and_contexts(self):
+        s = self.scenario
+        spec = s.frame(fec=False, fill=False)
+        s.prime(spec, [0x10])
+        users = [s.make(0x10, 20) for _ in range(60)]
+        for user in users:
+            s.place(spec, user)
+        held = receiver.OUTPUT_FRAMES + receiver.CONTEXTS + 1
+        for user in users[held:]:
+            s.intended.remove((user.port, user.payload))
+        s.at(0, reg.TREADY, data=0)
+        s.at(W * 2 + 8000, reg.TREADY, data=0xFFFFFFFF)
+        s.tail(fec=False)
+        result = run(s)
+        self.assertEqual(delivered(result), s.intended)
+        self.assertEqual(result["counters"][reg.DROP_CONTEXT], 60 - held)
+
+
+class ScenarioTest(unittest.TestCase):
+    def test_slipped_psync_frame_is_passed(self):
+        s = Scenario("slip", 22)
+        basic_config(s, {0x20: (True, False)}, onu_id=3, allocs=[0x42])
+        s.lead(fec=False, shift=7)
+        s.frame(fec=False, fill=False, shift_before=14)
+        spec = s.frame(fec=False, fill=False, allocations=[Allocation(0x42, 1, 2, 3)])
+        s.prime(spec, [0x20])
+        s.place(spec, s.make(0x20, 100))
+        s.tail(fec=False)
+        result = run(s)
+        self.assertEqual(delivered(result), s.intended)
+        self.assertEqual(len(result["alloc"]), 1)
+        self.assertEqual(result["counters"][reg.FRAMES], 3)
+        self.assertEqual(result["strobes"][:4], [4, W + 4, 2 * W + 4, 3 * W + 4])
+
+
+if __name__ == "__main__":
+    unittest.main()
