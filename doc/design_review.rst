@@ -329,3 +329,59 @@ the test or run that covers it.
        bound.
      - signoff/longclaw_gtc_power.toml (``-D run=fec``, ``-D run=random``);
        runs/power_1.rst and runs/power_2.rst
+
+Repairs after release 1.0
+-------------------------
+
+Four faults were found at the ports of release 1.0's RTL, each with an input
+that shows it. The repair changes the frame sync, the delineator's output and
+the reassembly's rules, so it is listed here like a change of the plan. Each
+test below fails on the RTL before the repair and passes on the repaired RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 16
+     - The recovered clock slips 14 bits, so a PSync comes late but ends in
+       the rx word of the expected one. PRESYNC and the fifth miss in SYNC
+       return to HUNT without looking at the PSync found in that window, so
+       SYNC comes one frame late and a traffic frame is lost.
+     - high
+     - A terminal miss with a PSync at another offset in the same compare
+       moves to PRESYNC at that offset. The strobe is unchanged.
+     - ``slip``; frame sync unit bench
+   * - 17
+     - A Port-ID whose first fragment never reached the reassembly (dropped
+       in flight at a loss, in a frame without a partition, before SYNC, or in
+       a region lost to a GEM hunt) has no context and no discard mark, so
+       its next fragment opens a frame and a tail leaves as a frame.
+     - high
+     - A boundary bit for every Port-ID, written at every fragment and
+       cleared by the core reset and every loss. A Port-ID without a context
+       starts a frame only at a boundary. The mark table and its two limits
+       are gone.
+     - ``tails``
+   * - 18
+     - A completed frame kept its context until the output took it. Behind a
+       1,518-byte frame leaving with gem_tready high, about 22 short frames
+       complete and hold all 16 contexts, so about a quarter of the line's
+       short frames were dropped.
+     - high
+     - A completed frame enters an output queue of 32 frames and gives up its
+       context; it waits in its context only while the queue is full.
+     - ``burst``
+   * - 19
+     - A fragment rejected by the Port-ID table (control reset, table enable
+       or accept bit cleared) was removed before the reassembly, so an open
+       frame on that Port-ID continued with the next accepted fragment and
+       left with a hole, or an old part joined to a new frame.
+     - high
+     - Rejected fragments pass on ``dl_`` with ``dl_accept`` low. Each drops
+       its Port-ID's open frame (counter 14) and writes the boundary bit.
+     - ``reject``

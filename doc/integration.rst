@@ -71,20 +71,24 @@ is held to 6.43 ns (set_max_delay), so the release lands in a known cycle.
      - effect of this reset alone
    * - ``rst_core_n``
      - 4 clk_core cycles
-     - Frame sync returns to HUNT. Pipelines, pool, contexts, counters and
-       the PLOAM FIFO are emptied, the key switch is disarmed and slot 0
-       becomes the active key. Registers and table contents are kept.
+     - Frame sync returns to HUNT. Pipelines, pool, contexts and the PLOAM
+       FIFO are emptied, counters and IRQ_STATUS are cleared, the key switch
+       is disarmed and slot 0 becomes the active key. Other registers and
+       table contents are kept.
+       A frame being sent is cut without ``gem_tlast``.
        ``gem_tvalid``, ``us_alloc_valid`` and ``us_frame_strobe`` stay low,
        and AXI4-Lite accesses to the table, PLOAM FIFO, counters and
        interrupt status answer SLVERR.
    * - ``rst_cfg_n``
      - 4 clk_cfg cycles
      - Registers are cleared (table disabled, Alloc-IDs, keys and ONU-ID
-       invalid), and the AXI4-Lite ready outputs and interrupts are low. The
-       datapath keeps running and accepts nothing.
+       invalid) and IRQ_STATUS is kept. The AXI4-Lite ready outputs and
+       interrupts are low. The datapath keeps running and accepts nothing.
 
-Both resets together have both effects, in any order of release. Software
-must then:
+Both resets together have both effects, in any order of release. A core
+reset cuts the frame on the GEM stream without ``gem_tlast``, so the PON MAC
+hub must discard the packet it has open at that reset, or share the reset.
+Software must then:
 
 - wait for STATUS.core_ready after a core reset before it touches the table,
   the PLOAM FIFO or the counters,
@@ -129,10 +133,14 @@ signoff/longclaw_gtc.limits.toml and the constraints in constraints/.
      - ``scan_in[6:0]``, ``scan_out[6:0]``
      - clk_core
      - input and output 5.144 ns (40% of the period)
-   * - scan chain 7
-     - ``scan_in[7]``, ``scan_out[7]``
+   * - scan chain 7, input
+     - ``scan_in[7]``
+     - clk_core
+     - input 5.144 ns (40% of the period)
+   * - scan chain 7, output
+     - ``scan_out[7]``
      - clk_cfg
-     - input and output 10.288 ns (40% of the period)
+     - output 10.288 ns (40% of the period)
    * - scan controls
      - ``scan_en``, ``test_mode``
      - both
@@ -269,7 +277,8 @@ are not in the chains, but their read-capture flops are.
 - ``test_mode`` bypasses the reset synchronizers, so both reset ports then
   drive the flops' reset pins directly and must be held high while shifting.
 - Chain 7 takes the last clk_core flops and then every clk_cfg flop through
-  one lock-up latch, so the eight chains hold 1,620 or 1,621 flops each.
+  one lock-up latch. The chain lengths of the signed-off layout are in the
+  figures table below.
 - Only the func and shift modes are timed. Capture with ``test_mode`` high and
   ``scan_en`` low is not a constrained mode.
 - The tester drives the reset ports on the clock edge in shift (minimum

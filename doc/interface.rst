@@ -113,8 +113,9 @@ AXI4-Lite
 ---------
 
 The slave is on clk_cfg, with 12-bit byte addresses of 32-bit registers. It
-takes one access at a time. When a write (AW and W) and a read are both
-valid in one cycle, the write is taken first, so a read of the same register
+takes the next address and data while a response waits, and performs
+accesses one at a time in the order taken, a complete write before a read
+taken in the same cycle. A read of the register just written therefore
 returns the written value. AW and W may arrive in either order. WSTRB selects
 the bytes written in storage registers; a command register acts on any write.
 An address that no register holds answers SLVERR. A write to a read-only
@@ -129,6 +130,8 @@ old or its new value, and software writes it again after the reset.
 
 Registers
 ---------
+
+Reserved bits read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -155,8 +158,8 @@ Registers
      - IRQ_STATUS
      - W1C
      - sticky events: [0] PSync loss, [1] uncorrectable codeword, [2]
-       uncorrectable HEC, [3] PLOAM FIFO overflow, [4] frame dropped, [5] key
-       switched, [6] BIP error
+       uncorrectable HEC, [3] PLOAM FIFO overflow, [4] frame dropped (each
+       increment of counters 12 to 15), [5] key switched, [6] BIP error
    * - 0x010
      - IRQ_MASK
      - RW
@@ -185,8 +188,8 @@ Registers
    * - 0x0C0
      - TABLE_CMD
      - WO, command
-     - [31] 1 read, 0 write; [25:16] byte address; [7:0] write data. The write
-       response returns once the core has made the access.
+     - [31] 1 read, 0 write; [25:16] byte address; [7:0] write data; reads 0.
+       The write response returns once the core has made the access.
    * - 0x0C4
      - TABLE_STATUS
      - RO
@@ -206,13 +209,53 @@ Registers
      - RO
      - 32-bit, saturating, cleared by the core reset only
 
-Counters: 0 frames received in SYNC, 1 PSync losses, 2 BIP bit errors, 3 FEC
-corrected symbols, 4 FEC uncorrectable codewords, 5 PLOAM CRC errors, 6 PLOAM
-FIFO overflows, 7 Plend CRC errors, 8 BWmap CRC errors, 9 HEC corrected
-headers, 10 HEC uncorrectable headers, 11 GEM frames delivered, 12 frames
-dropped for pool space, 13 frames dropped for contexts or marks, 14 open
-frames dropped on a loss or an invalid-key fragment, 15 fragments dropped for
-an invalid key.
+Software writes only the key slot that is not active (STATUS[5]). A fragment
+in progress finishes with the key words as they stand, so a write to the
+active slot can change the keystream inside a fragment.
+
+Counters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - counts
+   * - 0
+     - frames passed on in SYNC
+   * - 1
+     - losses of SYNC (five missed PSyncs in a row); misses in PRESYNC are
+       not counted. IRQ_STATUS[0] is set by the same event.
+   * - 2
+     - BIP bit errors
+   * - 3
+     - corrected symbols, parity symbols included
+   * - 4
+     - uncorrectable codewords
+   * - 5
+     - PLOAM messages whose CRC fails
+   * - 6
+     - PLOAM FIFO overflows
+   * - 7
+     - Plend copies whose CRC fails (0 to 2 a frame)
+   * - 8
+     - allocation structures whose CRC fails
+   * - 9
+     - corrected GEM headers
+   * - 10
+     - uncorrectable GEM headers in SYNC only
+   * - 11
+     - GEM frames delivered
+   * - 12
+     - frames dropped for pool space
+   * - 13
+     - frames dropped because no context was free
+   * - 14
+     - open frames dropped on a loss or by a rejected fragment of their
+       Port-ID, and frames dropped on an encrypted fragment without a valid
+       key, each once. A rejected fragment with no open frame counts nowhere.
+   * - 15
+     - encrypted fragments that start while their frame's key slot is not
+       valid, also one that the reassembly then throws away
 
 Port-ID table
 ~~~~~~~~~~~~~
@@ -232,9 +275,15 @@ Where requests meet
      - the lookup goes first; the write waits for the next cycle without a
        lookup. A lookup of that byte in the same cycle returns the old value.
    * - key write and a key switch in one cycle
-     - the write clears the slot's valid bit at the clk_cfg edge; a frame
-       whose slot is not valid at its start drops its encrypted fragments
-       (counter 15)
+     - the write clears the slot's valid bit at the clk_cfg edge. Each
+       encrypted fragment is judged at its own start: it is dropped (counter
+       15) when its frame's slot is not valid then, and decrypted when the
+       slot is valid again.
+   * - accept bit or CTRL.table_enable cleared while a frame is open on a
+       Port-ID
+     - a fragment on that Port-ID that arrives while the bit is clear is
+       rejected and drops the frame (counter 14). The Port-ID delivers again
+       from the first frame that begins after a last fragment seen on it.
    * - PLOAM FIFO push when full and a pop in one cycle
      - the push is dropped and counted (counter 6); the pop takes the head
    * - counter read and an increment in one cycle

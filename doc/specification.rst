@@ -43,7 +43,12 @@ Frame synchronization (G.984.3, downstream frame synchronization)
     M2 = 5 consecutive missed PSyncs return to HUNT. A miss that returns to
     HUNT is judged on the window of the expected PSync, and the hunt already
     includes that window, so a PSync found there at another offset is taken at
-    once. Frame data is passed on only in SYNC, from the frame whose PSync made
+    once. That is a PSync whose last bit lies in the same rx word as the
+    expected one's: the state becomes PRESYNC at its offset, with one strobe
+    for that word. A PSync that slips across the word boundary is not in that
+    compare. An early one is not taken, and a late one is found by the hunt in
+    the next cycle, with a second strobe. The fifth miss in SYNC is a loss of
+    sync in either case. Frame data is passed on only in SYNC, from the frame whose PSync made
     the move to SYNC.
 
 Scrambler (G.984.3, scrambling of the downstream frame)
@@ -92,25 +97,29 @@ Allocation structure (G.984.3, US BWmap)
     Alloc-ID (12 bits), Flags (12 bits), SStart (16 bits), SStop (16 bits) and
     CRC-8 over the first seven bytes. The allocation record on
     ``us_alloc_data[55:0]`` is the first seven bytes with the Alloc-ID in bits
-    55:44.
+    55:44. A structure whose CRC fails is counted in counter 8 and not sent.
 
 GEM header (G.984.3, GEM frame header and HEC)
     Five bytes: PLI (12 bits), Port-ID (12 bits), PTI (3 bits) and HEC
     (13 bits), sent XORed with 0xB6AB31E0F0. The HEC is the 12 check bits of
     BCH(39,12,2) with generator x^12+x^10+x^8+x^5+x^4+x^3+1 over the first 27
     bits, followed by one bit that makes the 40 bits even. It corrects two bit
-    errors and detects three. A header of all zeros before the XOR (PLI 0) is
-    an idle frame. PTI bit 0 set marks the last fragment of a user frame.
+    errors and detects three. A header with PLI 0 is an idle frame, whatever
+    its other fields; an OLT never ends a user frame with an empty fragment.
+    PTI bit 0 set marks the last fragment of a user frame.
 
 GEM delineation (G.984.3, GEM frame delineation)
     Each frame's GEM partition starts with a header, so the delineator starts
     every partition in SYNC at its first byte. In SYNC a header with up to two
-    bit errors is corrected and taken; an uncorrectable header moves to HUNT.
+    bit errors is corrected and taken; an uncorrectable header, or a fragment
+    whose payload runs past the end of the partition, moves to HUNT.
     HUNT tests every byte offset for a header with a zero syndrome and moves
     to PRESYNC at the next header that the found one points to; PRESYNC takes
     one more header with a zero syndrome into SYNC, else back to HUNT.
-    Fragments seen in HUNT and PRESYNC are discarded. Fewer than five bytes
-    left at the end of the partition are ignored.
+    Fragments seen in HUNT and PRESYNC are discarded, but the fragment of the
+    header that moves PRESYNC to SYNC is delivered. After a failed header the
+    hunt resumes at the byte after its first byte. Fewer than five bytes left
+    at the end of the partition are ignored.
 
 Encryption (G.984.3, encryption system; FIPS-197)
     AES-128 in counter mode on the payload of fragments whose Port-ID is marked
@@ -127,8 +136,9 @@ Key switch (G.984.3, Key_Switching_Time message)
     Message-ID 0x13. Data bytes 0-3 hold the superframe counter of the first
     frame that uses the new key, big-endian, low 30 bits used. The message is
     taken only with a good CRC and an ONU-ID equal to this ONU's ID (with its
-    valid bit set) or the broadcast ID 0xFF. The active key slot toggles at the
-    start of the frame whose superframe counter equals the announced one.
+    valid bit set) or the broadcast ID 0xFF, whether or not the PLOAM FIFO has
+    room. The active key slot toggles at the start of the frame whose
+    superframe counter equals the announced one.
 
 Pipeline
 --------
@@ -169,7 +179,7 @@ together. The units, in order:
      - counter blocks per fragment, XOR
    * - reassembly
      - ``gem_reassembly``, ``page_allocator``, ``gem_stream_out``
-     - page pool, contexts, discard marks, AXI4-Stream
+     - page pool, contexts, boundary bits, output queue, AXI4-Stream
    * - control
      - ``cfg_axi_lite``, ``cfg_regs``
      - AXI4-Lite slave, registers, counters, interrupts, commands to the core
@@ -219,7 +229,10 @@ fragment has payload bytes in a word, since headers are five bytes long.
    * - signal
      - meaning
    * - ``dl_valid``
-     - the word holds payload bytes of an accepted fragment
+     - the word holds payload bytes of a fragment
+   * - ``dl_accept``
+     - the Port-ID table accepts the fragment (0 also while
+       CTRL.table_enable is 0), held over the fragment
    * - ``dl_data[31:0]``
      - the word as received, lane 0 in bits 31:24
    * - ``dl_lane[1:0]``, ``dl_count[2:0]``
@@ -230,7 +243,8 @@ fragment has payload bytes in a word, since headers are five bytes long.
      - the fragment is the last of its user frame (PTI bit 0), valid with
        ``dl_start`` and held to ``dl_end``
    * - ``dl_port[11:0]``, ``dl_encrypt``
-     - Port-ID and the table's encrypt bit, held over the fragment
+     - Port-ID and the table's encrypt bit (0 for a rejected fragment), held
+       over the fragment
    * - ``dl_word[13:0]``, ``dl_sfc[29:0]``
      - data word index of the word, superframe counter of its frame
    * - ``dl_sof``
@@ -245,8 +259,11 @@ The keystream unit turns ``dl_`` into ``ks_`` with the same signals, ``data``
 decrypted, and ``ks_error`` with ``ks_start`` when the fragment was encrypted
 and its frame's key slot had no valid key.
 
-Fragments whose Port-ID the table does not accept, and idle frames, never
-appear on ``dl_``. A fragment whose header was corrected appears as any other.
+Every fragment that the delineator delivers (those found in SYNC and the one
+whose header moves PRESYNC to SYNC) appears on ``dl_``, rejected ones with
+``dl_accept`` low, so that the reassembly sees every fragment boundary of
+every Port-ID. Idle frames never appear. A fragment whose header was
+corrected appears as any other.
 
 Latencies
 ~~~~~~~~~
@@ -290,9 +307,20 @@ Unit latencies
      - ``gem_tvalid`` 6 after the ``ks_`` word with a frame's last byte, when
        the output is idle
 
-A complete frame therefore leaves about 261 cycles (3.4 us) after the word
-that carries its last byte, plus any wait behind earlier frames or a stalled
-``gem_tready``.
+The sum is the latency at the ports, with the output idle and ``gem_tready``
+high. A frame's first beat has ``gem_tvalid`` 261 + d + 4f cycles after the
+rx word that holds the last bit of the frame's last byte: 261 or 262 cycles
+with FEC off, and 261, 262, 265 or 266 with FEC on. d is 1 when that bit
+arrives one rx word before the rx word that completes its line word, which
+depends on the bit offset and the byte's lane (1 <= s <= 24 - 8L, for a frame
+s bits into an rx word and a byte in lane L). f is 1 only with FEC on, when a
+codeword's first data byte lies after the frame's last byte and inside the
+next data word, because its parity holds back the word that the delineator
+waits for. The frame's length and pages do not matter. An allocation record
+has ``us_alloc_valid`` 234 + d + 4g cycles after the rx word that holds its
+CRC byte: 234 or 235 with FEC off, and 234, 235, 238 or 239 with FEC on, g
+being 1 when a codeword boundary falls one or two data bytes after the CRC
+byte. A frame also waits behind earlier frames and a stalled ``gem_tready``.
 
 FEC decisions
 ~~~~~~~~~~~~~
@@ -303,8 +331,9 @@ If it is correctable, the frame's FEC indication is the corrected Ident bit 31,
 otherwise the raw one. The indication travels with each codeword, and the later
 stages of codewords 1 to 152 are enabled and clock-gated by it. Corrections in
 codeword 0 are applied to the data only when the decided indication is 1, and
-only then counted. The decided indication of the previous frame drives BIP
-parity exclusion.
+only then counted. In a frame whose decided indication is 0, codeword 0 adds
+nothing to counters 3 and 4. An uncorrectable codeword leaves as received. The decided indication of the previous frame drives BIP parity
+exclusion.
 
 A codeword whose 16 syndromes are all zero needs no correction. The solver
 takes its set without solving it and marks its slot not worked, as for a
@@ -345,37 +374,50 @@ up to ``REASM_CONTEXTS`` = 16 frame contexts are in flops. A context holds
 Port-ID, head and tail page, length and up to three bytes not yet written. A
 frame may have any number of fragments and at most 12,288 bytes.
 
+- Every Port-ID has a boundary bit, set when the last fragment seen on it
+  was the last fragment of its user frame, so that its next fragment begins a
+  frame. At every fragment, accepted or rejected, the bit takes the
+  fragment's PTI bit 0. The core reset and every ``lost`` clear all 4,096
+  bits, since the block cannot tell where any Port-ID stands after a stretch
+  of stream that it did not see.
 - A fragment on a Port-ID with an open context continues it. One on a Port-ID
-  without one opens a context, or, when it is the last fragment, is an
-  unfragmented frame, which takes a context too. A context completes at its
-  last fragment and joins the output queue in completion order. It is held
-  until the output starts to send the frame, so frames queued behind a
-  stalled ``gem_tready`` count against the 16 contexts.
+  without one starts a frame only when the Port-ID's bit was set, and then
+  opens a context, or, when it is the last fragment, is an unfragmented frame,
+  which takes a context too. Otherwise the fragment is thrown away, up to and
+  including the Port-ID's next last fragment, and not counted. After a reset
+  or a loss, each Port-ID therefore loses what it carries up to its first
+  last fragment.
+- A rejected fragment is never stored. It drops the open frame of its
+  Port-ID, because part of that frame is now lost.
+- A context completes at its last fragment. The frame then enters the output
+  queue of ``OUTPUT_FRAMES`` = 32 frames (Port-ID, head page, length, held
+  bytes) and gives up its context. Only while the queue is full does a
+  completed frame wait in its context. Frames leave in completion order.
+  The frame being sent has left the queue. With ``gem_tready`` high, no
+  frame is dropped for contexts as long as at most 48 frames complete while
+  one frame is being sent. Longer bursts of short frames behind a
+  long one are dropped and counted in counter 13, which is a documented
+  limit.
 - Whole words are written to the pool; the last one to three bytes of a frame
   stay in its context and are sent from there. A frame of L bytes therefore
   holds ceil(floor(L/4)/16) pages, and at most 12,291 bytes fit.
-- When no context or no page is free, the incomplete frame is dropped, its
-  pages freed and its Port-ID marked as discarding. ``ks_error`` drops the
-  same way.
-- ``dl_lost`` (frame sync or delineation loss, or a frame without a partition)
-  drops every open context and marks each of their Port-IDs as discarding,
-  except a frame cut inside its own last fragment, since nothing of it can
-  follow. A word that comes in the same cycle as the loss is taken first.
-- A Port-ID marked as discarding throws away its fragments up to and including
-  the next last fragment, and is then unmarked. A tail thrown away this way is
-  not counted again. If the lost part of a frame held its last fragment, the
-  mark discards the next frame on that Port-ID too, which is the price of
-  never delivering a tail. Marks are kept in a table of
-  ``DISCARD_MARKS`` = 16 entries apart from the contexts, so that context
-  exhaustion is covered. When that table is full, the drop is counted in
-  counter 13 and no new mark can be set; a tail of that frame can then leave
-  as a frame, which is a documented limit. A frame whose fragments were all
-  inside a region lost to a GEM hunt is unknown to the block, so its tail can
-  also leave; no header of it was readable.
-- Counter 12 counts frames dropped for pages, 13 for contexts or marks, 14
-  every frame dropped on a loss or on ``ks_error`` (an open frame, or the
-  frame that the failing fragment starts), each once, and 15 every encrypted
-  fragment of a frame whose key slot was not valid.
+- When no context or no page is free, the incomplete frame is dropped and its
+  pages are freed. A dropped frame keeps its context until its pages are
+  released, one chain at a time and one page a cycle, so contexts are taken
+  by open frames, by completed frames waiting for the output queue and by
+  dropped frames whose pages are still being released. ``ks_error`` drops the same way. A dropped fragment has
+  already set its Port-ID's boundary bit, so a drop at a last fragment leaves
+  the Port-ID ready for its next frame, and a drop elsewhere throws away the
+  rest of that frame.
+- ``dl_lost`` (frame sync or delineation loss, or a frame without a
+  partition) drops every open context. A word that comes in the same cycle as
+  the loss is taken first.
+- Counter 12 counts frames dropped for pages, 13 for contexts, 14 every open
+  frame dropped on a loss or by a rejected fragment of its Port-ID and every
+  frame dropped on ``ks_error`` (an open frame, or the frame that the failing
+  fragment starts), each once, and 15 every encrypted fragment of a frame
+  whose key slot was not valid. A rejected fragment with no open frame on its
+  Port-ID counts nowhere.
 - Only complete frames leave. ``gem_tdata`` carries the first byte of a frame
   in bits 7:0; ``gem_tkeep`` is all ones but on the last beat, where it marks
   the low bytes in use; ``gem_tuser`` is the Port-ID on every beat.
@@ -409,15 +451,17 @@ change only on timed clock edges.
    * - ``rst_core_n``
      - 4 clk_core cycles
      - frame sync to HUNT, pipelines emptied, pool and contexts emptied,
-       counters cleared, PLOAM FIFO emptied, key switch disarmed and slot 0
-       active; registers and table contents kept; ``gem_tvalid``,
+       boundary bits cleared, output queue emptied (a frame being sent is
+       cut without ``gem_tlast``),
+       counters and IRQ_STATUS cleared, PLOAM FIFO emptied, key switch
+       disarmed and slot 0 active; other registers and table contents kept; ``gem_tvalid``,
        ``us_alloc_valid`` and ``us_frame_strobe`` low; AXI4-Lite accesses to the
        table, PLOAM FIFO, counters and interrupt status answer SLVERR
    * - ``rst_cfg_n``
      - 4 clk_cfg cycles
-     - registers cleared (table disabled, Alloc-IDs, keys and ONU-ID invalid),
-       AXI4-Lite ready outputs and interrupts low; the datapath keeps running
-       and accepts nothing
+     - registers cleared (table disabled, Alloc-IDs, keys and ONU-ID invalid)
+       but IRQ_STATUS kept, AXI4-Lite ready outputs and interrupts low; the
+       datapath keeps running and accepts nothing
    * - both
      - both lengths
      - both effects
@@ -533,9 +577,11 @@ domain's internal reset is asserted.
      - 12
      - the entry's turn in the ring, a block request
    * - reassembly
-     - mark table, output queue
-     - 2
-     - a mark is set or moved, a frame completes
+     - boundary bits (128 groups of 32), output queue entries, list of
+       waiting frames
+     - 161
+     - a fragment starts in the group, a loss or the reset; a frame enters
+       the entry; a completed frame must wait
    * - FEC syndrome unit
      - queued syndrome set
      - 1
