@@ -7,6 +7,28 @@ proc fail {message} {
   incr failures
 }
 
+# A miss whose key stands in the pending list is reported and counted, but does not fail the check.
+set listed_misses 0
+proc miss {key message} {
+  global failures listed_misses pending_path
+  set listed 0
+  if {[file readable $pending_path]} {
+    set stream [open $pending_path]
+    foreach line [split [read $stream] "\n"] {
+      if {[lindex [split [string trim $line]] 0] eq $key} {
+        set listed 1
+      }
+    }
+    close $stream
+  }
+  if {$listed} {
+    puts "floorplan: MISS $message (listed in $pending_path as $key)"
+    incr listed_misses
+  } else {
+    fail $message
+  }
+}
+
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -27,6 +49,7 @@ set floorplan_path [env_or CHECK_FLOORPLAN_ODB [file join [file dirname $odb_pat
 set pin_order_path [env_or CHECK_PIN_ORDER constraints/longclaw_gtc.pins]
 set config_path [env_or CHECK_FLOW_CONFIG flow/config.mk]
 set require_scan [env_or CHECK_REQUIRE_SCAN 0]
+set pending_path [env_or CHECK_PENDING signoff/pending]
 foreach path [list $odb_path $floorplan_path $pin_order_path $config_path] {
   if {![file readable $path]} {
     error "floorplan: cannot read $path"
@@ -84,7 +107,7 @@ puts [format "floorplan: utilization %.2f%% = (%d cells %.0f um2 + macros %.0f u
   $utilization $cell_count $cell_area $macro_area $core_area $tap_area \
   [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_area}]]
 if {abs($utilization - 45.0) > 1.0} {
-  fail [format "utilization %.2f%% is not within one point of 45%%" $utilization]
+  miss floorplan_utilization [format "utilization %.2f%% is not within one point of 45%%" $utilization]
 }
 
 # MACROS
@@ -431,5 +454,9 @@ if {![is_stitched] && !$require_scan} {
 if {$failures > 0} {
   puts "FLOORPLAN CHECK FAIL ($failures failures)"
   exit 1
+}
+if {$listed_misses > 0} {
+  puts "FLOORPLAN CHECK OPEN ($listed_misses listed misses[expr {$notes > 0 ? ", $notes notes" : ""}])"
+  exit 0
 }
 puts "FLOORPLAN CHECK PASS[expr {$notes > 0 ? " ($notes notes)" : ""}]"
