@@ -11,35 +11,48 @@ SRAM macros, and the same RTL is synthesized for IHP SG13G2 as a reference.
 <img src="runs/routed.png" alt="routed layout" width="260">
 
 **Release 1.0: signed off (layout 6, commit 5ec5e2e; release run at 42baf68,
-runs/release_1.rst).** Layout 6 (runs/layout_6.rst) was
-built by one `make signoff` from a clean checkout: the RTL after freeze
-(42a2545) through the flow of layout 3, then three ECO rounds, each on the
-sign-off extraction of the layout before it (runs/eco_3.rst, runs/eco_4.rst).
-Its whole sign-off run, in both modes at three corners, gave SIGNOFF PASS, and
-the project's own checks and the IHP reference checks passed inside the same
-run. `signoff run --release` on the same layout then passed with nothing open
-(31 checks, the figures equal to the record). The block is flat, so flat
-timing is signoff's own timing check.
+runs/release_1.rst).** Layout 6 (runs/layout_6.rst) was built by one `make
+signoff` from a clean checkout: the RTL after freeze (42a2545) through the
+flow of layout 3, then three ECO rounds, each on the sign-off extraction of the
+layout before it (runs/eco_3.rst, runs/eco_4.rst). Its whole sign-off run, in
+both modes at three corners, gave SIGNOFF PASS, and the project's own checks
+and the IHP reference checks passed inside the same run. `signoff run
+--release` on the same layout then passed with nothing open (31 checks, the
+figures equal to the record). Its synthesis has 81,919 logic cells against
+the specification's ceiling of 82,000, which the limits hold again
+(runs/repair_1.rst). Release 1.0 builds from its commit, 29d26e0.
 
-**Release 1.1: in progress, not released.** Release 1.1 takes the workload's
-power to at most 145 mW (a goal of signoff/longclaw_gtc.toml) with the same
-function, outline, pins and limits, on the locked testbench and cases. Main
-holds every lever (runs/power_2.rst): the memory ports' clocks gated by their
-selects, 79 new clock gates over registers that load rarely, a zero-syndrome
-skip in the FEC, a clock tree without dummy loads, a shorter free-page search
-and macros aligned so that global routing ends with no overflow
-(runs/route_1.rst). Its release run, layout 8 (runs/layout_8.rst), is one
-`make signoff` from a clean clone of main; after its second ECO round the
-sign-off extraction met setup (+0.100 ns at ss) and hold in both modes at
-every corner, with 139 slew pins left for the third round, most of them in
-the keystream ring's gated clock trees. The third round's layout, the one that
-would be signed off, misses setup by 0.017 ns on one round-unit register and
-keeps 82 slew pins (runs/layout_8.rst), so layout 8 is not a release.
-`signoff run --release` has not run, every 1.1 figure below comes from a base
-layout or from a trial, and release 1.0 is still the signed-off one. Release
-1.0 builds from its commit, 29d26e0.
+Release 1.0's RTL has four faults that deliver wrong data or lose data, all
+shown at the ports (doc/design_review.rst, rows 16 to 19): a PSync that slips
+within the rx word of a terminal miss is not taken, so a traffic frame is
+lost; tails of user frames whose first fragment the block never saw leave as
+frames; completed frames hold the 16 contexts while a long frame leaves, so
+short frames are dropped with `gem_tready` high; and a rejected fragment
+leaves a hole in, or joins an old part to, a frame on its Port-ID.
 
-| power on the bench run | release 1.0 (layout 6 at 29d26e0, signoff power check) | layout 7 at 689b063, routed base (signoff power check) | layout 8, main, routed base (signoff power check) |
+**Main: the repaired RTL, not laid out and not signed off.** Main mends the
+four faults (runs/repair_1.rst): the frame sync takes the PSync found in the
+window of a terminal miss, every Port-ID has a boundary bit so that no
+Port-ID delivers a frame it did not see begin, completed frames wait in a
+32-frame output queue instead of their contexts, and rejected fragments reach
+the reassembly and drop their Port-ID's open frame. The testbench, coverage
+and mutants pass on it at both levels. The repair adds 9,072 logic cells, so
+main synthesizes to 91,038 against the ceiling of 82,000, and in the fixed
+outline it starts at 47.85% utilization against 45%. Both misses stand in
+signoff/pending, so main cannot be signed off as it stands. Its layout, one
+`make signoff` from a clean clone, is the next run (runs/layout_9.rst).
+
+**Release 1.1 (power): deferred.** Its goal, at most 145 mW on the workload,
+stays in signoff/longclaw_gtc.toml, and main keeps every power lever
+(runs/power_2.rst): the memory ports' clocks gated by their selects, 79 clock
+gates over registers that load rarely, a zero-syndrome skip in the FEC, a
+clock tree without dummy loads, a shorter free-page search and macros aligned
+for global routing (runs/route_1.rst). Layout 8 (runs/layout_8.rst), one
+`make signoff` of main before the repair, met setup and hold after its second
+ECO round, but its third round missed setup by 0.017 ns and kept 82 slew pins,
+most in the keystream ring's gated clock trees, so it was not released.
+
+| power on the bench run | release 1.0 (layout 6 at 29d26e0, signoff power check) | layout 7 at 689b063, routed base (signoff power check) | layout 8, main before the repair, routed base (signoff power check) |
 |---|---|---|---|
 | workload | 168.58 mW | 125.50 mW | 116.28 mW |
 | fec | 175.36 mW | 132.75 mW | 123.31 mW |
@@ -49,49 +62,48 @@ The 1.0 figures are signoff's power check on layout 6 (runs/power_1.rst).
 Layout 7 is a trial of every lever but the control-unit gates, and layout 8
 the release run of main with every lever, each measured by the same check on
 its routed layout before the ECO rounds (runs/layout_7.rst,
-runs/layout_8.rst). On the clock-tree database of main's RTL,
-scripts/power_estimate.sh read 117.52 mW (runs/power_2.rst); on release 1.0
-the same estimate read 168.74 mW at the clock tree against 168.58 mW signed
-off (runs/power_estimate.rst). Every figure that includes the SRAMs rests on
-their typical-only Liberty views, and the SRAM clock saving (about 27 mW)
-rests on that view's clock-pin power, so it is an estimate. The workload has
-no symbol errors, so the zero-syndrome skip saves more there than on the fec
-run.
+runs/layout_8.rst). These runs used the testbench and cases of release 1.0,
+before the repair changed the cases. Every figure that includes the SRAMs
+rests on their typical-only Liberty views, and the SRAM clock saving (about
+27 mW) rests on that view's clock-pin power, so it is an estimate. The
+workload has no symbol errors, so the zero-syndrome skip saves more there
+than on the fec run.
 
 ## Targets and results
 
-Layout figures are from the whole sign-off run of layout 6 (runs/layout_6.rst,
-recorded in runs/signoff.csv) unless the row names another run.
+Release 1.0's layout figures are from the whole sign-off run of layout 6
+(runs/layout_6.rst, recorded in runs/signoff.csv), and main's from the runs in
+runs/repair_1.rst, unless the row names another run.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| line rate, workload run | at least 2.488 Gbps | 2.4883 Gbps | layout 6 sign-off, runs/bench.rst |
-| testbench on the RTL, the synthesized and the final netlist | all pass | bench 16 of 16, gatesim 24 of 24 (both netlists, random starts and all ones) | layout 6 sign-off |
-| testbench on the IHP synthesized netlist | all pass | 12 of 12, from random starts and all ones | layout 6 run, IHP checks |
-| line and branch coverage | 90% | 99.9% of lines, 99.6% of branches | layout 6 sign-off, CI |
-| mutants | 26 of 30, 14 of 20 in control | pass, 27 of 30 and 18 of 20 (five survivors, reasons in runs/bench.rst) | layout 6 sign-off |
-| cells, sky130 | at most 164,000 (planned 82,000) | 88,159 synthesized | layout 6 sign-off |
-| cells, IHP | at most 216,000 (planned 108,000) | 111,470 synthesized | layout 6 run, IHP checks |
-| die area | at most 6.93e6 um2 | 6.8587e6 um2 (2073.68 x 3307.52 um, fixed at the freeze) | layout 6 sign-off |
-| utilization at the floorplan, (cells + macros) / core | 45% | 45.21% | scripts/check_floorplan.tcl on layout 6 |
-| setup, func, ss_100C_1v60 | 0 or better | met, +0.055 ns (layout 5: -0.254 ns on 37 endpoints) | runs/layout_6.rst |
-| hold, func and shift, every corner | 0 or better | met, worst 0.124 ns | runs/layout_6.rst |
-| removal and hold of the resets, shift | 0 or better | met | runs/layout_6.rst |
-| clock-pin slew at tt | at most 150 ps | met, worst 131.2 ps | runs/layout_6.rst |
-| slew and capacitance | Liberty and 0.75 ns | met (layout 5: 11 slew pins on one clock-tree net) | runs/layout_6.rst |
-| antenna | no violation | met | runs/layout_6.rst |
-| RTL against netlist from a random start | equal | pass | runs/layout_6.rst |
-| equivalence, final against synthesized netlist | proved | pass | layout 6 sign-off |
-| clock-domain crossings | listed schemes | pass | layout 6 sign-off |
-| routing, DRC, LVS, IR drop, power grid, placement, macros | clean | pass; IR drop 0.171% on VDD, 0.154% on VSS (estimates) | layout 6 sign-off |
-| released views against the rebuilt ones | equal | 4 of 4 | layout 6 sign-off |
-| power, workload | reported | 168.58 mW (estimate, typical-only SRAM views) | layout 6 sign-off |
-| frame strobe latency | at most 4 cycles, constant | 3 cycles at every bit offset and sync state, on the RTL and the final netlist | scripts/strobe_latency.sh on layout 6 |
-| no control output unknown after reset | four-state simulation | passes on the RTL as elaborated by Yosys | scripts/fourstate_reset.sh |
-| scan chains | 8, balanced within 10% | 8 chains of 1,625 or 1,626 flops, chain 7 into clk_cfg through one lock-up latch | runs/layout_6.rst |
-| scan shift through every chain, both clocks at 50 ns | all chains | pass on layout 6 | scripts/scan_shift.sh |
-| half-cycle SRAM reads | positive slack | 0.958 ns at ss, 4.022 ns at ff (estimates) | scripts/known_risks.tcl on layout 6 |
-| CI | about 20 minutes | 17 minutes on 4 threads at 5ec5e2e and 24 minutes at 7747217, both with the machine busy with layout and sign-off runs | .ci/run |
+| target | specification | release 1.0 | main | run |
+|---|---|---|---|---|
+| line rate, workload run | at least 2.488 Gbps | 2.4883 Gbps | 2.4883 Gbps (bench) | layout 6 sign-off; runs/repair_1.rst |
+| testbench on the RTL, the synthesized and the final netlist | all pass | bench 16 of 16, gatesim 24 of 24 (both netlists, random starts and all ones) | RTL: all 16 cases pass; netlists not simulated yet | layout 6 sign-off; runs/repair_1.rst |
+| testbench on the IHP synthesized netlist | all pass | 12 of 12, from random starts and all ones | not run yet | layout 6 run, IHP checks |
+| line and branch coverage | 90% | 99.9% of lines, 99.6% of branches | 99.9% of lines, 99.6% of branches | layout 6 sign-off; runs/repair_1.rst |
+| mutants | 26 of 30, 14 of 20 in control | pass, 27 of 30 and 18 of 20 | pass, 26 of 30 and 18 of 20 (four survivors listed below) | layout 6 sign-off; runs/repair_1.rst |
+| logic cells, sky130 (buffers and ties aside) | about 41,000 planned; at most 82,000 | 81,919 (88,159 with buffers and ties), met | **missed**: 91,038 (97,771 with buffers and ties), in signoff/pending | signoff --only size, runs/repair_1.rst |
+| logic cells, IHP | at most 115,000 | not read at 1.0's commit | 104,693 (118,992 with buffers and ties), met | signoff --only size, runs/repair_1.rst |
+| die area | at most 6.93e6 um2 | 6.8587e6 um2 (2073.68 x 3307.52 um, fixed at the freeze) | same outline | layout 6 sign-off |
+| utilization at the floorplan, (cells + macros) / core | 45% | 45.21% | **missed**: 47.85%, in signoff/pending | scripts/check_floorplan.tcl on layout 6 and on main's floorplan |
+| setup, func, ss_100C_1v60 | 0 or better | met, +0.055 ns (layout 5: -0.254 ns on 37 endpoints) | not laid out | runs/layout_6.rst |
+| hold, func and shift, every corner | 0 or better | met, worst 0.124 ns | not laid out | runs/layout_6.rst |
+| removal and hold of the resets, shift | 0 or better | met | not laid out | runs/layout_6.rst |
+| clock-pin slew at tt | at most 150 ps | met, worst 131.2 ps | not laid out | runs/layout_6.rst |
+| slew and capacitance | Liberty and 0.75 ns | met (layout 5: 11 slew pins on one clock-tree net) | not laid out | runs/layout_6.rst |
+| antenna | no violation | met | not laid out | runs/layout_6.rst |
+| RTL against netlist from a random start | equal | pass | not laid out | runs/layout_6.rst |
+| equivalence, final against synthesized netlist | proved | pass | not laid out | layout 6 sign-off |
+| clock-domain crossings | listed schemes | pass | not run yet | layout 6 sign-off |
+| routing, DRC, LVS, IR drop, power grid, placement, macros | clean | pass; IR drop 0.171% on VDD, 0.154% on VSS (estimates) | not laid out | layout 6 sign-off |
+| released views against the rebuilt ones | equal | 4 of 4 | not laid out | layout 6 sign-off |
+| power, workload | at most 145 mW (release 1.1 goal) | 168.58 mW (estimate, typical-only SRAM views) | not laid out | layout 6 sign-off |
+| frame strobe latency | at most 4 cycles, constant | 3 cycles at every bit offset and sync state, on the RTL and the final netlist | 3 cycles on the RTL | scripts/strobe_latency.sh |
+| no control output unknown after reset | four-state simulation | passes on the RTL as elaborated by Yosys | passes | scripts/fourstate_reset.sh |
+| scan chains | 8, balanced within 10% | 8 chains of 1,625 or 1,626 flops, chain 7 into clk_cfg through one lock-up latch | not laid out | runs/layout_6.rst |
+| scan shift through every chain, both clocks at 50 ns | all chains | pass on layout 6 | not laid out | scripts/scan_shift.sh |
+| half-cycle SRAM reads | positive slack | 0.958 ns at ss, 4.022 ns at ff (estimates) | not laid out | scripts/known_risks.tcl on layout 6 |
+| CI | about 20 minutes | 17 minutes on 4 threads at 5ec5e2e and 24 minutes at 7747217, both with the machine busy with layout and sign-off runs | CI_MAIN | .ci/run |
 
 Figures that rest on the SRAMs' typical-only Liberty views (with a 10% derate)
 are estimates.
@@ -106,32 +118,61 @@ changes for the RTL comparison (response and keep bits, packed FEC arrays).
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model, the full RTL
-with four changes after freeze, the testbench, coverage, the constraints for
+with the repair of four faults, the testbench, coverage, the constraints for
 both modes, the flow from synthesis to GDS with a fixed outline, power grid,
 balanced scan chains and clock trees to a budget, three ECO rounds on the
 routed layout, the hand-off views, the IHP synthesis, and whole sign-off runs
 of six layouts, the last three from one `make signoff` on a clean checkout;
-layout 6 is signed off. signoff/pending holds one row: the IHP reference is
-synthesis only, so it has no final netlist for gatesim.
+layout 6 is signed off as release 1.0. signoff/pending holds three rows: the
+IHP reference is synthesis only, so it has no final netlist for gatesim; main
+has 91,038 logic cells against 82,000; and main starts at 47.85% utilization
+against 45% in the fixed outline.
 
-Open for release 1.1: slew in the keystream ring's gated clock trees and the
-last 0.017 ns of setup on layout 8's third round, then one `make signoff`
-from a clean checkout that passes (the whole sign-off run judges the 145 mW
-goal with every other check), `signoff run --release`, the released views and
-the records of the release. Layout 7's ECO rounds did not
-converge (-0.255 ns after round 1, -0.317 ns after round 2): the rounds had
-isolated a weak a222oi_1 of the FEC solver behind a buffer twice, which put
-0.84 ns on the solver's paths, and a pool bank's read gate, whose enable
-crosses 2.2 mm through 30 wire buffers, failed in every round. The ECO now
-isolates only drivers of 20 fF or more, gives useful skew to a failing
-clock-gate enable from round 3 on, and starts a route that stops with
-DRT-1231 again from the repair's database (runs/eco_5.rst); on layout 7 the
-rounds then reached -0.167, -0.143 and -0.108 ns, the last on the keystream
-word behind a clock trunk that round 3 splits, which was not changed, and on
-layout 8 -0.139 and +0.100 ns after rounds 1 and 2.
+Open: the layout of the repaired RTL and its sign-off (runs/layout_9.rst).
+Layout 8's last misses carry over to it, since its flow is unchanged: slew in
+the keystream ring's gated clock trees and round 3's trunk split, which cost
+the keystream round units their setup margin (-0.017 ns). Then power is
+judged on the new layout against the 145 mW goal, and a release follows.
+Layout 7's ECO rounds did not converge (-0.255 ns after round 1, -0.317 ns
+after round 2): the rounds had isolated a weak a222oi_1 of the FEC solver
+behind a buffer twice, which put 0.84 ns on the solver's paths, and a pool
+bank's read gate, whose enable crosses 2.2 mm through 30 wire buffers, failed
+in every round. The ECO now isolates only drivers of 20 fF or more, gives
+useful skew to a failing clock-gate enable from round 3 on, and starts a
+route that stops with DRT-1231 again from the repair's database
+(runs/eco_5.rst); on layout 7 the rounds then reached -0.167, -0.143 and
+-0.108 ns, and on layout 8 -0.139 and +0.100 ns after rounds 1 and 2.
 
 Seen and left alone:
 
+- After the core reset and after every loss, each Port-ID throws away what
+  it carries up to and including its first last fragment, because the block
+  cannot tell whether that fragment begins a frame. This is the cost of never
+  delivering a tail, and every older case lost frames to it.
+- With `gem_tready` high, at most 48 frames may complete while one frame is
+  being sent (32 in the output queue, 16 waiting in contexts). A 4,095-byte
+  frame followed by 60 frames of 64 bytes exceeds that (about 12 of 61
+  dropped, by a cycle count of the rules, not run on the bench). A
+  12,288-byte frame fills every page, so a frame that starts within about 22
+  cycles of its completion is dropped for pages.
+- A single bit error on Ident bit 31 of an FEC-off frame makes codeword 0
+  uncorrectable, so the raw indication (1) is taken and parity is removed from
+  a frame that has none. A fragment then crosses a removed 16-byte block and
+  leaves with a hole and foreign bytes before the delineation fails. The FEC
+  decision rule of the specification causes it; it was not changed.
+- Inside an uncorrectable codeword, a GEM header with several errors can be
+  corrected to a wrong PTI bit with its PLI and Port-ID intact, so a first
+  fragment leaves as a frame and its last fragment later leaves as another.
+  Headers are not judged against the codeword's result.
+- Four mutants of the drawn 30 survive on main: a HEC decoder locator
+  constant, the delineator's `slot_valid` stuck at 1 in its hunt term, the
+  solver's `round[2]` inverted in `round >= 8`, and the PLOAM FIFO bit that
+  no message sets. The draw passes at exactly 26 of 30; no better test has
+  been written for the first three yet.
+- The testbench's runs take about 70 to 84 s together, against the 40 s that
+  signoff asks for, which slows gate-level simulation and mutants.
+- The latencies in the specification were read at the ports before the
+  repair; the repair is meant to keep them, but they were not read again.
 - Release 1.0 passes setup at ss by 0.055 ns, on the page allocator's
   free-page search (free_map to free_map). Main searches one-hot instead
   (16 to 8 cells on that path); on layout 7 the base layout's extraction read
@@ -145,9 +186,6 @@ Seen and left alone:
 - clk_core skew at ss is 1.48 ns with the SRAM pins in release 1.0, because
   the ECO's useful skew delays the clocks of chosen registers on purpose;
   setup and hold count it.
-- The PLOAM FIFO's entry 1, bit 14 stuck at 0 is a mutant that no case of the
-  locked bench can catch, since no PLOAM message sets that bit; the draw of
-  release 1.1 holds it, and both levels pass at exactly 26 of 30.
 - The FEC unit bench (tb/unit/fec/run.sh) reports its Icarus elaboration step
   as failing, because Icarus 13 cannot elaborate the solver's packed arrays;
   the four-state check elaborates the RTL with Yosys for that reason.
