@@ -44,9 +44,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=fec", "+test=hec", "+test=sync", "+test=pcbd", "+test=keyswitch",
-                 "+test=pool", "+test=reset_core", "+test=reset_cfg", "+test=axi", "+test=random", "+test=random2",
-                 "+test=slip", "+test=tails", "+test=burst", "+test=reject"]
+    "plusargs": ["+test=workload", "+test=fec", "+test=hec,tails", "+test=sync,slip", "+test=pcbd",
+                 "+test=keyswitch", "+test=pool,burst,queue", "+test=reset_core", "+test=reset_cfg,reject",
+                 "+test=axi", "+test=random", "+test=random2"]
   },
   "spec": "doc/specification.rst",
   "model": "model/",

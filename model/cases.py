@@ -654,6 +654,44 @@ def reject():
     return s
 
 
+def queue():
+    s = Scenario("queue", 117)
+    ports = [0x210 + 3 * i for i in range(52)]
+    open_port = 0x2F0
+    overrun_port = 0x2F1
+    basic_config(s, {port: (True, port % 4 == 0) for port in ports + [open_port, overrun_port]}, ONU)
+
+    def short(port, expect=True):
+        return s.make(port, s.random.randint(20, 64), encrypt=port % 4 == 0, expect=expect)
+
+    # full stall: one frame in the output controller, a full queue, every context waiting, the rest dropped
+    s.lead(fec=False, shift=27)
+    s.at(1000, reg.TREADY, data=0)
+    spec = s.frame(fec=False, fill=False)
+    s.prime(spec, ports + [open_port, overrun_port])
+    held = 1 + receiver.OUTPUT_FRAMES + receiver.CONTEXTS
+    for index, port in enumerate(ports):
+        s.place(spec, short(port, expect=index < held))
+    release = W + receiver.LATENCY + s.position(spec) // 4 + 800
+    s.at(release, reg.TREADY, data=0xFFFFFFFF)
+    s.at(release + 2000, reg.TREADY, data=0x01010101)
+
+    # slow output: a burst fills the queue, then frames arrive about as fast as they leave, so that each one
+    # waits in a context and moves into the queue when the output takes the head
+    s.idle_until(spec, frame.FRAME_BYTES - 11000)
+    for _ in range(44):
+        s.place(spec, short(s.random.choice(ports)))
+    while s.position(spec) < frame.FRAME_BYTES - 800:
+        s.idle_until(spec, s.position(spec) + 270)
+        s.place(spec, short(s.random.choice(ports)))
+
+    # open frame, then a payload past the partition end while frames still wait
+    s.place(spec, s.make(open_port, 600, expect=False), 100)
+    s.overrun(spec, overrun_port, 300)
+    s.tail(fec=False)
+    return s
+
+
 RUNS = {
     "workload": workload,
     "fec": fec,
@@ -671,6 +709,7 @@ RUNS = {
     "tails": tails,
     "burst": burst,
     "reject": reject,
+    "queue": queue,
 }
 
 
@@ -713,16 +752,37 @@ def write_case(scenario, result, words, folder):
     write_file(os.path.join(folder, "expect_counters.hex"), [f"{c:08x}" for c in result["counters"]])
 
 
+def in_order(part, whole):
+    position = 0
+    for item in part:
+        while position < len(whole) and whole[position] != item:
+            position += 1
+        if position == len(whole):
+            return False
+        position += 1
+    return True
+
+
 def compare(scenario, result):
     delivered = [(port, payload) for segment, port, payload in result["gem"]]
     last_segment = max([segment for segment, _, _ in result["gem"]], default=0)
     if last_segment:
         after = [(port, payload) for segment, port, payload in result["gem"] if segment == last_segment]
         before = [(port, payload) for segment, port, payload in result["gem"] if segment < last_segment]
-        intact = before == scenario.intended[:len(before)] and after == scenario.intended[-len(after):]
-        status = "match" if intact else "MISMATCH"
+        if before == scenario.intended[:len(before)] and after == scenario.intended[-len(after):]:
+            status = "match"
+        elif in_order(before, scenario.intended) and in_order(after, scenario.intended):
+            status = "in order"
+        else:
+            status = "MISMATCH"
         return f"{len(before)} before and {len(after)} after the reset, {len(scenario.intended)} sent, {status}"
-    status = "match" if delivered == scenario.intended else "MISMATCH"
+    # Frames that the boundary rule throws away after sync or a loss are missing from an otherwise ordered list.
+    if delivered == scenario.intended:
+        status = "match"
+    elif in_order(delivered, scenario.intended):
+        status = f"in order, {len(scenario.intended) - len(delivered)} not delivered"
+    else:
+        status = "MISMATCH"
     return f"{len(delivered)} delivered, {len(scenario.intended)} intended, {status}"
 
 

@@ -18,7 +18,6 @@ OUTPUT_SLACK = 64  # error of the model's output estimate against the reassembly
 READY_SHIFTS = (-GUARD, 0, GUARD)
 PAGES = 192
 PAGE_BYTES = 64
-MAX_FRAME = 12288
 PLOAM_DEPTH = 8
 READ_POINT = 5000
 
@@ -502,7 +501,7 @@ class Receiver:
 
     def held_pages(self, entry, index, cycle):
         """Pages leave the pool as the output reads them."""
-        pages = self.frame_pages(len(entry.payload), True)
+        pages = self.frame_pages(len(entry.payload))
         begin, end = entry.begins[index], entry.ends[index]
         if cycle < begin:
             return pages
@@ -511,9 +510,9 @@ class Receiver:
         return math.ceil(pages * (end - cycle) / (end - begin))
 
     @staticmethod
-    def frame_pages(length, complete):
-        words = (length + 3) // 4 if complete else length // 4
-        return (words + 15) // 16
+    def frame_pages(length):
+        """Only whole words go to the pool; the last one to three bytes stay in the context."""
+        return (length // 4 + 15) // 16
 
     # REASSEMBLY
 
@@ -537,9 +536,9 @@ class Receiver:
             raise AmbiguousTiming(f"context decision at cycle {time} depends on output timing")
         return full[0]
 
-    def allocate(self, context, length, complete, time):
+    def allocate(self, context, length, time):
         """Grow a context to length bytes; return False when the pool is out of pages."""
-        needed = self.frame_pages(length, complete)
+        needed = self.frame_pages(length)
         extra = needed - context.pages
         if extra <= 0:
             return True
@@ -553,9 +552,15 @@ class Receiver:
         context.pages = needed
         return True
 
-    def fragment(self, port, last, payload, time, finish, accepted=True, key_error=False, uncertain=False):
-        """One fragment found in SYNC; uncertain when a frame sync loss may cut it before the reassembly."""
+    def fragment(self, port, last, payload, time, finish, accepted=True, key_error=False, uncertain=False,
+                 ends=True):
+        """One fragment found in SYNC; uncertain when a frame sync loss may cut it before the reassembly.
+
+        ends is False for a fragment that runs past the end of its partition: its end-of-frame bit is written,
+        but it never completes, and the loss that follows drops it.
+        """
         framed = port in self.boundary
+        complete = last and ends
         if last:
             self.boundary.add(port)
         else:
@@ -570,7 +575,7 @@ class Receiver:
         if key_error:
             self.drop(port, reg.DROP_LOSS, time)
             return
-        if uncertain and (context is None or last):
+        if uncertain and (context is None or complete):
             raise AmbiguousTiming(f"frame on Port-ID {port:#x} at cycle {time} may be cut by a frame sync loss")
         if context is None:
             if self.contexts_full(time):
@@ -578,16 +583,16 @@ class Receiver:
                 self.event(4)
                 return
             context = Context(port)
-            if not last:
+            if not complete:
                 self.contexts[port] = context
         length = len(context.data) + len(payload)
-        if length > MAX_FRAME or not self.allocate(context, length, last, time):
+        if not self.allocate(context, length, time):
             if uncertain:
                 raise AmbiguousTiming(f"pool drop on Port-ID {port:#x} at cycle {time} near a frame sync loss")
             self.drop(port, reg.DROP_POOL, time)
             return
         context.data += payload
-        if last:
+        if complete:
             self.contexts.pop(port, None)
             entry = Delivered(self.segment, port, bytes(context.data), finish)
             self.send(entry)
@@ -750,8 +755,8 @@ class Receiver:
             pli, port, pti = codes.header_fields(header)
             payload_start = position + 5
             payload_end = payload_start + pli
-            if payload_end > end:
-                self.notes.append(f"PLI beyond the partition at data byte {position}")
+            overrun = payload_end > end
+            if overrun:
                 payload_end = end
             position = payload_end
             if state == HUNT:
@@ -769,7 +774,7 @@ class Receiver:
             fragment_time = time_of(payload_start)
             uncertain = self.zone is not None and frame.line_byte(payload_end - 1, fec) >= self.zone
             key_error = False
-            if encrypt:
+            if encrypt and payload:
                 if self.stable(fragment_time, lambda r: r.key_valid[slot], f"key slot {slot} valid bit"):
                     words = self.stable(fragment_time, lambda r: r.keys[slot], f"key slot {slot}")
                     key = b"".join(word.to_bytes(4, "big") for word in words)
@@ -781,8 +786,16 @@ class Receiver:
                     key_error = True
                     self.count(reg.DROP_KEY, fragment_time)
                     self.event(4)
-            self.fragment(port, bool(pti & 1), payload, fragment_time, time_of(payload_end - 1), accepted,
-                          key_error, uncertain)
+            if payload:
+                self.fragment(port, bool(pti & 1), payload, fragment_time, time_of(payload_end - 1), accepted,
+                              key_error, uncertain, ends=not overrun)
+            if overrun:
+                # A payload that runs past the partition is a delineation loss; no word of it reaches the
+                # reassembly when the header fills the partition.
+                self.cut(frame.line_byte(end - 1, fec), "fragment past the partition")
+                self.lost(time_of(end - 1))
+                state = HUNT
+                self.gem_state = HUNT
         self.zone = None
 
     def run(self):

@@ -103,6 +103,12 @@ class Scenario:
         for port in ports:
             self.place(spec, self.make(port, 1, expect=False))
 
+    def overrun(self, spec, port, extra):
+        """A last fragment that fills the rest of the partition, with a PLI extra bytes longer."""
+        length = self.space(spec) - 5
+        assert 0 <= length and length + extra < 4096
+        spec.items.append(GemItem(port, True, self.payload(length), pli=length + extra))
+
     def idle(self, spec, count=1):
         for _ in range(count):
             spec.items.append(GemItem(0, False, b"", idle=True))

@@ -178,6 +178,61 @@ class ReassemblyTest(unittest.TestCase):
         self.assertEqual(delivered(result), s.intended)
         self.assertEqual(result["counters"][reg.DROP_CONTEXT], 60 - held)
 
+    def test_held_bytes_take_no_page(self):
+        self.assertEqual([receiver.Receiver.frame_pages(length) for length in (3, 4, 64, 67, 68, 4163, 12291)],
+                         [0, 1, 1, 1, 2, 65, 192])
+        s = self.scenario
+        spec = s.frame(fec=False, fill=False)
+        s.prime(spec, [0x10, 0x11])
+        for port, length in ((0x10, 20), (0x11, 4032), (0x10, 4032), (0x11, 4163), (0x10, 3)):
+            user = s.make(port, length)
+            while user.sent < length:
+                s.place(spec, user, 4000)
+        s.place(spec, s.make(0x11, 4, expect=False))
+        s.at(0, reg.TREADY, data=0)
+        s.at(W * 2 + 2000, reg.TREADY, data=0xFFFFFFFF)
+        s.tail(fec=False)
+        result = run(s)
+        self.assertEqual(delivered(result), s.intended)
+        self.assertEqual(result["counters"][reg.DROP_POOL], 1)
+
+
+class DelineationTest(unittest.TestCase):
+    def setUp(self):
+        self.scenario = Scenario("overrun", 23)
+        basic_config(self.scenario, {0x10: (True, False), 0x11: (True, False), 0x12: (True, False)}, onu_id=3)
+        self.scenario.lead(fec=False)
+
+    def overrun(self, filled):
+        s = self.scenario
+        spec = s.frame(fec=False, fill=False)
+        s.prime(spec, [0x10, 0x11, 0x12])
+        open_frame = s.make(0x10, 400, expect=False)
+        s.place(spec, open_frame, 100)
+        s.place(spec, s.make(0x12, 50))
+        s.idle_until(spec, frame.FRAME_BYTES - 400)
+        if filled:
+            s.place(spec, s.make(0x12, s.space(spec) - 10))
+        s.overrun(spec, 0x11, 20)
+        spec = s.frame(fec=False, fill=False)
+        s.place(spec, open_frame)
+        s.place(spec, s.make(0x12, 60, expect=False))
+        s.place(spec, s.make(0x10, 70))
+        s.place(spec, s.make(0x11, 80, expect=False))
+        s.place(spec, s.make(0x12, 90))
+        s.tail(fec=False)
+        result = run(s)
+        self.assertEqual(delivered(result), s.intended)
+        self.assertEqual(len(s.intended), 3 + filled)
+        self.assertEqual(result["counters"][reg.HEC_UNCORRECTABLE], 0)
+        return result
+
+    def test_payload_past_the_partition_is_a_loss(self):
+        self.assertEqual(self.overrun(False)["counters"][reg.DROP_LOSS], 2)
+
+    def test_header_that_fills_the_partition_is_a_loss(self):
+        self.assertEqual(self.overrun(True)["counters"][reg.DROP_LOSS], 1)
+
 
 class ScenarioTest(unittest.TestCase):
     def test_slipped_psync_frame_is_passed(self):

@@ -11,6 +11,7 @@ class GemItem:
     encrypt: bool = False
     hec_flips: int = 0  # 40-bit pattern XORed onto the sent header
     idle: bool = False
+    pli: int = None  # sent PLI when it differs from the payload length
 
 
 @dataclass
@@ -90,7 +91,8 @@ def build_data(frame_spec):
             header = codes.hec_encode(0, 0, 0)
             payload = b""
         else:
-            header = codes.hec_encode(len(item.payload), item.port, int(item.last))
+            pli = len(item.payload) if item.pli is None else item.pli
+            header = codes.hec_encode(pli, item.port, int(item.last))
             payload = item.payload
             if item.encrypt:
                 counter = aes.fragment_counter(frame_spec.superframe, (position + 5) // 4)
