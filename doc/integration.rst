@@ -198,8 +198,16 @@ Data
   cycle in which ``rx_data`` carries the last PSync byte, in every state. The
   ONU response time is calibrated against it.
 - ``gem_tready`` may stall the GEM stream for any time. Frames wait in the
-  12 KB pool, and when the pool or the contexts run out, incomplete frames
-  are dropped and counted.
+  12 KB pool, and completed frames in an output queue of 32 and then in the
+  16 contexts. When the pool or the contexts run out, incomplete frames are
+  dropped and counted (counters 12 and 13).
+- With ``gem_tready`` held high no frame is dropped as long as at most 48
+  frames complete while one frame is being sent. A burst of more short frames
+  behind one long frame (for example 60 frames of 64 bytes behind a
+  4,095-byte frame) is dropped in part even then.
+- After the core reset and after every loss of frame sync or GEM delineation,
+  each Port-ID throws away what it carries up to and including its first
+  last fragment, so the first frame on each Port-ID is usually lost.
 
 Power
 -----

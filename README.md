@@ -164,11 +164,12 @@ Seen and left alone:
   corrected to a wrong PTI bit with its PLI and Port-ID intact, so a first
   fragment leaves as a frame and its last fragment later leaves as another.
   Headers are not judged against the codeword's result.
-- Four mutants of the drawn 30 survive on main: a HEC decoder locator
-  constant, the delineator's `slot_valid` stuck at 1 in its hunt term, the
-  solver's `round[2]` inverted in `round >= 8`, and the PLOAM FIFO bit that
-  no message sets. The draw passes at exactly 26 of 30; no better test has
-  been written for the first three yet.
+- Four mutants of the drawn 30 survive on main. Two cannot change any
+  output: a HEC decoder mutant forces bit 0 in `product >= 32` and the
+  solver mutant inverts `round[2]` in `round >= 8`, and each comparison reads
+  only the top bit. The other two are the delineator's `slot_valid` stuck at
+  1 in its hunt term and the PLOAM FIFO bit that no message of the cases
+  sets. The draw passes at exactly 26 of 30 at both levels.
 - The testbench's runs take about 70 to 84 s together, against the 40 s that
   signoff asks for, which slows gate-level simulation and mutants.
 - The latencies in the specification were read at the ports before the
