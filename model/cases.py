@@ -13,8 +13,8 @@ KEY_C = bytes.fromhex("f0e1d2c3b4a5968778695a4b3c2d1e0f")
 ONU = 0x21
 
 
-def ploam(onu_id, message_id, data=b""):
-    return bytes([onu_id, message_id]) + data.ljust(10, b"\0")
+def ploam(onu_id, message_id, data=b"", fill=b"\0"):
+    return bytes([onu_id, message_id]) + data.ljust(10, fill)
 
 
 def key_switch(onu_id, superframe):
@@ -177,18 +177,19 @@ def pcbd():
     every = [Allocation(a, s.random.getrandbits(12), s.random.getrandbits(16), s.random.getrandbits(16)) for a in allocs]
     others = [Allocation(0x800 + i, 1, 2, 3) for i in range(3)]
     bad = [Allocation(allocs[3], 5, 6, 7, crc_error=True), Allocation(0x999, 5, 6, 7, crc_error=True)]
+    # Stored messages are padded with ones, since those of the other cases leave the low data bytes zero
     messages = [
-        dict(ploam=ploam(ONU, 0x01, b"own-1")),
-        dict(ploam=ploam(0xFF, 0x02, b"bcast-1")),
+        dict(ploam=ploam(ONU, 0x01, b"own-1", b"\xff")),
+        dict(ploam=ploam(0xFF, 0x02, b"bcast-1", b"\xff")),
         dict(ploam=ploam(ONU, 0x03, b"crc-bad"), ploam_crc_error=True),
         dict(ploam=key_switch(0x22, 0x1003)),
-        dict(ploam=ploam(ONU, 0x04, b"own-2"), plend_crc_errors=(True, False)),
-        dict(ploam=ploam(ONU, 0x05, b"own-3"), plend_crc_errors=(False, True)),
-        dict(ploam=ploam(ONU, 0x06, b"own-4"), plend_crc_errors=(True, True)),
-        dict(ploam=ploam(ONU, 0x07, b"own-5")),
-        dict(ploam=ploam(0xFF, 0x08, b"bcast-2")),
-        dict(ploam=ploam(ONU, 0x09, b"own-6")),
-        dict(ploam=ploam(ONU, 0x0A, b"own-7")),
+        dict(ploam=ploam(ONU, 0x04, b"own-2", b"\xff"), plend_crc_errors=(True, False)),
+        dict(ploam=ploam(ONU, 0x05, b"own-3", b"\xff"), plend_crc_errors=(False, True)),
+        dict(ploam=ploam(ONU, 0x06, b"own-4", b"\xff"), plend_crc_errors=(True, True)),
+        dict(ploam=ploam(ONU, 0x07, b"own-5", b"\xff")),
+        dict(ploam=ploam(0xFF, 0x08, b"bcast-2", b"\xff")),
+        dict(ploam=ploam(ONU, 0x09, b"own-6", b"\xff")),
+        dict(ploam=ploam(ONU, 0x0A, b"own-7", b"\xff")),
     ]
     s.lead(shift=17)
     for index, options in enumerate(messages):

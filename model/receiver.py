@@ -682,7 +682,10 @@ class Receiver:
                     self.armed = True
                     self.armed_sfc = int.from_bytes(ploam[2:6], "big") & 0x3FFFFFFF
                 self.ploam_times.append(time_of(20))
-                if len(self.ploam_fifo) >= self.ploam_depth:
+                # No_message is never pushed.
+                if ploam[1] == 0x0B:
+                    pass
+                elif len(self.ploam_fifo) >= self.ploam_depth:
                     self.count(reg.PLOAM_OVERFLOW, time_of(20))
                     self.event(3)
                 else:
