@@ -164,12 +164,15 @@ Seen and left alone:
   corrected to a wrong PTI bit with its PLI and Port-ID intact, so a first
   fragment leaves as a frame and its last fragment later leaves as another.
   Headers are not judged against the codeword's result.
-- Four mutants of the drawn 30 survive on main. Two cannot change any
-  output: a HEC decoder mutant forces bit 0 in `product >= 32` and the
-  solver mutant inverts `round[2]` in `round >= 8`, and each comparison reads
-  only the top bit. The other two are the delineator's `slot_valid` stuck at
-  1 in its hunt term and the PLOAM FIFO bit that no message of the cases
-  sets. The draw passes at exactly 26 of 30 at both levels.
+- Four mutants of the drawn 30 survived on main at 2e28663, and the draw
+  passed at exactly 26 of 30 at both levels. Three cannot change any output:
+  a HEC decoder mutant forces bit 0 in `product >= 32` and a solver mutant
+  inverts `round[2]` in `round >= 8`, and each comparison reads only the top
+  bit; the delineator's `slot_valid` stuck at 1 in its hunt term acts only in
+  a cycle without a valid word, where no lane fits (none of 17 cases has such
+  a cycle with a lane that fits, by a monitor in a scratch copy). The fourth,
+  a PLOAM FIFO bit that no message set, is caught since the pcbd case pads its
+  messages with 0xFF (b2eb3d9); the check has not run again since.
 - The testbench's runs take about 70 to 84 s together, against the 40 s that
   signoff asks for, which slows gate-level simulation and mutants.
 - The latencies in the specification were read at the ports before the
