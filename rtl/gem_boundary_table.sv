@@ -5,9 +5,9 @@ module gem_boundary_table (
   input  logic        scan_en,
 
   // READ
-  input  logic        read,
   input  logic [11:0] read_port,
-  output logic        read_bit,          // bit of the Port-ID read in the cycle before
+  input  logic [11:0] select_port,       // read_port of the cycle before
+  output logic        read_bit,          // bit of the Port-ID read two cycles before
 
   // WRITE
   input  logic        write,
@@ -19,18 +19,21 @@ module gem_boundary_table (
   localparam int GROUPS = 128;
 
   wire  [GROUPS-1:0][31:0] group_bits;
-  logic [31:0]             read_group;   // group word of the Port-ID read in the cycle before
+  logic [31:0]             first_group;  // group word of the Port-ID read in the cycle before
+  logic [31:0]             read_group;   // group word of the Port-ID read two cycles before
   logic [31:0]             group_read;
+  logic [31:0]             first_next;
   logic [31:0]             group_next;
   logic [31:0]             write_word;
   logic [31:0]             write_column;
   logic [GROUPS-1:0]       group_load;
   logic                    clear_all;
-  logic                    same_group;
+  logic                    first_same;
+  logic                    second_same;
 
   // WRITE
-  // A write goes to the Port-ID of the previous cycle's read and merges its bit into the group word read then,
-  // so write_port must be that read_port. The core reset clears every group through D with every gate open.
+  // A write goes to the Port-ID read two cycles before and merges its bit into the group word read then,
+  // so write_port must be that Port-ID. The core reset clears every group through D with every gate open.
   assign clear_all = clear | ~rst_n;
 
   always_comb begin
@@ -62,19 +65,35 @@ module gem_boundary_table (
     assign group_bits[g] = bits;
   end
 
-  // READ
-  // The 4,096:1 select has this cycle to itself. A write or clear of the same group in this cycle passes to the
-  // read directly, which covers back-to-back fragments of one Port-ID.
-  assign group_read = group_bits[read_port[11:5]];
-  assign same_group = write_port[11:5] == read_port[11:5];
-  assign group_next = (clear_all || (write && same_group)) ? write_word : group_read;
-
-  // A clear also empties the held group word, so that no write after it can restore an old bit.
-  always_ff @(posedge clk) begin
-    if (read || clear_all) begin
-      read_group <= group_next;
-      read_bit   <= group_next[read_port[4:0]];
+  // GROUP SELECT
+  // The group select has the first cycle to itself. It is an AND-OR on the decoded group, so that no select
+  // bit fans out to every flop of the table. A write or clear of the same group in that cycle lands in the
+  // flops too late for it and passes to the held word directly.
+  always_comb begin
+    group_read = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (read_port[11:5] == 7'(g)) begin
+        group_read = group_read | group_bits[g];
+      end
     end
+  end
+
+  assign first_same = write_port[11:5] == read_port[11:5];
+  assign first_next = (clear_all || (write && first_same)) ? write_word : group_read;
+
+  always_ff @(posedge clk) begin
+    first_group <= first_next;
+  end
+
+  // BIT SELECT
+  // A write or clear of the same group in the second cycle passes in the same way, which covers a fragment
+  // start of the same group in the cycle before.
+  assign second_same = write_port[11:5] == select_port[11:5];
+  assign group_next  = (clear_all || (write && second_same)) ? write_word : first_group;
+
+  always_ff @(posedge clk) begin
+    read_group <= group_next;
+    read_bit   <= group_next[select_port[4:0]];
   end
 
 endmodule

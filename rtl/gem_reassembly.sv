@@ -47,6 +47,19 @@ module gem_reassembly (
   logic [REASM_CONTEXTS-1:0]       context_pages;    // dropped chain still to release
   logic [REASM_CONTEXTS-1:0]       context_busy;
 
+  // INPUT STAGE
+  logic                      input_valid;
+  logic                      input_lost;
+  logic [31:0]               input_data;
+  logic [1:0]                input_lane;
+  logic [2:0]                input_count;
+  logic                      input_start;
+  logic                      input_end;
+  logic                      input_eof;
+  logic [11:0]               input_port;
+  logic                      input_accept;
+  logic                      input_error;
+
   // WORD STAGE
   logic                      word_valid;
   logic                      word_lost;
@@ -204,38 +217,62 @@ module gem_reassembly (
 
   logic [4:0] lost_total;
 
+  // INPUT STAGE
+  // The stage gives the boundary bit read its second cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+      input_lost  <= 1'b0;
+    end else begin
+      input_valid <= ks_valid;
+      input_lost  <= ks_lost;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_data   <= ks_data;
+    input_lane   <= ks_lane;
+    input_count  <= ks_count;
+    input_start  <= ks_start;
+    input_end    <= ks_end;
+    input_eof    <= ks_eof;
+    input_port   <= ks_port;
+    input_accept <= ks_accept;
+    input_error  <= ks_error;
+  end
+
   // WORD STAGE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
       word_lost  <= 1'b0;
     end else begin
-      word_valid <= ks_valid;
-      word_lost  <= ks_lost;
+      word_valid <= input_valid;
+      word_lost  <= input_lost;
     end
   end
 
   always_ff @(posedge clk) begin
-    word_data   <= ks_data;
-    word_lane   <= ks_lane;
-    word_count  <= ks_count;
-    word_start  <= ks_start;
-    word_end    <= ks_end;
-    word_eof    <= ks_eof;
-    word_port   <= ks_port;
-    word_accept <= ks_accept;
-    word_error  <= ks_error;
+    word_data   <= input_data;
+    word_lane   <= input_lane;
+    word_count  <= input_count;
+    word_start  <= input_start;
+    word_end    <= input_end;
+    word_eof    <= input_eof;
+    word_port   <= input_port;
+    word_accept <= input_accept;
+    word_error  <= input_error;
   end
 
   // LOOKUP
   // The compare sees the contexts before this cycle's word, so the hits are corrected with its effects.
   always_comb begin
     for (int c = 0; c < REASM_CONTEXTS; c++) begin
-      port_equal[c] = context_port[c] == ks_port;
+      port_equal[c] = context_port[c] == input_port;
     end
   end
 
-  assign same_port = word_port == ks_port;
+  assign same_port = word_port == input_port;
 
   always_comb begin
     for (int c = 0; c < REASM_CONTEXTS; c++) begin
@@ -251,23 +288,24 @@ module gem_reassembly (
       word_source <= '0;
     end else begin
       hit_open    <= equal_next & open_next;
-      word_source <= ks_start ? (equal_next & open_next) : fragment_context_next;
+      word_source <= input_start ? (equal_next & open_next) : fragment_context_next;
     end
   end
 
   // BOUNDARY BITS
-  // Every fragment start writes its end-of-frame bit, accepted or not, and a loss clears every bit.
+  // Every fragment start writes its end-of-frame bit, accepted or not, and a loss clears every bit. The read
+  // takes two cycles and starts on the Port-ID of every incoming word, and only a fragment start uses it.
   gem_boundary_table u_boundary (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .read       (ks_valid & ks_start),
-    .read_port  (ks_port),
-    .read_bit   (word_boundary),
-    .write      (start_word),
-    .write_port (word_port),
-    .write_bit  (word_eof),
-    .clear      (word_lost)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .read_port   (ks_port),
+    .select_port (input_port),
+    .read_bit    (word_boundary),
+    .write       (start_word),
+    .write_port  (word_port),
+    .write_bit   (word_eof),
+    .clear       (word_lost)
   );
 
   // CONTEXT SELECTION

@@ -177,6 +177,20 @@ module gem_reassembly_tb;
     end
   endtask
 
+  // LATENCY
+  // Cycles from the ks_ word with a frame's last byte to the frame's first beat
+  localparam int REASSEMBLY_LATENCY = 7;
+
+  time  last_byte_time = 0;
+  int   latency = 0;
+  logic tvalid_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (ks_valid && ks_end && ks_eof) last_byte_time = $time;
+    if (gem_tvalid && !tvalid_before) latency = int'(($time - last_byte_time) / 10ns);
+    tvalid_before = gem_tvalid;
+  end
+
   // READY
   always @(posedge clk) begin
     gem_tready <= ($urandom_range(99) < ready_percent);
@@ -611,6 +625,15 @@ module gem_reassembly_tb;
     fragment(frame, 30, 40, 201, 1'b1);
     expect_frame(frame, 201);
 
+    // a loss, then a frame one cycle later
+    lost();
+    idle(1);
+    frame = make_frame(5);
+    fragment(frame, 0, 5, 201, 1'b1);
+    frame = make_frame(11);
+    fragment(frame, 0, 11, 201, 1'b1);
+    expect_frame(frame, 201);
+
     // the highest and lowest Port-IDs
     for (int port = 0; port < 4096; port += 4095) begin
       frame = make_frame(4);
@@ -620,10 +643,18 @@ module gem_reassembly_tb;
       expect_frame(frame, port);
     end
 
+    // latency with the output idle
+    drain();
+    frame = make_frame(4);
+    fragment(frame, 0, 4, 0, 1'b1);
+    expect_frame(frame, 0);
+    drain();
+    if (latency != REASSEMBLY_LATENCY) fail($sformatf("frame out %0d cycles after its last byte", latency));
+
     drain();
     check_idle();
     expect_no_drops();
-    expect_counts(9, 0, 0, 0);
+    expect_counts(11, 0, 0, 0);
   endtask
 
   // Rejected fragments are never stored and drop the open frame of their Port-ID once.

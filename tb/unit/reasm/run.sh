@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out="$root/build/reasm/sim"
+out="$root/${SIM_OUT:-build/reasm/sim}"
 mkdir -p "$out"
 cd "$root"
 
