@@ -44,7 +44,9 @@ registers. No path runs combinationally from an input to an output.
      - clk_core
      - east
      - out 7.0 ns
-     - one cycle per allocation record that matches a valid Alloc-ID
+     - one cycle per allocation record that matches a valid Alloc-ID,
+       234 + d + 4g cycles after the rx word with the structure's CRC byte
+       (specification, Latencies)
    * - ``gem_tvalid``, ``gem_tdata[31:0]``, ``gem_tkeep[3:0]``, ``gem_tlast``,
        ``gem_tuser[11:0]``
      - out

@@ -304,13 +304,13 @@ Unit latencies
    * - keystream
      - 12
    * - reassembly
-     - ``gem_tvalid`` 6 after the ``ks_`` word with a frame's last byte, when
+     - ``gem_tvalid`` 7 after the ``ks_`` word with a frame's last byte, when
        the output is idle
 
 The sum is the latency at the ports, with the output idle and ``gem_tready``
-high. A frame's first beat has ``gem_tvalid`` 261 + d + 4f cycles after the
-rx word that holds the last bit of the frame's last byte: 261 or 262 cycles
-with FEC off, and 261, 262, 265 or 266 with FEC on. d is 1 when that bit
+high. A frame's first beat has ``gem_tvalid`` 262 + d + 4f cycles after the
+rx word that holds the last bit of the frame's last byte: 262 or 263 cycles
+with FEC off, and 262, 263, 266 or 267 with FEC on. d is 1 when that bit
 arrives one rx word before the rx word that completes its line word, which
 depends on the bit offset and the byte's lane (1 <= s <= 24 - 8L, for a frame
 s bits into an rx word and a byte in lane L). f is 1 only with FEC on, when a

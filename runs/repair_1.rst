@@ -162,7 +162,10 @@ equalled its prediction from 261 + d + 4f and 234 + d + 4g.
      - 327
      - 234, 235, 238, 239
 
-The repair keeps the reassembly's six cycles from the ``ks_`` word with a
-frame's last byte to ``gem_tvalid`` when nothing waits (a completing frame
-enters the empty queue directly), and leaves the delineator's timing as it
-was; the latencies were not read again on the repaired RTL.
+The repair's first form kept the reassembly's six cycles from the ``ks_``
+word with a frame's last byte to ``gem_tvalid`` (a completing frame enters the
+empty queue directly). The two-cycle boundary read that followed layout 9
+(d321519) adds an input stage, so the reassembly takes seven cycles, which its
+unit bench checks, and the specification gives 262 + d + 4f for frames.
+Records do not pass through the reassembly and keep 234 + d + 4g. The
+latencies at the ports were not read again on the repaired RTL.
