@@ -176,7 +176,9 @@ Seen and left alone:
 - The testbench's runs take about 70 to 84 s together, against the 40 s that
   signoff asks for, which slows gate-level simulation and mutants.
 - The latencies in the specification were read at the ports before the
-  repair; the repair is meant to keep them, but they were not read again.
+  repair (runs/repair_1.rst). The frame latency now adds the reassembly's
+  input stage (one cycle, checked by its unit bench); neither latency was read
+  at the ports again.
 - Release 1.0 passes setup at ss by 0.055 ns, on the page allocator's
   free-page search (free_map to free_map). Main searches one-hot instead
   (16 to 8 cells on that path); on layout 7 the base layout's extraction read
