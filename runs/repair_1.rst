@@ -84,10 +84,24 @@ Coverage read 99.898% of lines and 99.606% of branches. The four survivors of
 the draw are a HEC decoder locator constant, the delineator's ``slot_valid``
 stuck at 1 in its hunt term, the solver's ``round[2]`` inverted in
 ``round >= 8``, and the PLOAM FIFO bit that no message sets. They are listed
-in the README; no new test for them was written in this run.
+in the README.
 
 The design check failed on the number of bench runs, so the bench was changed
-to run several cases in one run (see below).
+to run several cases in one run (12 runs for 17 cases, with the new case
+``queue``), the pcbd case's PLOAM messages were padded with 0xFF to catch the
+FIFO survivor, and the boundary read was split over two cycles after layout
+9. The same checks on a clone at d321519, 4 threads for sky130 and 3 for IHP:
+
+.. code-block:: text
+
+   sky130: lock, design (14 of 14), bench (16 of 16), coverage, mutants: PASS
+           lines 99.9%, branches 99.608%; mutants all 27 of 30, control 18 of 20
+   IHP:    lock, design, bench, mutants: PASS; all 27 of 30, control 18 of 20
+
+The three survivors left are the HEC decoder's ``product >= 32`` and the
+solver's ``round >= 8`` mutants, where each comparison reads only its top
+bit, and the delineator's ``slot_valid`` stuck at 1 in its hunt term, which
+acts only in a cycle without a valid word, where no lane fits.
 
 Size
 ----

@@ -81,7 +81,7 @@ runs/repair_1.rst, unless the row names another run.
 | testbench on the RTL, the synthesized and the final netlist | all pass | bench 16 of 16, gatesim 24 of 24 (both netlists, random starts and all ones) | RTL: all 16 cases pass; netlists not simulated yet | layout 6 sign-off; runs/repair_1.rst |
 | testbench on the IHP synthesized netlist | all pass | 12 of 12, from random starts and all ones | not run yet | layout 6 run, IHP checks |
 | line and branch coverage | 90% | 99.9% of lines, 99.6% of branches | 99.9% of lines, 99.6% of branches | layout 6 sign-off; runs/repair_1.rst |
-| mutants | 26 of 30, 14 of 20 in control | pass, 27 of 30 and 18 of 20 | pass, 26 of 30 and 18 of 20 (four survivors listed below) | layout 6 sign-off; runs/repair_1.rst |
+| mutants | 26 of 30, 14 of 20 in control | pass, 27 of 30 and 18 of 20 | pass, 27 of 30 and 18 of 20 at both levels (the three survivors cannot change an output) | layout 6 sign-off; runs/repair_1.rst |
 | logic cells, sky130 (buffers and ties aside) | about 41,000 planned; at most 82,000 | 81,919 (88,159 with buffers and ties), met | **missed**: 91,038 (97,771 with buffers and ties), in signoff/pending | signoff --only size, runs/repair_1.rst |
 | logic cells, IHP | at most 115,000 | not read at 1.0's commit | 104,693 (118,992 with buffers and ties), met | signoff --only size, runs/repair_1.rst |
 | die area | at most 6.93e6 um2 | 6.8587e6 um2 (2073.68 x 3307.52 um, fixed at the freeze) | same outline | layout 6 sign-off |
@@ -165,14 +165,15 @@ Seen and left alone:
   fragment leaves as a frame and its last fragment later leaves as another.
   Headers are not judged against the codeword's result.
 - Four mutants of the drawn 30 survived on main at 2e28663, and the draw
-  passed at exactly 26 of 30 at both levels. Three cannot change any output:
+  passed at exactly 26 of 30 at both levels; at d321519 three survive and
+  both levels pass at 27 of 30. Three cannot change any output:
   a HEC decoder mutant forces bit 0 in `product >= 32` and a solver mutant
   inverts `round[2]` in `round >= 8`, and each comparison reads only the top
   bit; the delineator's `slot_valid` stuck at 1 in its hunt term acts only in
   a cycle without a valid word, where no lane fits (none of 17 cases has such
   a cycle with a lane that fits, by a monitor in a scratch copy). The fourth,
   a PLOAM FIFO bit that no message set, is caught since the pcbd case pads its
-  messages with 0xFF (b2eb3d9); the check has not run again since.
+  messages with 0xFF (b2eb3d9).
 - The testbench's runs take about 70 to 84 s together, against the 40 s that
   signoff asks for, which slows gate-level simulation and mutants.
 - The latencies in the specification were read at the ports before the
