@@ -406,3 +406,12 @@ routing.
      - 0
      - not measured
      - layout_8.rst; power 116.28 mW (fec 123.31, random 124.33), signoff power check on the base layout
+   * - layout 9, repaired RTL (clean clone of main at 5d980a1)
+     - placement repair, stopped
+     - -8.808 (flow view, scan_en free); -7.83 on the boundary read after repair_design
+     - -2187.3 (flow view)
+     - not measured
+     - not run
+     - not run
+     - not measured
+     - layout_9.rst; 91,038 logic cells, 47.85% at the floorplan
