@@ -166,10 +166,8 @@ run on a routed layout yet.
        contexts or after a loss, leaves its last fragment, which looks like an
        unfragmented frame and leaves with TLAST.
      - high
-     - Every drop marks the Port-ID as discarding until its next last
-       fragment, in a mark table apart from the contexts. When the table is
-       full no mark is set and the drop is counted; that limit is stated in
-       the specification.
+     - A Port-ID whose frame was dropped throws away its fragments up to and
+       including its next last fragment, by its boundary bit (row 17).
      - ``pool``: the tail of a dropped frame never leaves
    * - 5
      - An asynchronous assertion of one domain's reset changes registers that
