@@ -415,3 +415,12 @@ routing.
      - not run
      - not measured
      - layout_9.rst; 91,038 logic cells, 47.85% at the floorplan
+   * - layout 10, two-cycle boundary read (clean clone of main at d321519)
+     - global route, stopped
+     - -0.354 after the tree (estimates); -6.951 at global route
+     - -127.1 after the tree
+     - met after the tree (5,069 hold buffers)
+     - 30,133
+     - not run
+     - not measured
+     - layout_10.rst; overflow in the boundary table's block of the east strip

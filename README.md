@@ -39,8 +39,13 @@ the reassembly and drop their Port-ID's open frame. The testbench, coverage
 and mutants pass on it at both levels. The repair adds 9,072 logic cells, so
 main synthesizes to 91,038 against the ceiling of 82,000, and in the fixed
 outline it starts at 47.85% utilization against 45%. Both misses stand in
-signoff/pending, so main cannot be signed off as it stands. Its layout, one
-`make signoff` from a clean clone, is the next run (runs/layout_9.rst).
+signoff/pending, so main cannot be signed off as it stands. Its first layout
+(runs/layout_9.rst) showed the boundary table's single-cycle read at -8.8 ns
+in placement, so the read now takes two cycles. The second (layout 10,
+runs/layout_10.rst) met the tree's repair to -0.354 ns, but its global route
+left 30,133 gcells over capacity, almost all in one block of the east strip
+where the placer packed the 4,096 boundary flops, and it was stopped before
+detailed routing. Giving that table room is the next step.
 
 **Release 1.1 (power): deferred.** Its goal, at most 145 mW on the workload,
 stays in signoff/longclaw_gtc.toml, and main keeps every power lever
@@ -128,8 +133,11 @@ IHP reference is synthesis only, so it has no final netlist for gatesim; main
 has 91,038 logic cells against 82,000; and main starts at 47.85% utilization
 against 45% in the fixed outline.
 
-Open: the layout of the repaired RTL and its sign-off (runs/layout_9.rst).
-Layout 8's last misses carry over to it, since its flow is unchanged: slew in
+Open: the layout of the repaired RTL and its sign-off. Layout 10
+(runs/layout_10.rst) stopped at global routing with 30,133 gcells over
+capacity in the boundary table's block; the table must be spread or placed
+elsewhere before a detailed route. Layout 8's last misses carry over, since
+the rest of the flow is unchanged: slew in
 the keystream ring's gated clock trees and round 3's trunk split, which cost
 the keystream round units their setup margin (-0.017 ns). Then power is
 judged on the new layout against the 145 mW goal, and a release follows.
