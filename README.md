@@ -30,13 +30,13 @@ frames; completed frames hold the 16 contexts while a long frame leaves, so
 short frames are dropped with `gem_tready` high; and a rejected fragment
 leaves a hole in, or joins an old part to, a frame on its Port-ID.
 
-**Main: the repaired RTL, not laid out and not signed off.** Main mends the
+**Main: the repaired RTL, not routed and not signed off.** Main mends the
 four faults (runs/repair_1.rst): the frame sync takes the PSync found in the
 window of a terminal miss, every Port-ID has a boundary bit so that no
 Port-ID delivers a frame it did not see begin, completed frames wait in a
 32-frame output queue instead of their contexts, and rejected fragments reach
-the reassembly and drop their Port-ID's open frame. The testbench, coverage
-and mutants pass on it at both levels. The repair adds 9,072 logic cells, so
+the reassembly and drop their Port-ID's open frame. At d321519 the
+testbench and mutants pass on it at both levels, and coverage on sky130. The repair adds 9,072 logic cells, so
 main synthesizes to 91,038 against the ceiling of 82,000, and in the fixed
 outline it starts at 47.85% utilization against 45%. Both misses stand in
 signoff/pending, so main cannot be signed off as it stands. Its first layout
