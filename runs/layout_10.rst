@@ -117,3 +117,14 @@ global routing: padding on the table's cells so that the placer spreads them
 (trial below), a placement region for the table away from the pool's east
 strip, and fewer, larger clock groups (64 of 64 bits) to halve its gated clock
 nets.
+
+A trial of that padding did not get as far as a route. Global placement of
+layout 10's 3_2_place_iop.odb was run twice with the flow's arguments (4
+threads each), once plain and once after ``set_placement_padding -instances``
+of 4 sites on each side of the table's 8,167 cells. Both placements reported
+the same routability figures to the last digit (``Total routing overflow:
+805.5835``, 45,140 overflowed tiles), so the instance padding never reached
+the global placer here; only the detailed placer reads it. Both trials then
+stopped before their global route on a missing variable of our trial script.
+The next trial needs another means, such as a region for the table or a lower
+target density in its part of the core.
