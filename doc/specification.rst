@@ -609,8 +609,8 @@ flops are. Every flop is on exactly one chain, and every chain must stay within
      - the remaining clk_core flops, then every clk_cfg flop
      - clk_core, then clk_cfg
 
-The clk_cfg domain is too small for a chain of its own (696 flops against a
-mean of about 1,620), so chain 7 passes from clk_core into clk_cfg. In shift
+The clk_cfg domain is too small for a chain of its own (696 flops, well under
+an eighth of the scan flops), so chain 7 passes from clk_core into clk_cfg. In shift
 both ports carry the same 50 ns clock on aligned edges, and the crossing goes
 through a lock-up latch (``scan_lockup_7``, sky130_fd_sc_hd__dlxtn_1). The
 latch is clocked like the launching clk_core flop and is open while that clock
