@@ -91,23 +91,23 @@ runs/repair_1.rst, unless the row names another run.
 | logic cells, IHP | at most 115,000 | not read at 1.0's commit | 104,693 (118,992 with buffers and ties), met | signoff --only size, runs/repair_1.rst |
 | die area | at most 6.93e6 um2 | 6.8587e6 um2 (2073.68 x 3307.52 um, fixed at the freeze) | same outline | layout 6 sign-off |
 | utilization at the floorplan, (cells + macros) / core | 45% | 45.21% | **missed**: 47.85%, in signoff/pending | scripts/check_floorplan.tcl on layout 6 and on main's floorplan |
-| setup, func, ss_100C_1v60 | 0 or better | met, +0.055 ns (layout 5: -0.254 ns on 37 endpoints) | not laid out | runs/layout_6.rst |
-| hold, func and shift, every corner | 0 or better | met, worst 0.124 ns | not laid out | runs/layout_6.rst |
-| removal and hold of the resets, shift | 0 or better | met | not laid out | runs/layout_6.rst |
-| clock-pin slew at tt | at most 150 ps | met, worst 131.2 ps | not laid out | runs/layout_6.rst |
-| slew and capacitance | Liberty and 0.75 ns | met (layout 5: 11 slew pins on one clock-tree net) | not laid out | runs/layout_6.rst |
-| antenna | no violation | met | not laid out | runs/layout_6.rst |
-| RTL against netlist from a random start | equal | pass | not laid out | runs/layout_6.rst |
-| equivalence, final against synthesized netlist | proved | pass | not laid out | layout 6 sign-off |
+| setup, func, ss_100C_1v60 | 0 or better | met, +0.055 ns (layout 5: -0.254 ns on 37 endpoints) | not routed | runs/layout_6.rst |
+| hold, func and shift, every corner | 0 or better | met, worst 0.124 ns | not routed | runs/layout_6.rst |
+| removal and hold of the resets, shift | 0 or better | met | not routed | runs/layout_6.rst |
+| clock-pin slew at tt | at most 150 ps | met, worst 131.2 ps | not routed | runs/layout_6.rst |
+| slew and capacitance | Liberty and 0.75 ns | met (layout 5: 11 slew pins on one clock-tree net) | not routed | runs/layout_6.rst |
+| antenna | no violation | met | not routed | runs/layout_6.rst |
+| RTL against netlist from a random start | equal | pass | not routed | runs/layout_6.rst |
+| equivalence, final against synthesized netlist | proved | pass | not routed | layout 6 sign-off |
 | clock-domain crossings | listed schemes | pass | not run yet | layout 6 sign-off |
-| routing, DRC, LVS, IR drop, power grid, placement, macros | clean | pass; IR drop 0.171% on VDD, 0.154% on VSS (estimates) | not laid out | layout 6 sign-off |
-| released views against the rebuilt ones | equal | 4 of 4 | not laid out | layout 6 sign-off |
-| power, workload | at most 145 mW (release 1.1 goal) | 168.58 mW (estimate, typical-only SRAM views) | not laid out | layout 6 sign-off |
+| routing, DRC, LVS, IR drop, power grid, placement, macros | clean | pass; IR drop 0.171% on VDD, 0.154% on VSS (estimates) | not routed | layout 6 sign-off |
+| released views against the rebuilt ones | equal | 4 of 4 | not routed | layout 6 sign-off |
+| power, workload | at most 145 mW (release 1.1 goal) | 168.58 mW (estimate, typical-only SRAM views) | not routed | layout 6 sign-off |
 | frame strobe latency | at most 4 cycles, constant | 3 cycles at every bit offset and sync state, on the RTL and the final netlist | 3 cycles on the RTL | scripts/strobe_latency.sh |
 | no control output unknown after reset | four-state simulation | passes on the RTL as elaborated by Yosys | passes | scripts/fourstate_reset.sh |
-| scan chains | 8, balanced within 10% | 8 chains of 1,625 or 1,626 flops, chain 7 into clk_cfg through one lock-up latch | not laid out | runs/layout_6.rst |
-| scan shift through every chain, both clocks at 50 ns | all chains | pass on layout 6 | not laid out | scripts/scan_shift.sh |
-| half-cycle SRAM reads | positive slack | 0.958 ns at ss, 4.022 ns at ff (estimates) | not laid out | scripts/known_risks.tcl on layout 6 |
+| scan chains | 8, balanced within 10% | 8 chains of 1,625 or 1,626 flops, chain 7 into clk_cfg through one lock-up latch | not routed | runs/layout_6.rst |
+| scan shift through every chain, both clocks at 50 ns | all chains | pass on layout 6 | not routed | scripts/scan_shift.sh |
+| half-cycle SRAM reads | positive slack | 0.958 ns at ss, 4.022 ns at ff (estimates) | not routed | scripts/known_risks.tcl on layout 6 |
 | CI | about 20 minutes | 17 minutes on 4 threads at 5ec5e2e and 24 minutes at 7747217, both with the machine busy with layout and sign-off runs | pass, 24 minutes on 4 threads at f138509 (empty HOME, clean clone) | .ci/run |
 
 Figures that rest on the SRAMs' typical-only Liberty views (with a 10% derate)
