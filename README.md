@@ -182,6 +182,12 @@ Seen and left alone:
   a cycle with a lane that fits, by a monitor in a scratch copy). The fourth,
   a PLOAM FIFO bit that no message set, is caught since the pcbd case pads its
   messages with 0xFF (b2eb3d9).
+- Three unit benches fail to build, as they did before the repair:
+  tb/unit/front's PCBd parser and PLOAM FIFO benches and tb/unit/gem's
+  Port-ID table bench do not drive `scan_en`, and their run scripts do not
+  list the clock-gate wrapper (tb/unit/front/run.sh: 4 passed, 2 failed;
+  tb/unit/gem/run.sh: 5 passed, 2 failed). The top-level testbench covers
+  those units.
 - The testbench's runs take about 70 to 84 s together, against the 40 s that
   signoff asks for, which slows gate-level simulation and mutants.
 - The latencies in the specification were read at the ports before the
