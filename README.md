@@ -186,8 +186,7 @@ Seen and left alone:
   tb/unit/front's PCBd parser and PLOAM FIFO benches and tb/unit/gem's
   Port-ID table bench do not drive `scan_en`, and their run scripts do not
   list the clock-gate wrapper (tb/unit/front/run.sh: 4 passed, 2 failed;
-  tb/unit/gem/run.sh: 5 passed, 2 failed). The top-level testbench covers
-  those units.
+  tb/unit/gem/run.sh: 5 passed, 2 failed).
 - The testbench's runs take about 70 to 84 s together, against the 40 s that
   signoff asks for, which slows gate-level simulation and mutants.
 - The latencies in the specification were read at the ports before the
