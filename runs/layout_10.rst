@@ -89,7 +89,7 @@ The project's global route (flow/global_route.tcl) ended with congestion:
    worst slack max -6.951
    worst slack min -1.143
 
-Layout 8 left 254 gcells over capacity with the same flow and layout 7 none.
+Layout 8's total overflow was 254 with the same flow, and layout 7's none.
 Of the 26,359 tracks of overflow in the congestion report, we attribute
 16,312 to nets of ``u_reassembly/u_boundary`` (each violation's overflow
 shared out among the nets it names) and about 5,600 more to the gated clock
@@ -105,7 +105,8 @@ of the rest.
    :width: 260
 
 The run was stopped after global routing, before detailed routing, since a
-detailed route of 30,133 overflowing gcells would not converge and the
+detailed route of that overflow (6,785 gcells over capacity on the
+congestion map) would not converge and the
 global-route timing (-6.95 ns) is far from the ECO's reach.
 
 What comes next

@@ -43,7 +43,7 @@ signoff/pending, so main cannot be signed off as it stands. Its first layout
 (runs/layout_9.rst) showed the boundary table's single-cycle read at -8.8 ns
 in placement, so the read now takes two cycles. The second (layout 10,
 runs/layout_10.rst) met the tree's repair to -0.354 ns, but its global route
-left 30,133 gcells over capacity, almost all in one block of the east strip
+left a total overflow of 30,133 (6,785 gcells over capacity), almost all in one block of the east strip
 where the placer packed the 4,096 boundary flops, and it was stopped before
 detailed routing. Giving that table room is the next step.
 
@@ -134,8 +134,8 @@ has 91,038 logic cells against 82,000; and main starts at 47.85% utilization
 against 45% in the fixed outline.
 
 Open: the layout of the repaired RTL and its sign-off. Layout 10
-(runs/layout_10.rst) stopped at global routing with 30,133 gcells over
-capacity in the boundary table's block; the table must be spread or placed
+(runs/layout_10.rst) stopped at global routing with a total overflow of
+30,133 in the boundary table's block; the table must be spread or placed
 elsewhere before a detailed route. Layout 8's last misses carry over, since
 the rest of the flow is unchanged: slew in
 the keystream ring's gated clock trees and round 3's trunk split, which cost
