@@ -314,8 +314,8 @@ with FEC off, and 262, 263, 266 or 267 with FEC on. d is 1 when that bit
 arrives one rx word before the rx word that completes its line word, which
 depends on the bit offset and the byte's lane (1 <= s <= 24 - 8L, for a frame
 s bits into an rx word and a byte in lane L). f is 1 only with FEC on, when a
-codeword's first data byte lies after the frame's last byte and inside the
-next data word, because its parity holds back the word that the delineator
+codeword's first data byte lies after the frame's last byte, in the same data
+word or the next, because its parity holds back the word that the delineator
 waits for. The frame's length and pages do not matter. An allocation record
 has ``us_alloc_valid`` 234 + d + 4g cycles after the rx word that holds its
 CRC byte: 234 or 235 with FEC off, and 234, 235, 238 or 239 with FEC on, g
