@@ -25,7 +25,9 @@
     "rtl/aes_keystream.sv",
     "rtl/page_allocator.sv",
     "rtl/gem_stream_out.sv",
+    "rtl/gem_boundary_bank.sv",
     "rtl/gem_boundary_table.sv",
+    "rtl/gem_frame_queue.sv",
     "rtl/gem_reassembly.sv",
     "rtl/cfg_axi_lite.sv",
     "rtl/cfg_regs.sv",

@@ -371,9 +371,11 @@ test below fails on the RTL before the repair and passes on the repaired RTL.
        complete and hold all 16 contexts, so about a quarter of the line's
        short frames were dropped.
      - high
-     - A completed frame enters an output queue of 32 frames and gives up its
-       context; it waits in its context only while the queue is full.
-     - ``burst``
+     - A completed frame enters an output queue with an entry for each of
+       the pool's 192 pages and gives up its context. Its last bytes go to
+       the pool, so every queued frame holds a page and the queue is never
+       full.
+     - ``burst``, ``backlog``
    * - 19
      - A fragment rejected by the Port-ID table (control reset, table enable
        or accept bit cleared) was removed before the reassembly, so an open

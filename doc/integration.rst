@@ -198,13 +198,14 @@ Data
   cycle in which ``rx_data`` carries the last PSync byte, in every state. The
   ONU response time is calibrated against it.
 - ``gem_tready`` may stall the GEM stream for any time. Frames wait in the
-  12 KB pool, and completed frames in an output queue of 32 and then in the
-  16 contexts. When the pool or the contexts run out, incomplete frames are
-  dropped and counted (counters 12 and 13).
-- With ``gem_tready`` held high no frame is dropped as long as at most 48
-  frames complete while one frame is being sent. A burst of more short frames
-  behind one long frame (for example 60 frames of 64 bytes behind a
-  4,095-byte frame) is dropped in part even then.
+  12 KB pool, and completed frames in an output queue that holds as many
+  frames as the pool holds pages. When the pool runs out, or 16 frames are
+  open at once, incomplete frames are dropped and counted (counters 12 and
+  13).
+- With ``gem_tready`` held high, short frames that complete while a long one
+  leaves wait in the queue and hold only their pages (for example 60 frames
+  of 64 bytes behind a 4,095-byte frame take 60 of the 192 pages), so a frame
+  is dropped only when the pool has no page for it.
 - After the core reset and after every loss of frame sync or GEM delineation,
   each Port-ID throws away what it carries up to and including its first
   last fragment, so the first frame on each Port-ID is usually lost.

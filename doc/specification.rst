@@ -368,11 +368,13 @@ KEY_CTRL after the fourth word.
 Reassembly
 ~~~~~~~~~~
 
-The pool is six 512x32 banks, 192 pages of 64 bytes (16 words); page p lies in
-bank p / 32, words (p mod 32) x 16 to +15. Next-page links, the free map and
-up to ``REASM_CONTEXTS`` = 16 frame contexts are in flops. A context holds
-Port-ID, head and tail page, length and up to three bytes not yet written. A
-frame may have any number of fragments and at most 12,288 bytes.
+The pool is six 512x32 banks, 192 pages of 64 bytes (16 words). Word w of
+page p lies in bank 2 (p / 64) + (w mod 2) at address 8 (p mod 64) + w / 2, so
+two neighbouring words of a page are always in different banks. Next-page
+links, the free map, up to ``REASM_CONTEXTS`` = 16 frame contexts and the
+output queue are in flops. A context holds Port-ID, head and tail page, length
+and up to three bytes not yet written. A frame may have any number of
+fragments and at most 12,288 bytes.
 
 - Every Port-ID has a boundary bit, set when the last fragment seen on it
   was the last fragment of its user frame, so that its next fragment begins a
@@ -389,23 +391,31 @@ frame may have any number of fragments and at most 12,288 bytes.
   last fragment.
 - A rejected fragment is never stored. It drops the open frame of its
   Port-ID, because part of that frame is now lost.
+- Words are written to the pool as they fill, and the one to three bytes
+  that do not fill a word wait in the context. At the last fragment the
+  frame's last word is written too, whatever its length. When the waiting
+  bytes and the last word's bytes are more than four, the last word fills
+  one pool word and runs into the next, and both are written in the same
+  cycle, into the two banks that hold them. An open frame of L bytes holds
+  ceil(floor(L/4)/16) pages and a completed one ceil(L/64), so every
+  completed frame holds at least one page and a frame of 12,288 bytes fills
+  the pool.
 - A context completes at its last fragment. The frame then enters the output
-  queue of ``OUTPUT_FRAMES`` = 32 frames (Port-ID, head page, length, held
-  bytes) and gives up its context. Only while the queue is full does a
-  completed frame wait in its context. Frames leave in completion order.
-  The frame being sent has left the queue. With ``gem_tready`` high, no
-  frame is dropped for contexts as long as at most 48 frames complete while
-  one frame is being sent. Longer bursts of short frames behind a
-  long one are dropped and counted in counter 13, which is a documented
-  limit.
-- Whole words are written to the pool; the last one to three bytes of a frame
-  stay in its context and are sent from there. A frame of L bytes therefore
-  holds ceil(floor(L/4)/16) pages, and at most 12,291 bytes fit.
+  queue (Port-ID, head page, length) and gives up its context in the same
+  cycle. The queue has 192 entries, one for each page, and every frame in it
+  holds a page of its own, so it is never full. Frames leave in completion
+  order, and the frame being sent has left the queue. However long the frame
+  being sent, completed frames behind it wait in the queue and hold only
+  their pages. With ``gem_tready`` high, a frame is therefore dropped only
+  when no page is free for it, or when all 16 contexts are taken. While
+  ``gem_tready`` is stalled, frames are dropped in the same two cases, and
+  the frames in the queue and the one being sent keep their pages until the
+  output reads them.
 - When no context or no page is free, the incomplete frame is dropped and its
   pages are freed. A dropped frame keeps its context until its pages are
   released, one chain at a time and one page a cycle, so contexts are taken
-  by open frames, by completed frames waiting for the output queue and by
-  dropped frames whose pages are still being released. ``ks_error`` drops the same way. A dropped fragment has
+  by open frames and by dropped frames whose pages are still being
+  released. ``ks_error`` drops the same way. A dropped fragment has
   already set its Port-ID's boundary bit, so a drop at a last fragment leaves
   the Port-ID ready for its next frame, and a drop elsewhere throws away the
   rest of that frame.
@@ -534,7 +544,8 @@ We derived the budget as follows.
 Registers that load rarely sit behind clock gates, so that neither they nor
 the leaf buffers above them switch while the gate is closed. Behind a gate a
 register has no enable of its own, and the gate's enable is its only load
-condition. Gates of registers that are reset through D also open while their
+condition, except in the page links, where one gate serves a group of 16
+links and each link also has its column's enable. Gates of registers that are reset through D also open while their
 domain's internal reset is asserted. The reassembly's boundary bits (eight
 banks of 16 groups of 32) load rarely too, but through the enables of their
 flops on the core clock: the group select draws each bit column of a bank
@@ -580,9 +591,9 @@ together, so a gated clock per group would reach across its whole bank.
      - 12
      - the entry's turn in the ring, a block request
    * - reassembly
-     - output queue entries, list of waiting frames
-     - 33
-     - a frame enters the entry; a completed frame must wait
+     - output queue entries
+     - 192
+     - a frame enters the entry
    * - FEC syndrome unit
      - queued syndrome set
      - 1

@@ -27,10 +27,24 @@ module gem_boundary_table (
   logic                    first_same;
   logic                    second_same;
 
+  // RESET CLEAR
+  // The core reset clears every group through D with every group loading. The load comes from a flop of its
+  // own, low until the first clock after reset, so that the table's 4,096 enables lie on paths from this
+  // flop and not behind the reset tree.
+  logic reset_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_done <= 1'b0;
+    end else begin
+      reset_done <= 1'b1;
+    end
+  end
+
   // WRITE
   // A write goes to the Port-ID read two cycles before and merges its bit into the group word read then,
-  // so write_port must be that Port-ID. The core reset clears every group through D with every group loading.
-  assign clear_all = clear | ~rst_n;
+  // so write_port must be that Port-ID.
+  assign clear_all = clear | ~reset_done;
 
   always_comb begin
     for (int c = 0; c < 32; c++) begin
@@ -84,42 +98,6 @@ module gem_boundary_table (
   always_ff @(posedge clk) begin
     read_group <= group_next;
     read_bit   <= group_next[select_port[4:0]];
-  end
-
-endmodule
-
-// Sixteen groups of 32 boundary bits, as enable flops on the core clock, with their part of the group select.
-module gem_boundary_bank (
-  input  logic        clk,
-  input  logic [3:0]  read_group,
-  output logic [31:0] read_word,         // word of read_group
-  input  logic        load_all,
-  input  logic        load,
-  input  logic [3:0]  load_group,
-  input  logic [31:0] write_word
-);
-
-  wire [15:0][31:0] group_bits;
-
-  for (genvar g = 0; g < 16; g++) begin : g_group
-    logic [31:0] bits;
-
-    always_ff @(posedge clk) begin
-      if (load_all || (load && load_group == 4'(g))) begin
-        bits <= write_word;
-      end
-    end
-
-    assign group_bits[g] = bits;
-  end
-
-  always_comb begin
-    read_word = '0;
-    for (int g = 0; g < 16; g++) begin
-      if (read_group == 4'(g)) begin
-        read_word = read_word | group_bits[g];
-      end
-    end
   end
 
 endmodule

@@ -33,7 +33,6 @@ module gem_reassembly (
 );
 
   localparam int REASM_CONTEXTS = 16;
-  localparam int OUTPUT_FRAMES  = 32;
   localparam int BANKS          = 6;
 
   // CONTEXTS
@@ -43,7 +42,6 @@ module gem_reassembly (
   wire  [REASM_CONTEXTS-1:0][13:0] context_length;   // bytes, the low two bits count the held bytes
   wire  [REASM_CONTEXTS-1:0][23:0] context_held;     // bytes not yet written, first in 7:0
   logic [REASM_CONTEXTS-1:0]       context_open;
-  logic [REASM_CONTEXTS-1:0]       context_done;     // complete, waiting for room in the output queue
   logic [REASM_CONTEXTS-1:0]       context_pages;    // dropped chain still to release
   logic [REASM_CONTEXTS-1:0]       context_busy;
 
@@ -81,24 +79,8 @@ module gem_reassembly (
   logic [REASM_CONTEXTS-1:0] fragment_context;
   logic [REASM_CONTEXTS-1:0] fragment_context_next;
 
-  // WAITING FRAMES
-  logic [REASM_CONTEXTS-1:0][3:0] wait_entry;
-  logic [3:0]                     wait_write;
-  logic [3:0]                     wait_read;
-  logic [4:0]                     wait_fill;
-  logic [4:0]                     wait_fill_next;
-  logic                           waiting;
-
   // OUTPUT QUEUE
-  wire  [OUTPUT_FRAMES-1:0][11:0] output_port;
-  wire  [OUTPUT_FRAMES-1:0][7:0]  output_head;
-  wire  [OUTPUT_FRAMES-1:0][13:0] output_length;
-  wire  [OUTPUT_FRAMES-1:0][23:0] output_held;
-  logic [4:0]                     output_write;
-  logic [4:0]                     output_read;
-  logic [5:0]                     output_fill;
-  logic [5:0]                     output_fill_next;
-  logic                           output_full;
+  logic [7:0]                output_fill;
 
   // RELEASE OF DROPPED CHAINS
   logic [REASM_CONTEXTS-1:0] chain_pick;
@@ -114,10 +96,15 @@ module gem_reassembly (
   logic [7:0]  link_to;
 
   // POOL WRITE
-  logic        pool_write;
-  logic [7:0]  pool_write_page;
-  logic [3:0]  pool_write_word;
-  logic [31:0] pool_write_data;
+  // Port a takes the word that the bytes fill, port b the spill of a frame's last word into the next one.
+  logic        write_a;
+  logic [7:0]  write_a_page;
+  logic [3:0]  write_a_word;
+  logic [31:0] write_a_data;
+  logic        write_b;
+  logic [7:0]  write_b_page;
+  logic [3:0]  write_b_word;
+  logic [23:0] write_b_data;
 
   // EVENT STAGE
   logic [REASM_CONTEXTS-1:0] lost_frames;
@@ -136,7 +123,6 @@ module gem_reassembly (
   logic [11:0]  frame_port;
   logic [7:0]   frame_head;
   logic [13:0]  frame_length;
-  logic [23:0]  frame_tail;
   logic [7:0]   stream_page;
   logic         page_release;
   logic [5:0]   pool_read;
@@ -162,15 +148,21 @@ module gem_reassembly (
   logic [6:0][7:0]           joined;
   logic [2:0]                total;
   logic                      full_word;
+  logic                      spill;             // the frame's last bytes run into the next word
+  logic                      frame_end;
+  logic                      word_write;
+  logic [3:0]                word_index;
   logic                      first_page;
+  logic                      page_word;
+  logic                      page_spill;
   logic                      need_page;
+  logic [7:0]                page_a;
+  logic [7:0]                page_b;
   logic                      pool_drop;
   logic                      open_drop;
   logic                      drop;
   logic                      store;
   logic                      complete;
-  logic                      queue_direct;
-  logic                      wait_push;
   logic [7:0]                head_new;
   logic [7:0]                tail_new;
   logic [13:0]               length_new;
@@ -182,18 +174,6 @@ module gem_reassembly (
   logic                      context_drop;
   logic                      fragment_drop;
 
-  // output queue decisions
-  logic                      move;
-  logic [REASM_CONTEXTS-1:0] move_vector;
-  logic [3:0]                target_index;
-  logic [3:0]                wait_index;
-  logic                      output_load;
-  logic [OUTPUT_FRAMES-1:0]  output_entry_load;
-  logic [11:0]               load_port;
-  logic [7:0]                load_head;
-  logic [13:0]               load_length;
-  logic [23:0]               load_held;
-
   // chain release decisions
   logic [REASM_CONTEXTS-1:0] chain_vector;
   logic                      chain_picked;
@@ -201,12 +181,7 @@ module gem_reassembly (
   logic                      chain_step;
   logic [7:0]                pick_count;
 
-  // context read ports
-  logic [REASM_CONTEXTS-1:0] wait_select;
-  logic [11:0]               wait_port;
-  logic [7:0]                wait_head;
-  logic [13:0]               wait_length;
-  logic [23:0]               wait_held;
+  // context read port
   logic [7:0]                read_head;
   logic [13:0]               read_length;
 
@@ -314,7 +289,7 @@ module gem_reassembly (
   assign rejected     = start_word & ~word_accept;
   assign framed       = start_word & word_accept & (any_open | word_boundary);
   assign any_open     = |hit_open;
-  assign context_busy = context_open | context_done | context_pages;
+  assign context_busy = context_open | context_pages;
   assign free_context = ~context_busy & (context_busy + 16'd1);
   assign any_free     = ~&context_busy;
 
@@ -360,12 +335,25 @@ module gem_reassembly (
 
   assign total      = {1'b0, length_old[1:0]} + word_count;
   assign full_word  = total[2];
-  assign first_page = length_old[13:6] == 8'd0;
-  assign need_page  = full_word & (length_old[5:2] == 4'd0);
+  assign spill      = full_word & (total[1:0] != 2'd0);
   assign length_new = length_old + {11'd0, word_count};
   assign held_new   = full_word ? {joined[6], joined[5], joined[4]} : {joined[2], joined[1], joined[0]};
-  assign head_new   = (need_page & first_page) ? alloc_page : head_old;
+
+  // PAGES
+  // Whole words go to the pool as they fill. The last word of a frame goes too, however short, and takes
+  // the next word as well when the held bytes and the last word's bytes are more than four. A page is taken
+  // when its word 0 is written, or for that spill when the last word filled word 15.
+  assign frame_end  = word_end & word_eof;
+  assign word_index = length_old[5:2];
+  assign word_write = full_word | (frame_end & total != 3'd0);
+  assign first_page = length_old[13:6] == 8'd0;
+  assign page_word  = word_write & (word_index == 4'd0);
+  assign page_spill = frame_end & spill & (word_index == 4'd15);
+  assign need_page  = page_word | page_spill;
+  assign head_new   = (page_word & first_page) ? alloc_page : head_old;
   assign tail_new   = need_page ? alloc_page : tail_old;
+  assign page_a     = page_word ? alloc_page : tail_old;
+  assign page_b     = page_spill ? alloc_page : page_a;
 
   // DROPS AND COMPLETION
   // A rejected fragment or ks_error drops the open frame of its Port-ID.
@@ -373,13 +361,10 @@ module gem_reassembly (
   assign open_drop = start_word & any_open & (~word_accept | word_error);
   assign drop      = pool_drop | open_drop;
   assign store     = accept & ~pool_drop;
-  assign complete  = store & word_end & word_eof;
+  assign complete  = store & frame_end;
 
-  // A complete frame goes straight to the output queue unless the queue is full or earlier frames wait.
-  assign queue_direct = complete & ~waiting & ~output_full;
-  assign wait_push    = complete & ~queue_direct;
-
-  assign context_write = target & {REASM_CONTEXTS{store & ~queue_direct}};
+  // A complete frame goes to the output queue at once and gives up its context.
+  assign context_write = target & {REASM_CONTEXTS{store & ~complete}};
   assign drop_vector   = target & {REASM_CONTEXTS{drop & ~new_context}};
 
   assign open_after_word = (context_open & ~(target & {REASM_CONTEXTS{complete | drop}}))
@@ -389,11 +374,9 @@ module gem_reassembly (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       context_open  <= '0;
-      context_done  <= '0;
       context_pages <= '0;
     end else begin
       context_open  <= open_next;
-      context_done  <= (context_done & ~move_vector) | (target & {REASM_CONTEXTS{wait_push}});
       context_pages <= (context_pages & ~chain_vector) | drop_vector | (word_lost ? open_after_word : '0);
     end
   end
@@ -474,124 +457,22 @@ module gem_reassembly (
     end
   end
 
-  // WAITING FRAMES
-  // Contexts whose frames wait for room in the output queue, in completion order.
-  always_comb begin
-    target_index = 4'd0;
-    for (int c = 0; c < REASM_CONTEXTS; c++) begin
-      if (target[c]) begin
-        target_index = target_index | 4'(c);
-      end
-    end
-  end
-
-  assign wait_index     = wait_entry[wait_read];
-  assign wait_select    = 16'd1 << wait_index;
-  assign move           = waiting & ~output_full;
-  assign move_vector    = {REASM_CONTEXTS{move}} & wait_select;
-  assign wait_fill_next = wait_fill + {4'd0, wait_push} - {4'd0, move};
-
-  logic wait_clock;
-
-  clock_gate u_wait_gate (
-    .clk         (clk),
-    .enable      (wait_push),
-    .test_enable (scan_en),
-    .gclk        (wait_clock)
-  );
-
-  always_ff @(posedge wait_clock) begin
-    wait_entry[wait_write] <= target_index;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wait_write <= 4'd0;
-      wait_read  <= 4'd0;
-      wait_fill  <= 5'd0;
-      waiting    <= 1'b0;
-    end else begin
-      wait_write <= wait_write + {3'd0, wait_push};
-      wait_read  <= wait_read + {3'd0, move};
-      wait_fill  <= wait_fill_next;
-      waiting    <= wait_fill_next != 5'd0;
-    end
-  end
-
-  // The oldest waiting frame is read on its own context port.
-  always_comb begin
-    wait_port   = '0;
-    wait_head   = '0;
-    wait_length = '0;
-    wait_held   = '0;
-    for (int c = 0; c < REASM_CONTEXTS; c++) begin
-      if (wait_select[c]) begin
-        wait_port   = wait_port | context_port[c];
-        wait_head   = wait_head | context_head[c];
-        wait_length = wait_length | context_length[c];
-        wait_held   = wait_held | context_held[c];
-      end
-    end
-  end
-
   // OUTPUT QUEUE
-  // Waiting frames have the write port while any wait, so the queue keeps completion order.
-  assign output_load       = queue_direct | move;
-  assign output_entry_load = {OUTPUT_FRAMES{output_load}} & (32'd1 << output_write);
-  assign output_fill_next  = output_fill + {5'd0, output_load} - {5'd0, frame_take};
-
-  assign load_port   = move ? wait_port : word_port;
-  assign load_head   = move ? wait_head : head_new;
-  assign load_length = move ? wait_length : length_new;
-  assign load_held   = move ? wait_held : held_new;
-
-  for (genvar e = 0; e < OUTPUT_FRAMES; e++) begin : g_output
-    logic        entry_clock;
-    logic [11:0] port;
-    logic [7:0]  head;
-    logic [13:0] length;
-    logic [23:0] held;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (output_entry_load[e]),
-      .test_enable (scan_en),
-      .gclk        (entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
-      port   <= load_port;
-      head   <= load_head;
-      length <= load_length;
-      held   <= load_held;
-    end
-
-    assign output_port[e]   = port;
-    assign output_head[e]   = head;
-    assign output_length[e] = length;
-    assign output_held[e]   = held;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      output_write <= 5'd0;
-      output_read  <= 5'd0;
-      output_fill  <= 6'd0;
-      output_full  <= 1'b0;
-      frame_valid  <= 1'b0;
-    end else begin
-      output_write <= output_write + {4'd0, output_load};
-      output_read  <= output_read + {4'd0, frame_take};
-      output_fill  <= output_fill_next;
-      output_full  <= output_fill_next == 6'(OUTPUT_FRAMES);
-      frame_valid  <= output_fill_next != 6'd0;
-    end
-  end
-
-  assign frame_port   = output_port[output_read];
-  assign frame_head   = output_head[output_read];
-  assign frame_length = output_length[output_read];
-  assign frame_tail   = output_held[output_read];
+  gem_frame_queue u_queue (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .push         (complete),
+    .push_port    (word_port),
+    .push_head    (head_new),
+    .push_length  (length_new),
+    .frame_valid  (frame_valid),
+    .frame_port   (frame_port),
+    .frame_head   (frame_head),
+    .frame_length (frame_length),
+    .frame_take   (frame_take),
+    .fill         (output_fill)
+  );
 
   // CHAIN RELEASE
   // A dropped context is picked in one cycle and its head and page count loaded in the next, when its pages
@@ -691,11 +572,13 @@ module gem_reassembly (
   // The link to a new page is written a cycle late, which is safe because links are read only behind a frame's last word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pool_write <= 1'b0;
+      write_a    <= 1'b0;
+      write_b    <= 1'b0;
       link_write <= 1'b0;
     end else begin
-      pool_write <= store & full_word;
-      link_write <= alloc_take & ~first_page;
+      write_a    <= store & word_write;
+      write_b    <= complete & spill;
+      link_write <= alloc_take & ~(page_word & first_page);
     end
   end
 
@@ -705,18 +588,34 @@ module gem_reassembly (
   end
 
   always_ff @(posedge clk) begin
-    pool_write_page <= tail_new;
-    pool_write_word <= length_old[5:2];
-    pool_write_data <= {joined[3], joined[2], joined[1], joined[0]};
+    write_a_page <= page_a;
+    write_a_word <= word_index;
+    write_a_data <= {joined[3], joined[2], joined[1], joined[0]};
+    write_b_page <= page_b;
+    write_b_word <= word_index + 4'd1;
+    write_b_data <= {joined[6], joined[5], joined[4]};
   end
 
+  // BANKS
+  // Page p, word w lies in bank 2 (p / 64) + (w mod 2), so that the two words of a spill always go to
+  // different banks.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic       select_a;
+    logic       select_b;
+    logic [8:0] bank_address;
+    logic [31:0] bank_data;
+
+    assign select_a     = write_a && {write_a_page[7:6], write_a_word[0]} == 3'(b);
+    assign select_b     = write_b && {write_b_page[7:6], write_b_word[0]} == 3'(b);
+    assign bank_address = select_a ? {write_a_page[5:0], write_a_word[3:1]} : {write_b_page[5:0], write_b_word[3:1]};
+    assign bank_data    = select_a ? write_a_data : {8'd0, write_b_data};
+
     mem_pool_bank u_bank (
       .clk     (clk),
       .scan_en (scan_en),
-      .wr_en   (pool_write && pool_write_page[7:5] == 3'(b)),
-      .wr_addr ({pool_write_page[4:0], pool_write_word}),
-      .wr_data (pool_write_data),
+      .wr_en   (select_a | select_b),
+      .wr_addr (bank_address),
+      .wr_data (bank_data),
       .rd_en   (pool_read[b]),
       .rd_addr (pool_address),
       .rd_data (pool_data[32*b +: 32])
@@ -732,7 +631,6 @@ module gem_reassembly (
     .frame_port    (frame_port),
     .frame_head    (frame_head),
     .frame_length  (frame_length),
-    .frame_tail    (frame_tail),
     .frame_take    (frame_take),
     .link_page     (stream_page),
     .link_request  (link_request),

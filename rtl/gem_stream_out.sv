@@ -9,7 +9,6 @@ module gem_stream_out (
   input  logic [11:0]  frame_port,
   input  logic [7:0]   frame_head,
   input  logic [13:0]  frame_length,
-  input  logic [23:0]  frame_tail,
   output logic         frame_take,
 
   // PAGES
@@ -47,28 +46,22 @@ module gem_stream_out (
   logic        link_pending;
   logic [3:0]  current_word;
   logic [11:0] words_left;
-  logic        words_zero;             // words_left decodes, kept beside the count
-  logic        words_one;
+  logic        words_one;              // words_left decodes, kept beside the count
   logic        words_many;             // more than 16
   logic [1:0]  tail_count;
-  logic [23:0] tail_bytes;
   logic [11:0] current_port;
 
   // read pipeline
   logic        read1_valid;
-  logic        read1_pool;
   logic [2:0]  read1_bank;
   logic        read1_last;
-  logic [2:1]  read1_keep;
+  logic [3:1]  read1_keep;
   logic [11:0] read1_port;
-  logic [23:0] read1_tail;
   logic        read2_valid;
-  logic        read2_pool;
   logic [2:0]  read2_bank;
   logic        read2_last;
-  logic [2:1]  read2_keep;
+  logic [3:1]  read2_keep;
   logic [11:0] read2_port;
-  logic [23:0] read2_tail;
 
   // beat buffer
   logic [DEPTH-1:0][31:0] buffer_data;
@@ -82,13 +75,13 @@ module gem_stream_out (
 
   logic        issue;
   logic        more_pages;
-  logic        pool_beat;
   logic        last_beat;
-  logic [2:1]  beat_keep;                // lanes 1 and 2; lane 0 always holds a byte and lane 3 one on a pool beat
+  logic [2:0]  beat_bank;
+  logic [3:1]  beat_keep;                // lane 0 always holds a byte
   logic [31:0] arrival_data;
   logic        pop;
   logic [2:0]  fill_next;
-  logic [23:0] tail_mask;
+  logic [11:0] frame_words;
 
   // CLOCK GATE
   assign active = frame_valid | current_valid | read1_valid | read2_valid | gem_tvalid | ev_frame_out;
@@ -101,25 +94,26 @@ module gem_stream_out (
   );
 
   // ISSUE
+  // Every beat is read from the pool. Page p, word w lies in bank 2 (p / 64) + (w mod 2).
   assign issue      = current_valid & ~in_flight[2];
-  assign pool_beat  = ~words_zero;
-  assign last_beat  = pool_beat ? (words_one && tail_count == 2'd0) : 1'b1;
+  assign last_beat  = words_one;
   assign frame_take = frame_valid & (~current_valid | (issue & last_beat));
+  assign beat_bank  = {current_page[7:6], current_word[0]};
 
   always_comb begin
-    beat_keep = 2'b11;
-    if (!pool_beat) begin
-      beat_keep = {tail_count == 2'd3, tail_count[1]};
+    beat_keep = 3'b111;
+    if (last_beat && tail_count != 2'd0) begin
+      beat_keep = {1'b0, tail_count == 2'd3, tail_count[1]};
     end
   end
 
   always_comb begin
     pool_read = 6'd0;
-    pool_read[current_page[7:5]] = issue & pool_beat;
+    pool_read[beat_bank] = issue;
   end
 
-  assign pool_address  = {current_page[4:0], current_word};
-  assign page_release  = issue & pool_beat & (current_word == 4'd15 || words_one);
+  assign pool_address  = {current_page[5:0], current_word[3:1]};
+  assign page_release  = issue & (current_word == 4'd15 || words_one);
 
   // NEXT PAGE
   // The link is fetched at the start of a page that has a successor, long before its word 15 is issued.
@@ -147,16 +141,6 @@ module gem_stream_out (
     end
   end
 
-  always_comb begin
-    tail_mask = 24'h0000ff;
-    if (frame_length[1:0] == 2'd2) begin
-      tail_mask = 24'h00ffff;
-    end
-    if (frame_length[1:0] == 2'd3) begin
-      tail_mask = 24'hffffff;
-    end
-  end
-
   // CURRENT FRAME
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,21 +152,20 @@ module gem_stream_out (
     end
   end
 
+  assign frame_words = frame_length[13:2] + {11'd0, frame_length[1:0] != 2'd0};
+
   always_ff @(posedge gclk) begin
     if (frame_take) begin
       current_page <= frame_head;
       current_word <= 4'd0;
-      words_left   <= frame_length[13:2];
-      words_zero   <= frame_length[13:2] == 12'd0;
-      words_one    <= frame_length[13:2] == 12'd1;
-      words_many   <= frame_length[13:2] > 12'd16;
+      words_left   <= frame_words;
+      words_one    <= frame_words == 12'd1;
+      words_many   <= frame_words > 12'd16;
       tail_count   <= frame_length[1:0];
-      tail_bytes   <= frame_tail & tail_mask;
       current_port <= frame_port;
-    end else if (issue && pool_beat) begin
+    end else if (issue) begin
       current_word <= current_word + 4'd1;
       words_left   <= words_left - 12'd1;
-      words_zero   <= words_one;
       words_one    <= words_left == 12'd2;
       words_many   <= words_left > 12'd17;
       if (current_word == 4'd15) begin
@@ -203,21 +186,17 @@ module gem_stream_out (
   end
 
   always_ff @(posedge gclk) begin
-    read1_pool <= pool_beat;
-    read1_bank <= current_page[7:5];
+    read1_bank <= beat_bank;
     read1_last <= last_beat;
     read1_keep <= beat_keep;
     read1_port <= current_port;
-    read1_tail <= tail_bytes;
-    read2_pool <= read1_pool;
     read2_bank <= read1_bank;
     read2_last <= read1_last;
     read2_keep <= read1_keep;
     read2_port <= read1_port;
-    read2_tail <= read1_tail;
   end
 
-  assign arrival_data = read2_pool ? pool_data[read2_bank*32 +: 32] : {8'd0, read2_tail};
+  assign arrival_data = pool_data[read2_bank*32 +: 32];
 
   // BEAT BUFFER
   assign pop       = gem_tvalid & gem_tready;
@@ -226,7 +205,7 @@ module gem_stream_out (
   always_ff @(posedge gclk) begin
     if (read2_valid) begin
       buffer_data[write_slot] <= arrival_data;
-      buffer_keep[write_slot] <= {read2_pool, read2_keep};
+      buffer_keep[write_slot] <= read2_keep;
       buffer_user[write_slot] <= read2_port;
     end
   end
