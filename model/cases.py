@@ -662,23 +662,21 @@ def queue():
     overrun_port = 0x2F1
     basic_config(s, {port: (True, port % 4 == 0) for port in ports + [open_port, overrun_port]}, ONU)
 
-    def short(port, expect=True):
-        return s.make(port, s.random.randint(20, 64), encrypt=port % 4 == 0, expect=expect)
+    def short(port):
+        return s.make(port, s.random.randint(20, 64), encrypt=port % 4 == 0)
 
-    # full stall: one frame in the output controller, a full queue, every context waiting, the rest dropped
+    # full stall: one frame in the output controller and 51 in the queue, each holding one page
     s.lead(fec=False, shift=27)
     s.at(1000, reg.TREADY, data=0)
     spec = s.frame(fec=False, fill=False)
     s.prime(spec, ports + [open_port, overrun_port])
-    held = 1 + receiver.OUTPUT_FRAMES + receiver.CONTEXTS
-    for index, port in enumerate(ports):
-        s.place(spec, short(port, expect=index < held))
+    for port in ports:
+        s.place(spec, short(port))
     release = W + receiver.LATENCY + s.position(spec) // 4 + 800
     s.at(release, reg.TREADY, data=0xFFFFFFFF)
     s.at(release + 2000, reg.TREADY, data=0x01010101)
 
-    # slow output: a burst fills the queue, then frames arrive about as fast as they leave, so that each one
-    # waits in a context and moves into the queue when the output takes the head
+    # slow output: a burst builds a backlog in the queue, then frames arrive about as fast as they leave
     s.idle_until(spec, frame.FRAME_BYTES - 11000)
     for _ in range(44):
         s.place(spec, short(s.random.choice(ports)))
@@ -689,6 +687,47 @@ def queue():
     # open frame, then a payload past the partition end while frames still wait
     s.place(spec, s.make(open_port, 600, expect=False), 100)
     s.overrun(spec, overrun_port, 300)
+    s.tail(fec=False)
+    return s
+
+
+def backlog():
+    s = Scenario("backlog", 118)
+    long_port = 0x330
+    short_ports = [0x331 + i for i in range(15)]
+    ports = [long_port] + short_ports
+    basic_config(s, {port: (True, port % 3 == 0) for port in ports}, ONU)
+
+    def make(port, length):
+        return s.make(port, length, encrypt=port % 3 == 0)
+
+    s.lead(fec=False, shift=21)
+    spec = s.frame(fec=False, fill=False)
+    s.prime(spec, ports)
+
+    # last words of one to three bytes at every lane, whole and after held bytes, and across a page boundary
+    for lane in range(4):
+        for length in (1, 2, 3, 5, 6, 7, 65, 66, 67):
+            while s.position(spec) % 4 != lane:
+                s.idle(spec)
+            s.place(spec, make(s.random.choice(short_ports), length))
+        for length, first in ((5, 1), (6, 3), (7, 2), (7, 3), (65, 62), (66, 61), (66, 64), (67, 63)):
+            user = make(s.random.choice(short_ports), length)
+            s.place(spec, user, first)
+            s.place(spec, user)
+
+    # a long frame leaves while short ones complete behind it at line rate, each taking its page and a queue entry
+    for _ in range(3):
+        spec = s.frame(fec=False, fill=False)
+        s.place(spec, make(long_port, 4095))
+        for _ in range(s.random.randint(55, 70)):
+            s.place(spec, make(s.random.choice(short_ports), 64))
+    spec = s.frame(fec=False, fill=False)
+    user = make(long_port, 9000)
+    while user.sent < len(user.payload):
+        s.place(spec, user, 4095)
+    for _ in range(130):
+        s.place(spec, make(s.random.choice(short_ports), 64))
     s.tail(fec=False)
     return s
 
@@ -711,6 +750,7 @@ RUNS = {
     "burst": burst,
     "reject": reject,
     "queue": queue,
+    "backlog": backlog,
 }
 
 

@@ -12,9 +12,9 @@ GUARD = 600  # no decision may depend on a register change closer than this
 AXI_CYCLES = 16
 SYNC_CYCLES = 2
 CONTEXTS = 16
-OUTPUT_FRAMES = 32
 OUTPUT_DELAY = 20  # last byte of a frame to its first beat
 OUTPUT_SLACK = 64  # error of the model's output estimate against the reassembly
+RELEASE_CYCLES = 2  # most cycles that a dropped chain takes for each page it releases
 READY_SHIFTS = (-GUARD, 0, GUARD)
 PAGES = 192
 PAGE_BYTES = 64
@@ -294,6 +294,7 @@ class Receiver:
         self.armed_sfc = 0
         self.active_slot = 0
         self.contexts = {}
+        self.chains = []
         self.boundary = set()
         self.queue = []
         self.outputs = []
@@ -490,10 +491,11 @@ class Receiver:
             entry = self.queue.pop(0)
             self.count(reg.GEM_DELIVERED, math.ceil(entry.end))
 
-    def output_bounds(self, time, held):
-        """Least and most that completed frames can hold at time; held(entry, index, cycle) for one estimate."""
+    def output_bounds(self, time, held, end=None):
+        """Least and most that completed frames can hold from time to end; held(entry, index, cycle) for one estimate."""
+        end = time if end is None else end
         self.outputs = [entry for entry in self.outputs if max(entry.ends) > time - OUTPUT_SLACK]
-        low = min(sum(held(entry, index, time + OUTPUT_SLACK) for entry in self.outputs)
+        low = min(sum(held(entry, index, end + OUTPUT_SLACK) for entry in self.outputs)
                   for index in range(len(READY_SHIFTS)))
         high = max(sum(held(entry, index, time - OUTPUT_SLACK) for entry in self.outputs)
                    for index in range(len(READY_SHIFTS)))
@@ -501,7 +503,7 @@ class Receiver:
 
     def held_pages(self, entry, index, cycle):
         """Pages leave the pool as the output reads them."""
-        pages = self.frame_pages(len(entry.payload))
+        pages = self.frame_pages(len(entry.payload), complete=True)
         begin, end = entry.begins[index], entry.ends[index]
         if cycle < begin:
             return pages
@@ -510,43 +512,76 @@ class Receiver:
         return math.ceil(pages * (end - cycle) / (end - begin))
 
     @staticmethod
-    def frame_pages(length):
-        """Only whole words go to the pool; the last one to three bytes stay in the context."""
+    def frame_pages(length, complete=False):
+        """An open frame keeps its last one to three bytes in its context; completion writes them as a last word."""
+        if complete:
+            return (length + 63) // 64
         return (length // 4 + 15) // 16
 
     # REASSEMBLY
 
+    def release(self, time, least, most, end=None):
+        """A frame dropped between time and end keeps its context until its pages are released, one chain at a time."""
+        end = time if end is None else end
+        self.chains = [chain for chain in self.chains if chain[3] > time - GUARD]
+        previous = self.chains[-1][3] if self.chains else end
+        done = max(previous, end) + RELEASE_CYCLES * most + OUTPUT_SLACK
+        self.chains.append((time, least, most, done))
+
+    def chain_bounds(self, time):
+        """Least and most contexts and pages that dropped chains can hold at time."""
+        contexts = [0, 0]
+        pages = [0, 0]
+        for start, least, most, done in self.chains:
+            left = max(0, least - max(0, time - start))
+            contexts[0] += int(time < start + least)
+            contexts[1] += int(time < done)
+            pages[0] += left
+            pages[1] += most if time < done else 0
+        return contexts, pages
+
     def lost(self, time):
-        for _ in self.contexts:
+        for context in self.contexts.values():
+            self.release(time, context.pages, context.pages)
             self.count(reg.DROP_LOSS, time)
             self.event(4)
         self.contexts.clear()
         self.boundary.clear()
 
     def drop(self, port, counter, time):
-        self.contexts.pop(port, None)
+        context = self.contexts.pop(port, None)
+        if context is not None:
+            self.release(time, context.pages, context.pages)
         self.count(counter, time)
         self.event(4)
 
     def contexts_full(self, time):
-        """Open frames and completed frames waiting for room in the output queue take the contexts."""
-        low, high = self.output_bounds(time, lambda entry, index, cycle: int(entry.begins[index] > cycle))
-        full = [len(self.contexts) + max(0, waiting - OUTPUT_FRAMES) >= CONTEXTS for waiting in (low, high)]
+        """Open frames and dropped chains that are still being released take the contexts."""
+        chains, _ = self.chain_bounds(time)
+        full = [len(self.contexts) + held >= CONTEXTS for held in chains]
         if full[0] != full[1]:
-            raise AmbiguousTiming(f"context decision at cycle {time} depends on output timing")
+            raise AmbiguousTiming(f"context decision at cycle {time} depends on the release of dropped chains")
         return full[0]
 
-    def allocate(self, context, length, time):
-        """Grow a context to length bytes; return False when the pool is out of pages."""
-        needed = self.frame_pages(length)
+    def allocate(self, context, length, time, finish, complete):
+        """Grow a context to length bytes; return False when the pool is out of pages.
+
+        Pages are taken word by word from time to finish, and the page of a completed frame's last word at
+        finish, so the output may free pages in between.
+        """
+        needed = self.frame_pages(length, complete)
         extra = needed - context.pages
         if extra <= 0:
             return True
         open_pages = sum(other.pages for other in self.contexts.values())
-        low, high = self.output_bounds(time, self.held_pages)
-        out = [open_pages + held + extra > PAGES for held in (low, high)]
+        low, high = self.output_bounds(time, self.held_pages, finish)
+        _, chains = self.chain_bounds(finish + OUTPUT_SLACK)
+        least = low + chains[0]
+        _, chains = self.chain_bounds(time - OUTPUT_SLACK)
+        most = high + chains[1]
+        out = [open_pages + held + extra > PAGES for held in (least, most)]
         if out[0] != out[1]:
-            raise AmbiguousTiming(f"pool decision at cycle {time} depends on output timing")
+            raise AmbiguousTiming(f"pool decision at cycle {time} depends on output timing or on page release")
         if out[0]:
             return False
         context.pages = needed
@@ -586,9 +621,12 @@ class Receiver:
             if not complete:
                 self.contexts[port] = context
         length = len(context.data) + len(payload)
-        if not self.allocate(context, length, time):
+        if not self.allocate(context, length, time, finish, complete):
             if uncertain:
                 raise AmbiguousTiming(f"pool drop on Port-ID {port:#x} at cycle {time} near a frame sync loss")
+            # The words before the one that found no page have taken pages, which the chain releases.
+            self.contexts.pop(port, None)
+            self.release(time, context.pages, self.frame_pages(length, complete) - 1, finish)
             self.drop(port, reg.DROP_POOL, time)
             return
         context.data += payload

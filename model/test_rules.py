@@ -161,40 +161,75 @@ class ReassemblyTest(unittest.TestCase):
         self.assertEqual(delivered(result), s.intended)
         self.assertEqual(result["counters"][reg.DROP_CONTEXT], 0)
 
-    def test_stalled_output_holds_queue_and_contexts(self):
+    def dropped_chain(self, gap):
+        s = Scenario("chain", 24)
+        ports = list(range(0x20, 0x31))
+        basic_config(s, {port: (True, False) for port in ports}, onu_id=3)
+        s.lead(fec=False)
+        spec = s.frame(fec=False, fill=False)
+        s.prime(spec, ports)
+        for index, port in enumerate(ports[:15]):
+            s.place(spec, s.make(port, 5000, expect=False), 4032 if index < 2 else 40)
+        s.place(spec, s.make(ports[15], 4000, expect=False))
+        s.idle(spec, gap)
+        s.place(spec, s.make(ports[16], 50))
+        s.tail(fec=False)
+        return s, run(s)
+
+    def test_dropped_chain_holds_its_context(self):
+        with self.assertRaises(receiver.AmbiguousTiming):
+            self.dropped_chain(0)
+        s, result = self.dropped_chain(200)
+        self.assertEqual(delivered(result), s.intended)
+        self.assertEqual(result["counters"][reg.DROP_POOL], 1)
+        self.assertEqual(result["counters"][reg.DROP_CONTEXT], 0)
+
+    def test_stalled_output_holds_frames_until_the_pool_is_full(self):
         s = self.scenario
         spec = s.frame(fec=False, fill=False)
         s.prime(spec, [0x10])
-        users = [s.make(0x10, 20) for _ in range(60)]
+        users = [s.make(0x10, 20) for _ in range(200)]
         for user in users:
             s.place(spec, user)
-        held = receiver.OUTPUT_FRAMES + receiver.CONTEXTS + 1
-        for user in users[held:]:
+        for user in users[receiver.PAGES:]:
             s.intended.remove((user.port, user.payload))
         s.at(0, reg.TREADY, data=0)
         s.at(W * 2 + 8000, reg.TREADY, data=0xFFFFFFFF)
         s.tail(fec=False)
         result = run(s)
         self.assertEqual(delivered(result), s.intended)
-        self.assertEqual(result["counters"][reg.DROP_CONTEXT], 60 - held)
+        self.assertEqual(result["counters"][reg.DROP_POOL], 200 - receiver.PAGES)
+        self.assertEqual(result["counters"][reg.DROP_CONTEXT], 0)
 
-    def test_held_bytes_take_no_page(self):
-        self.assertEqual([receiver.Receiver.frame_pages(length) for length in (3, 4, 64, 67, 68, 4163, 12291)],
-                         [0, 1, 1, 1, 2, 65, 192])
+    def test_last_word_takes_its_page_at_completion(self):
+        self.assertEqual([receiver.Receiver.frame_pages(length) for length in (3, 4, 64, 66, 67, 68, 4163, 12291)],
+                         [0, 1, 1, 1, 1, 2, 65, 192])
+        self.assertEqual([receiver.Receiver.frame_pages(length, complete=True)
+                          for length in (1, 3, 4, 64, 65, 67, 68, 4163, 12288, 12289)],
+                         [1, 1, 1, 1, 2, 2, 2, 66, 192, 193])
         s = self.scenario
         spec = s.frame(fec=False, fill=False)
         s.prime(spec, [0x10, 0x11])
-        for port, length in ((0x10, 20), (0x11, 4032), (0x10, 4032), (0x11, 4163), (0x10, 3)):
+        for port, length in ((0x10, 20), (0x11, 4032), (0x10, 4032), (0x11, 4032)):
             user = s.make(port, length)
             while user.sent < length:
                 s.place(spec, user, 4000)
-        s.place(spec, s.make(0x11, 4, expect=False))
+
+        # 190 pages held; the open frame's two held bytes take none, so the four-byte frame takes the last page
+        spilled = s.make(0x10, 67, expect=False)
+        s.place(spec, spilled, 66)
+        s.place(spec, s.make(0x11, 4))
+        s.place(spec, spilled)
+        s.idle(spec, 120)
+        s.place(spec, s.make(0x11, 3))
+        s.place(spec, s.make(0x10, 1, expect=False))
         s.at(0, reg.TREADY, data=0)
         s.at(W * 2 + 2000, reg.TREADY, data=0xFFFFFFFF)
         s.tail(fec=False)
         result = run(s)
         self.assertEqual(delivered(result), s.intended)
-        self.assertEqual(result["counters"][reg.DROP_POOL], 1)
+        self.assertEqual(len(s.intended), 6)
+        self.assertEqual(result["counters"][reg.DROP_POOL], 2)
 
 
 class DelineationTest(unittest.TestCase):

@@ -229,7 +229,8 @@ if [[ " $units " == *" reasm "* ]]; then
   runs "reasm" "$directory" "^TEST PASS" "+test=random +seed=1" "+test=unfragmented +seed=1" "+test=lanes +seed=1" \
     "+test=one_byte +seed=1" "+test=pool +seed=1" "+test=contexts +seed=1" "+test=lost +seed=1" \
     "+test=error +seed=1" "+test=mixed +seed=1" "+test=boundary +seed=1" "+test=reject +seed=1" \
-    "+test=queue +seed=1" "+test=burst +seed=1" "+test=reset +seed=1"
+    "+test=queue +seed=1" "+test=spill +seed=1" "+test=spill_page +seed=1" "+test=burst +seed=1" \
+    "+test=reset +seed=1"
 fi
 
 # FEC

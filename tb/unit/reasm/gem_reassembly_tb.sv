@@ -432,13 +432,19 @@ module gem_reassembly_tb;
     end
   endtask
 
+  function automatic int pages_held();
+    return PAGES - $countones(dut.u_allocator.free_map) - int'(dut.u_allocator.alloc_ready);
+  endfunction
+
+  task automatic expect_pages(input int pages);
+    if (pages_held() != pages) fail($sformatf("%0d pages held, expected %0d", pages_held(), pages));
+  endtask
+
   task automatic check_idle();
-    int free_pages;
     skipped += expected_bytes.size();
-    free_pages = $countones(dut.u_allocator.free_map) + int'(dut.u_allocator.alloc_ready);
-    if (free_pages != PAGES) fail($sformatf("%0d pages still held", PAGES - free_pages));
+    if (pages_held() != 0) fail($sformatf("%0d pages still held", pages_held()));
     if (dut.context_busy != '0) fail($sformatf("contexts still busy %h", dut.context_busy));
-    if (dut.output_fill != '0 || dut.wait_fill != '0) fail("output queue not empty");
+    if (dut.output_fill != '0) fail("output queue not empty");
     if (dut.u_stream.active) fail("output controller clock still enabled");
     if (delivered != frame_events) fail($sformatf("%0d frames seen, %0d counted", delivered, frame_events));
     if (skipped + abandoned != drops_pool + drops_context + drops_lost) begin
@@ -533,10 +539,11 @@ module gem_reassembly_tb;
     if (drops_pool == 0) fail("no pool drop was provoked");
   endtask
 
+  // Only open frames and dropped chains hold contexts, so more slots than contexts are kept open at once.
   task automatic test_contexts();
-    ready_percent = 2;
+    ready_percent = 100;
     make_pool(48);
-    run_slots(16, 1500, 1, 120, 40, 1, 0, 1'b0, 0);
+    run_slots(24, 1500, 1, 120, 40, 1, 0, 1'b0, 0);
     drain();
     check_idle();
     if (drops_context == 0) fail("no context drop was provoked");
@@ -711,56 +718,194 @@ module gem_reassembly_tb;
     check_idle();
   endtask
 
-  // Output queue: behind a stalled output, the first frame is held by the output controller, 32 more wait in
-  // the queue and 16 in their contexts, and only then is a frame dropped for contexts. Frames leave in
-  // completion order.
+  // Output queue: behind a stalled output every completed frame leaves its context at once and waits in the queue
+  // with its pages. A frame is dropped for contexts only while 16 frames are open, and for pages once the pool is
+  // full, also at the completion of a frame whose last word needs a new page. Frames leave in completion order.
   task automatic test_queue();
     byte_queue frame;
+    byte_queue open_frame[16];
     ready_percent = 0;
-    make_pool(52);
+    make_pool(64);
     idle(2);
-    for (int n = 0; n < 33; n++) begin
-      frame = make_frame($urandom_range(100, 20));
-      fragment(frame, 0, frame.size(), port_pool[n], 1'b1);
-      expect_frame(frame, port_pool[n]);
+
+    // one page each: one frame in the output controller, 175 in the queue
+    for (int n = 0; n < 176; n++) begin
+      frame = make_frame($urandom_range(64, 40));
+      fragment(frame, 0, frame.size(), port_pool[n % 48], 1'b1);
+      expect_frame(frame, port_pool[n % 48]);
     end
     settle();
-    if (dut.output_fill != 6'd32 || dut.context_busy != '0) begin
+    if (int'(dut.output_fill) != 175 || dut.context_busy != '0) begin
       fail($sformatf("%0d frames queued with contexts %h busy", dut.output_fill, dut.context_busy));
     end
-    for (int n = 33; n < 49; n++) begin
-      frame = make_frame($urandom_range(100, 20));
-      fragment(frame, 0, frame.size(), port_pool[n], 1'b1);
-      expect_frame(frame, port_pool[n]);
+    expect_pages(176);
+
+    // 16 open frames take every context and the last 16 pages
+    for (int n = 0; n < 16; n++) begin
+      open_frame[n] = make_frame(n < 8 ? 16 : 66);
+      fragment(open_frame[n], 0, n < 8 ? 8 : 60, port_pool[48 + n], 1'b0);
     end
     settle();
-    if (dut.context_done != 16'hffff || dut.wait_fill != 5'd16) fail("completed frames not waiting in contexts");
-    frame = make_frame(80);
-    fragment(frame, 0, 40, port_pool[49], 1'b0);
-    fragment(frame, 40, 40, port_pool[49], 1'b1);
-    expect_frame(frame, port_pool[49]);
+    if (dut.context_busy != 16'hffff) fail($sformatf("contexts %h busy with 16 frames open", dut.context_busy));
+    expect_pages(PAGES);
+
+    // no context for a new frame
     frame = make_frame(30);
-    fragment(frame, 0, 30, port_pool[50], 1'b1);
-    expect_frame(frame, port_pool[50]);
+    fragment(frame, 0, 30, port_pool[0], 1'b1);
+    expect_frame(frame, port_pool[0]);
     settle();
-    if (drops_context != 2) fail($sformatf("%0d frames dropped for contexts, expected 2", drops_context));
+    if (drops_context != 1) fail($sformatf("%0d frames dropped for contexts, expected 1", drops_context));
+
+    // a last word that stays in its page completes the frame and frees its context
+    fragment(open_frame[0], 8, 8, port_pool[48], 1'b1);
+    expect_frame(open_frame[0], port_pool[48]);
+    settle();
+    if (int'(dut.output_fill) != 176 || $countones(dut.context_busy) != 15) begin
+      fail($sformatf("%0d frames queued with contexts %h busy", dut.output_fill, dut.context_busy));
+    end
+
+    // no page for a one-byte frame, nor for a last word that needs a new page
+    frame = make_frame(1);
+    fragment(frame, 0, 1, port_pool[1], 1'b1);
+    expect_frame(frame, port_pool[1]);
+    settle();
+    fragment(open_frame[8], 60, 6, port_pool[56], 1'b1);
+    expect_frame(open_frame[8], port_pool[56]);
+    settle();
+    if (drops_pool != 2) fail($sformatf("%0d frames dropped for pages, expected 2", drops_pool));
+    expect_pages(PAGES - 1);
+
+    // the page that the dropped frame gave back takes the next last word
+    fragment(open_frame[9], 60, 6, port_pool[57], 1'b1);
+    expect_frame(open_frame[9], port_pool[57]);
+    settle();
+    expect_pages(PAGES);
+    for (int n = 1; n < 8; n++) begin
+      fragment(open_frame[n], 8, 8, port_pool[48 + n], 1'b1);
+      expect_frame(open_frame[n], port_pool[48 + n]);
+    end
+    drain();
+    for (int n = 10; n < 16; n++) begin
+      fragment(open_frame[n], 60, 6, port_pool[48 + n], 1'b1);
+      expect_frame(open_frame[n], port_pool[48 + n]);
+    end
     drain();
     check_idle();
-    expect_counts(49, 0, 2, 0);
-    if (skipped != 2) fail($sformatf("%0d frames skipped, expected 2", skipped));
+    expect_counts(191, 2, 1, 0);
+    if (skipped != 3) fail($sformatf("%0d frames skipped, expected 3", skipped));
+  endtask
+
+  // Sends a frame in fragments of the given sizes, each starting at its own lane, and expects it.
+  task automatic send_split(input int port, input int sizes[$], input int lane);
+    byte_queue frame;
+    int length;
+    int first;
+    int sent;
+    length = 0;
+    foreach (sizes[i]) length += sizes[i];
+    frame = make_frame(length);
+    first = 0;
+    foreach (sizes[i]) begin
+      send_fragment(frame, first, sizes[i], port, i == sizes.size() - 1, 1'b0, (lane + i) % 4, 1'b0, 0, sent);
+      first += sizes[i];
+    end
+    expect_frame(frame, port);
+  endtask
+
+  // A frame of 200 bytes that the stalled output controller holds, so that the frames behind it keep every page.
+  task automatic plug();
+    byte_queue frame;
+    frame = make_frame(200);
+    fragment(frame, 0, frame.size(), port_pool[0], 1'b1);
+    expect_frame(frame, port_pool[0]);
+  endtask
+
+  // Frames of five to seven bytes whose held bytes and last fragment make more than one word, so the completion
+  // writes a whole word and a partial last word, at every lane. Each takes one page.
+  task automatic test_spill();
+    int frames;
+    ready_percent = 0;
+    make_pool(16);
+    idle(2);
+    plug();
+    frames = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int length = 5; length <= 7; length++) begin
+        for (int held = 1; held <= 3; held++) begin
+          send_split(port_pool[1 + frames % 15], '{held, length - held}, lane);
+          frames++;
+        end
+      end
+      send_split(port_pool[1 + frames % 15], '{1, 1, 3}, lane);
+      send_split(port_pool[1 + frames % 15], '{2, 1, 4}, lane);
+      send_split(port_pool[1 + frames % 15], '{1, 2, 1, 2}, lane);
+      frames += 3;
+    end
+    settle();
+    expect_pages(4 + frames);
+    if (int'(dut.output_fill) != frames) fail($sformatf("%0d frames queued, expected %0d", dut.output_fill, frames));
+    drain();
+    check_idle();
+    expect_no_drops();
+    expect_counts(1 + frames, 0, 0, 0);
+  endtask
+
+  // Frames of 65 to 67 and 129 to 131 bytes whose last word lies on a page that completion takes. An open frame's
+  // held bytes take no page.
+  task automatic test_spill_page();
+    byte_queue frame;
+    int pages;
+    int frames;
+    ready_percent = 0;
+    make_pool(16);
+    idle(2);
+    plug();
+    frame = make_frame(67);
+    fragment(frame, 0, 66, port_pool[1], 1'b0);
+    settle();
+    expect_pages(4 + 1);
+    fragment(frame, 66, 1, port_pool[1], 1'b1);
+    expect_frame(frame, port_pool[1]);
+    settle();
+    expect_pages(4 + 2);
+    pages = 6;
+    frames = 1;
+    for (int length = 65; length <= 131; length++) begin
+      if (length == 68) length = 129;
+      for (int first = length - 11; first < length; first++) begin
+        send_split(port_pool[2 + frames % 14], '{first, length - first}, frames % 4);
+        pages += (length + 63) / 64;
+        frames++;
+      end
+    end
+    send_split(port_pool[2 + frames % 14], '{60, 3, 3}, 1);
+    send_split(port_pool[2 + frames % 14], '{64, 1, 1, 1}, 2);
+    send_split(port_pool[2 + frames % 14], '{125, 2, 3}, 3);
+    pages += 2 + 2 + 3;
+    frames += 3;
+    settle();
+    expect_pages(pages);
+    drain();
+    check_idle();
+    expect_no_drops();
+    expect_counts(1 + frames, 0, 0, 0);
   endtask
 
   // A long frame leaves while short ones complete at line rate, and none is dropped with the output always ready.
+  // Behind the 9,000-byte frame about 140 short ones wait in the queue.
   task automatic test_burst();
     byte_queue frame;
     int port;
     ready_percent = 100;
     make_pool(16);
-    for (int round = 0; round < 3; round++) begin
-      frame = make_frame(4095);
-      fragment(frame, 0, frame.size(), port_pool[0], 1'b1);
+    for (int round = 0; round < 4; round++) begin
+      frame = make_frame(round < 3 ? 4095 : 9000);
+      for (int first = 0; first < frame.size(); first += 4095) begin
+        fragment(frame, first, frame.size() - first < 4095 ? frame.size() - first : 4095, port_pool[0],
+                 frame.size() - first <= 4095);
+      end
       expect_frame(frame, port_pool[0]);
-      for (int n = 0; n < 40; n++) begin
+      for (int n = 0; n < (round < 3 ? 40 : 140); n++) begin
         frame = make_frame(64);
         port = port_pool[1 + $urandom_range(14)];
         fragment(frame, 0, frame.size(), port, 1'b1);
@@ -770,7 +915,7 @@ module gem_reassembly_tb;
     drain();
     check_idle();
     expect_no_drops();
-    expect_counts(123, 0, 0, 0);
+    expect_counts(264, 0, 0, 0);
   endtask
 
   // One clock edge of reset clears every boundary bit, so the first frame on each Port-ID after it is thrown
@@ -820,6 +965,8 @@ module gem_reassembly_tb;
       "boundary":     test_boundary();
       "reject":       test_reject();
       "queue":        test_queue();
+      "spill":        test_spill();
+      "spill_page":   test_spill_page();
       "burst":        test_burst();
       "reset":        test_reset();
       default:        fail({"unknown test ", test_name});

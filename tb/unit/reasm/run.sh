@@ -13,7 +13,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVE
   tb/unit/reasm/gem_reassembly_tb.sv \
   > "$out/build.log" 2>&1 || { cat "$out/build.log"; echo "build failed"; exit 1; }
 
-tests=${*:-"random unfragmented lanes one_byte pool contexts lost error mixed boundary reject queue burst reset"}
+tests=${*:-"random unfragmented lanes one_byte pool contexts lost error mixed boundary reject queue spill spill_page burst reset"}
 passed=0
 failed=0
 for test in $tests; do
