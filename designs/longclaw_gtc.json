@@ -47,7 +47,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=fec", "+test=hec,tails", "+test=sync,slip", "+test=pcbd",
-                 "+test=keyswitch", "+test=pool,burst,queue", "+test=reset_core", "+test=reset_cfg,reject",
+                 "+test=keyswitch", "+test=pool,burst,queue,backlog", "+test=reset_core", "+test=reset_cfg,reject",
                  "+test=axi", "+test=random", "+test=random2"]
   },
   "spec": "doc/specification.rst",
