@@ -78,7 +78,10 @@ proc subtract {rects cut} {
   return $kept
 }
 
+# A pin region reaches 25 um from the macro edge. At the full ring depth the regions of two facing rows met in
+# the 100 um row channel, and the placer filled it (runs/layout_12.rst).
 set depth [expr {round($channel * 1000)}]
+set pin_depth 25000
 set reach 10000
 set rings {}
 set pin_regions {}
@@ -95,10 +98,10 @@ foreach inst [concat $pool $fec_delay $port_table] {
       [list west [expr {$px - $x1}]] [list east [expr {$x2 - $px}]] \
       [list south [expr {$py - $y1}]] [list north [expr {$y2 - $py}]]]] 0 0]
     switch $side {
-      west  { lappend pin_regions [list [expr {$x1 - $depth}] [expr {$py - $reach}] $x1 [expr {$py + $reach}]] }
-      east  { lappend pin_regions [list $x2 [expr {$py - $reach}] [expr {$x2 + $depth}] [expr {$py + $reach}]] }
-      south { lappend pin_regions [list [expr {$px - $reach}] [expr {$y1 - $depth}] [expr {$px + $reach}] $y1] }
-      north { lappend pin_regions [list [expr {$px - $reach}] $y2 [expr {$px + $reach}] [expr {$y2 + $depth}]] }
+      west  { lappend pin_regions [list [expr {$x1 - $pin_depth}] [expr {$py - $reach}] $x1 [expr {$py + $reach}]] }
+      east  { lappend pin_regions [list $x2 [expr {$py - $reach}] [expr {$x2 + $pin_depth}] [expr {$py + $reach}]] }
+      south { lappend pin_regions [list [expr {$px - $reach}] [expr {$y1 - $pin_depth}] [expr {$px + $reach}] $y1] }
+      north { lappend pin_regions [list [expr {$px - $reach}] $y2 [expr {$px + $reach}] [expr {$y2 + $pin_depth}]] }
     }
   }
 }
