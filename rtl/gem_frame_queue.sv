@@ -27,27 +27,84 @@ module gem_frame_queue (
   localparam int WIDTH   = 34;
 
   wire  [GROUPS-1:0][15:0][WIDTH-1:0] entry;
-  logic [3:0]              write_group;
-  logic [3:0]              write_column;
-  logic [3:0]              read_group;
-  logic [3:0]              read_column;
-  logic [WIDTH-1:0]        write_data;
-  logic [GROUPS-1:0]       group_load;
-  logic [15:0]             column_load;
+  logic [WIDTH-1:0]             push_word;
+  logic                         pending;          // a push on its way into the entries
+  logic [WIDTH-1:0]             pending_word;
+  logic [3:0]                   pending_group;
+  logic [3:0]                   pending_column;
+  logic [3:0]                   write_group;
+  logic [3:0]                   write_column;
+  logic [3:0]                   read_group;
+  logic [3:0]                   read_column;
+  logic [7:0]                   stored;           // frames in the entries, the pending one included
+  logic [GROUPS-1:0]            group_load;
+  logic [15:0]                  column_load;
   logic [GROUPS-1:0][WIDTH-1:0] group_word;
-  logic [WIDTH-1:0]        head_word;
-  logic [7:0]              fill_next;
+  logic [WIDTH-1:0]             read_word;
+  logic                         head_valid;
+  logic [WIDTH-1:0]             head_word;
+  logic                         head_load;
+  logic                         head_direct;      // the push goes straight to the head
+  logic                         head_from_store;
+  logic                         store_push;
 
-  assign write_data = {push_port, push_head, push_length};
+  assign push_word = {push_port, push_head, push_length};
+
+  // HEAD
+  // The frame at the head of the queue is held in registers, so the output controller reads no entry select.
+  // A push into an empty queue goes straight there and is valid in the next cycle.
+  assign head_load       = ~head_valid | frame_take;
+  assign head_from_store = head_load & (stored != 8'd0);
+  assign head_direct     = head_load & (stored == 8'd0) & push;
+  assign store_push      = push & ~head_direct;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_load) begin
+      head_valid <= (stored != 8'd0) | push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_from_store) begin
+      head_word <= read_word;
+    end else if (head_direct) begin
+      head_word <= push_word;
+    end
+  end
+
+  assign frame_valid = head_valid;
+  assign {frame_port, frame_head, frame_length} = head_word;
+  assign fill = stored + {7'd0, head_valid};
+
+  // WRITE
+  // A push is registered and written into its entry a cycle later, so that the entries' data and clock
+  // enables start from flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= store_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_push) begin
+      pending_word   <= push_word;
+      pending_group  <= write_group;
+      pending_column <= write_column;
+    end
+  end
 
   // STORAGE
-  // Each entry has a clock gate of its own, opened by the push that writes it.
+  // Each entry has a clock gate of its own, opened by the write into it.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      group_load[g] = push && write_group == 4'(g);
+      group_load[g] = pending && pending_group == 4'(g);
     end
     for (int c = 0; c < 16; c++) begin
-      column_load[c] = write_column == 4'(c);
+      column_load[c] = pending_column == 4'(c);
     end
   end
 
@@ -64,54 +121,52 @@ module gem_frame_queue (
       );
 
       always_ff @(posedge entry_clock) begin
-        word <= write_data;
+        word <= pending_word;
       end
 
       assign entry[g][c] = word;
     end
   end
 
-  // HEAD READ
+  // READ
+  // The entry that moves to the head may still be the pending write.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       group_word[g] = entry[g][read_column];
     end
-    head_word = '0;
+    read_word = '0;
     for (int g = 0; g < GROUPS; g++) begin
       if (read_group == 4'(g)) begin
-        head_word = head_word | group_word[g];
+        read_word = read_word | group_word[g];
       end
+    end
+    if (pending && pending_group == read_group && pending_column == read_column) begin
+      read_word = pending_word;
     end
   end
 
-  assign {frame_port, frame_head, frame_length} = head_word;
-
   // POINTERS
-  assign fill_next = fill + {7'd0, push} - {7'd0, frame_take};
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_group  <= 4'd0;
       write_column <= 4'd0;
       read_group   <= 4'd0;
       read_column  <= 4'd0;
-      fill         <= 8'd0;
-      frame_valid  <= 1'b0;
+      stored       <= 8'd0;
     end else begin
-      if (push) begin
+      if (store_push) begin
         write_column <= write_column + 4'd1;
         if (write_column == 4'd15) begin
           write_group <= write_group == 4'(GROUPS - 1) ? 4'd0 : write_group + 4'd1;
         end
       end
-      if (frame_take) begin
+      if (head_from_store) begin
         read_column <= read_column + 4'd1;
         if (read_column == 4'd15) begin
           read_group <= read_group == 4'(GROUPS - 1) ? 4'd0 : read_group + 4'd1;
         end
       end
-      fill        <= fill_next;
-      frame_valid <= fill_next != 8'd0;
+      stored <= stored + {7'd0, store_push} - {7'd0, head_from_store};
     end
   end
 

@@ -47,12 +47,14 @@ module page_allocator (
   logic                    any_free;
   logic [3:0]              first_group;
   logic [3:0]              first_offset;
-  logic                    refill;
+  logic                    refill;          // the spare slot is empty and takes a page this cycle
+  logic                    fill_valid;
+  logic [7:0]              fill_page;
+  logic                    spare_valid;
+  logic [7:0]              spare_page;
   logic [GROUPS-1:0]       release_row;
   logic [15:0]             release_column;
-  logic [PAGES-1:0]        map_refill;
-  logic [PAGES-1:0]        map_hold;
-  logic [PAGES-1:0]        map_idle;
+  logic [PAGES-1:0]        map_next;
 
   // LINKS
   always_comb begin
@@ -156,26 +158,44 @@ module page_allocator (
   assign any_free = |group_free;
 
   // OFFER
-  // The offered page is out of the map. A release that meets a refill goes straight to the offer and
-  // leaves the map alone, so the map takes one update a cycle.
-  assign refill = ~alloc_ready | alloc_take;
+  // Two pages are kept out of the map: the offered one and a spare. Whenever the spare slot is empty it takes
+  // a page, a release first and otherwise the lowest free page, and that page moves into the offer instead
+  // when the offer is taken or empty. alloc_take arrives late from the reassembly's context match, so it
+  // selects only between the two slots and never reaches the map.
+  assign refill     = ~spare_valid;
+  assign fill_valid = release_valid | any_free;
+  assign fill_page  = release_valid ? release_page : {first_group, first_offset};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       alloc_ready <= 1'b0;
-    end else if (refill) begin
-      alloc_ready <= release_valid | any_free;
+      spare_valid <= 1'b0;
+    end else if (spare_valid) begin
+      if (alloc_take) begin
+        alloc_ready <= 1'b1;
+        spare_valid <= 1'b0;
+      end
+    end else if (alloc_take || !alloc_ready) begin
+      alloc_ready <= fill_valid;
+    end else begin
+      spare_valid <= fill_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (refill) begin
-      alloc_page <= release_valid ? release_page : {first_group, first_offset};
+    if (spare_valid) begin
+      if (alloc_take) begin
+        alloc_page <= spare_page;
+      end
+    end else if (alloc_take || !alloc_ready) begin
+      alloc_page <= fill_page;
+    end else begin
+      spare_page <= fill_page;
     end
   end
 
   // FREE MAP
-  // alloc_take arrives late from the reassembly's context match and is kept as the last select ahead of the map.
+  // A release that meets a refill goes to a slot and leaves the map alone, so the map takes one update a cycle.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       release_row[g] = release_valid && release_page[7:4] == 4'(g);
@@ -184,9 +204,11 @@ module page_allocator (
       release_column[o] = release_page[3:0] == 4'(o);
     end
     for (int p = 0; p < PAGES; p++) begin
-      map_refill[p] = free_map[p] & ~(first_free[p] & ~release_valid);
-      map_hold[p]   = free_map[p] | (release_row[p / 16] & release_column[p % 16]);
-      map_idle[p]   = alloc_ready ? map_hold[p] : map_refill[p];
+      if (refill) begin
+        map_next[p] = free_map[p] & ~(first_free[p] & ~release_valid);
+      end else begin
+        map_next[p] = free_map[p] | (release_row[p / 16] & release_column[p % 16]);
+      end
     end
   end
 
@@ -194,7 +216,7 @@ module page_allocator (
     if (!rst_n) begin
       free_map <= '1;
     end else begin
-      free_map <= alloc_take ? map_refill : map_idle;
+      free_map <= map_next;
     end
   end
 

@@ -433,7 +433,8 @@ module gem_reassembly_tb;
   endtask
 
   function automatic int pages_held();
-    return PAGES - $countones(dut.u_allocator.free_map) - int'(dut.u_allocator.alloc_ready);
+    return PAGES - $countones(dut.u_allocator.free_map) - int'(dut.u_allocator.alloc_ready) -
+           int'(dut.u_allocator.spare_valid);
   endfunction
 
   task automatic expect_pages(input int pages);
