@@ -39,7 +39,7 @@ module gem_frame_queue (
   logic [7:0]                   stored;           // frames in the entries, the pending one included
   logic [GROUPS-1:0]            group_load;
   logic [15:0]                  column_load;
-  logic [GROUPS-1:0][WIDTH-1:0] group_word;
+  logic [ENTRIES-1:0]           read_select;      // one-hot copy of the read pointer
   logic [WIDTH-1:0]             read_word;
   logic                         head_valid;
   logic [WIDTH-1:0]             head_word;
@@ -129,15 +129,13 @@ module gem_frame_queue (
   end
 
   // READ
-  // The entry that moves to the head may still be the pending write.
+  // The entry is picked by a one-hot pointer kept beside the binary one, so that each select bit reaches only
+  // its own entry's word. The entry that moves to the head may still be the pending write.
   always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      group_word[g] = entry[g][read_column];
-    end
     read_word = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      if (read_group == 4'(g)) begin
-        read_word = read_word | group_word[g];
+      for (int c = 0; c < 16; c++) begin
+        read_word = read_word | (entry[g][c] & {WIDTH{read_select[16 * g + c]}});
       end
     end
     if (pending && pending_group == read_group && pending_column == read_column) begin
@@ -152,6 +150,7 @@ module gem_frame_queue (
       write_column <= 4'd0;
       read_group   <= 4'd0;
       read_column  <= 4'd0;
+      read_select  <= ENTRIES'(1);
       stored       <= 8'd0;
     end else begin
       if (store_push) begin
@@ -161,6 +160,7 @@ module gem_frame_queue (
         end
       end
       if (head_from_store) begin
+        read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
         read_column <= read_column + 4'd1;
         if (read_column == 4'd15) begin
           read_group <= read_group == 4'(GROUPS - 1) ? 4'd0 : read_group + 4'd1;
