@@ -442,3 +442,30 @@ routing.
      - not known
      - not measured
      - layout_12.rst; 91,554 logic cells, 48.48% at the floorplan; no block at the table
+   * - trial 5, pin regions 25 um deep (make place of cfa948c's RTL, 4 threads)
+     - placement
+     - -3.761 (flow report, scan_en free)
+     - -2,161.3
+     - not measured
+     - 0 tracks (global route of 3_place.odb)
+     - not run
+     - not measured
+     - layout_13.rst; pin regions of 60 um gave 3,132
+   * - layout 13, page-bounded output queue (clean clone of main at 850d1ca)
+     - tree stage (stopped in its repair)
+     - -12.60 at global placement (func view); -3.315 in the tree's repair
+     - -12,297 at global placement (func view)
+     - not measured
+     - not run
+     - not run
+     - not measured
+     - layout_13.rst; 101,340 logic cells, 50.80% at the floorplan; allocator and queue spread
+   * - trial 6, 94ead6f's RTL, global placement at density 0.50, 0.60 and 0.65
+     - global placement
+     - -16.81, -4.44, -4.60 (func view)
+     - -1,473, -652, -550 (func view)
+     - not measured
+     - not read, 1,160 and 4,881 tracks (global route of the global placement)
+     - not run
+     - not measured
+     - layout_13.rst; density 0.60 taken

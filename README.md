@@ -33,26 +33,31 @@ leaves a hole in, or joins an old part to, a frame on its Port-ID.
 **Main: the repaired RTL, not routed and not signed off.** Main mends the
 four faults (runs/repair_1.rst): the frame sync takes the PSync found in the
 window of a terminal miss, every Port-ID has a boundary bit so that no
-Port-ID delivers a frame it did not see begin, completed frames wait in a
-32-frame output queue instead of their contexts, and rejected fragments reach
-the reassembly and drop their Port-ID's open frame. At cfa948c the
-testbench and mutants pass on it at both levels, and coverage on sky130
-(runs/layout_12.rst). The repair adds 9,588 logic cells, so
-main synthesizes to 91,554 against the ceiling of 82,000, and in the fixed
-outline it starts at 48.48% utilization against 45%. Both misses stand in
-signoff/pending, so main cannot be signed off as it stands. Its first layout
-(runs/layout_9.rst) showed the boundary table's single-cycle read at -8.8 ns
-in placement, so the read now takes two cycles. The second (layout 10,
-runs/layout_10.rst) met the tree's repair to -0.354 ns, but its global route
-left a total overflow of 30,133 (6,785 gcells over capacity), almost all in one block of the east strip
-where the placer packed the 4,096 boundary flops, and it was stopped before
-detailed routing. Layout 11 (runs/layout_11.rst) put the table's groups on
-enable flops instead of 128 gated group clocks: its global route overflowed by
-3,769, still mostly in the table's block, and its detailed route went from
-80,365 to 3,720 violations in eleven ever slower iterations and was stopped.
-The table now lies in eight banks of 16 groups, each with its own part of the
-group select, so that its row nets stay within a bank (cfa948c); layout 12
-(runs/layout_12.rst) is its first layout.
+Port-ID delivers a frame it did not see begin, completed frames wait in an
+output queue with an entry for each of the pool's 192 pages and hold only
+their pages (runs/repair_2.rst), and rejected fragments reach the reassembly
+and drop their Port-ID's open frame. At d5801e2 the testbench (17 cases in 12
+runs) and mutants pass at both levels, and coverage on sky130 (figures in the
+table below). The repairs take main to 101,340 logic cells against the
+ceiling of 82,000, and in the fixed outline to 50.80% utilization at the
+floorplan against 45%. Both misses stand in signoff/pending, so main cannot
+be signed off as it stands.
+
+Five layouts of the repaired RTL have not reached a routed database. Layout
+9 (runs/layout_9.rst) showed the boundary table's single-cycle read at -8.8
+ns in placement, so the read takes two cycles. Layout 10 (runs/layout_10.rst)
+overflowed global routing by 30,133 in the block where the placer packed the
+4,096 boundary flops; layout 11 (runs/layout_11.rst) put them on enable flops
+and was stopped in a detailed route that no longer converged; layout 12
+(runs/layout_12.rst) banked the table and left 719 overflowing tracks in a
+row channel whose pin regions met across it. Layout 13 (runs/layout_13.rst),
+with the page-bounded queue and pin regions 25 um deep, placed the queue's
+6,528 flops in the east strip and spread the page allocator around it: -12.60
+ns at placement. Main now keeps a spare page in the allocator so that
+`alloc_take` no longer reaches the free map, writes the queue from registers
+and reads it by a one-hot pointer, and places at density 0.60, which gave
+-4.44 ns on the global placement of trial 6. Layout 14, of d5801e2, is the
+run that follows.
 
 **Release 1.1 (power): deferred.** Its goal, at most 145 mW on the workload,
 stays in signoff/longclaw_gtc.toml, and main keeps every power lever
@@ -84,20 +89,21 @@ than on the fec run.
 ## Targets and results
 
 Release 1.0's layout figures are from the whole sign-off run of layout 6
-(runs/layout_6.rst, recorded in runs/signoff.csv), and main's from the runs in
-runs/repair_1.rst, unless the row names another run.
+(runs/layout_6.rst, recorded in runs/signoff.csv), and main's from sign-off's
+RTL checks on a clean clone of main at d5801e2 (runs/repair_2.rst), unless the
+row names another run.
 
 | target | specification | release 1.0 | main | run |
 |---|---|---|---|---|
 | line rate, workload run | at least 2.488 Gbps | 2.4883 Gbps | 2.4883 Gbps (bench) | layout 6 sign-off; runs/repair_1.rst |
-| testbench on the RTL, the synthesized and the final netlist | all pass | bench 16 of 16, gatesim 24 of 24 (both netlists, random starts and all ones) | RTL: all 16 cases pass; netlists not simulated yet | layout 6 sign-off; runs/repair_1.rst |
+| testbench on the RTL, the synthesized and the final netlist | all pass | bench 16 of 16, gatesim 24 of 24 (both netlists, random starts and all ones) | RTL: all 17 cases pass in 12 runs; netlists not simulated yet | layout 6 sign-off; runs/repair_2.rst |
 | testbench on the IHP synthesized netlist | all pass | 12 of 12, from random starts and all ones | not run yet | layout 6 run, IHP checks |
-| line and branch coverage | 90% | 99.9% of lines, 99.6% of branches | 99.9% of lines, 99.6% of branches at cfa948c | layout 6 sign-off; runs/repair_1.rst, runs/layout_12.rst |
-| mutants | 26 of 30, 14 of 20 in control | pass, 27 of 30 and 18 of 20 | pass, 27 of 30 and 19 of 20 at both levels at cfa948c (27 and 18 at d321519, whose three survivors cannot change an output) | layout 6 sign-off; runs/repair_1.rst, runs/layout_12.rst |
-| logic cells, sky130 (buffers and ties aside) | about 41,000 planned; at most 82,000 | 81,919 (88,159 with buffers and ties), met | **missed**: 91,554 at cfa948c (98,327 with buffers and ties; 91,038 at 2e28663), in signoff/pending | signoff --only size on layout 12's synthesis; runs/repair_1.rst |
+| line and branch coverage | 90% | 99.9% of lines, 99.6% of branches | 99.9% of lines, 99.6% of branches | layout 6 sign-off; runs/repair_2.rst |
+| mutants | 26 of 30, 14 of 20 in control | pass, 27 of 30 and 18 of 20 | pass, 27 of 30 and 18 of 20 at both levels; the five survivors cannot change an output (runs/bench.rst) | layout 6 sign-off; runs/repair_2.rst |
+| logic cells, sky130 (buffers and ties aside) | about 41,000 planned; at most 82,000 | 81,919 (88,159 with buffers and ties), met | **missed**: 101,340 at 850d1ca (108,810 with buffers and ties; 91,554 at cfa948c), in signoff/pending | signoff --only size on layout 13's synthesis; runs/layout_13.rst |
 | logic cells, IHP | at most 115,000 | not read at 1.0's commit | 104,693 (118,992 with buffers and ties), met | signoff --only size, runs/repair_1.rst |
 | die area | at most 6.93e6 um2 | 6.8587e6 um2 (2073.68 x 3307.52 um, fixed at the freeze) | same outline | layout 6 sign-off |
-| utilization at the floorplan, (cells + macros) / core | 45% | 45.21% | **missed**: 48.48% at cfa948c, in signoff/pending | scripts/check_floorplan.tcl on layout 6 and on layout 12's floorplan |
+| utilization at the floorplan, (cells + macros) / core | 45% | 45.21% | **missed**: 50.80% at 850d1ca, in signoff/pending | scripts/check_floorplan.tcl on layout 6 and on layout 13's floorplan |
 | setup, func, ss_100C_1v60 | 0 or better | met, +0.055 ns (layout 5: -0.254 ns on 37 endpoints) | not routed | runs/layout_6.rst |
 | hold, func and shift, every corner | 0 or better | met, worst 0.124 ns | not routed | runs/layout_6.rst |
 | removal and hold of the resets, shift | 0 or better | met | not routed | runs/layout_6.rst |
@@ -137,17 +143,13 @@ routed layout, the hand-off views, the IHP synthesis, and whole sign-off runs
 of six layouts, the last three from one `make signoff` on a clean checkout;
 layout 6 is signed off as release 1.0. signoff/pending holds three rows: the
 IHP reference is synthesis only, so it has no final netlist for gatesim; main
-has 91,554 logic cells against 82,000; and main starts at 48.48% utilization
+has 101,340 logic cells against 82,000; and main starts at 50.80% utilization
 against 45% in the fixed outline.
 
-Open: the layout of the repaired RTL and its sign-off. Layout 10
-(runs/layout_10.rst) stopped at global routing with a total overflow of
-30,133 in the boundary table's block, and layout 11 (runs/layout_11.rst) in
-detailed routing with 3,720 violations after an overflow of 3,769; layout 12
-(runs/layout_12.rst), the banked table, reached the tree at -0.418 ns and a
-global route with an overflow of 2,407, none of it on the table's nets but
-719 tracks in the row channel above pool bank 3; its detailed route was
-stopped before its first iteration ended, so it has no routed result. Layout 8's last misses carry over, since
+Open: the layout of the repaired RTL and its sign-off. No layout of it has
+a routed database yet (layouts 9 to 13, summarized above). Layout 14 is
+make signoff of d5801e2; how far it got before these records landed is in
+runs/table.rst. Layout 8's last misses carry over, since
 the rest of the flow is unchanged: slew in
 the keystream ring's gated clock trees and round 3's trunk split, which cost
 the keystream round units their setup margin (-0.017 ns). Then power is
@@ -168,12 +170,8 @@ Seen and left alone:
   it carries up to and including its first last fragment, because the block
   cannot tell whether that fragment begins a frame. This is the cost of never
   delivering a tail, and every older case lost frames to it.
-- With `gem_tready` high, at most 48 frames may complete while one frame is
-  being sent (32 in the output queue, 16 waiting in contexts). A 4,095-byte
-  frame followed by 60 frames of 64 bytes exceeds that (about 12 of 61
-  dropped, by a cycle count of the rules, not run on the bench). A
-  12,288-byte frame fills every page, so a frame that starts within about 22
-  cycles of its completion is dropped for pages.
+- A 12,288-byte frame fills every page, so a frame that starts within about
+  22 cycles of its completion is dropped for pages.
 - A single bit error on Ident bit 31 of an FEC-off frame makes codeword 0
   uncorrectable, so the raw indication (1) is taken and parity is removed from
   a frame that has none. A fragment then crosses a removed 16-byte block and
@@ -193,11 +191,16 @@ Seen and left alone:
   a cycle with a lane that fits, by a monitor in a scratch copy). The fourth,
   a PLOAM FIFO bit that no message set, is caught since the pcbd case pads its
   messages with 0xFF (b2eb3d9).
-  At cfa948c the same three survive the main draw, and the control draw
-  passes 19 of 20 with one survivor: `u_keystream.ks_error` never reset.
-  By a reading of the RTL it can act only if a keystream error is raised as the core reset
-  arrives (then `ev_key_drop` may count during the reset); no case does
-  that yet, and the test that would catch it is not written.
+  At 57ba055 the same three survive the main draw, and the control draw
+  passes 18 of 20 with two survivors, both with a reason in runs/bench.rst:
+  `u_keystream.ks_error` never reset differs only in the first cycle of the
+  internal core reset, when its readers are themselves in reset, and
+  `index[1]` of the Chien and Forney pass cleared on a flush is reloaded by
+  the next frame start before any use. A case with a keystream error timed
+  onto the edge at which the core reset asserts was written and run: it
+  fails on a hand-made form of the first mutant (the reset branch removed)
+  that `reset_core` already catches, and passes on the mutant that the check
+  draws, so it was not added.
 - Three unit benches fail to build, as they did before the repair:
   tb/unit/front's PCBd parser and PLOAM FIFO benches and tb/unit/gem's
   Port-ID table bench do not drive `scan_en`, and their run scripts do not
