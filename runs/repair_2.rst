@@ -87,7 +87,9 @@ Cost
 
 Synthesis of main at 850d1ca (layout 13): 101,340 logic cells, buffers and ties
 aside, against 91,554 at cfa948c; the queue alone is 11,735 cells and
-0.19 mm2. An earlier version with enable flops in groups of 16 took 0.25 mm2,
+0.19 mm2. On IHP, main at d5801e2 (make ihp-synth, signoff --only size) has
+120,680 logic cells against the ceiling of 115,000 (104,693 before this
+repair), a new miss listed in signoff/pending. An earlier version with enable flops in groups of 16 took 0.25 mm2,
 so each entry got its own clock gate. Utilization at the floorplan is 50.80%,
 against 48.48%. Both misses stay in signoff/pending.
 

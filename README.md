@@ -101,7 +101,7 @@ row names another run.
 | line and branch coverage | 90% | 99.9% of lines, 99.6% of branches | 99.9% of lines, 99.6% of branches | layout 6 sign-off; runs/repair_2.rst |
 | mutants | 26 of 30, 14 of 20 in control | pass, 27 of 30 and 18 of 20 | pass, 27 of 30 and 18 of 20 at both levels; the five survivors cannot change an output (runs/bench.rst) | layout 6 sign-off; runs/repair_2.rst |
 | logic cells, sky130 (buffers and ties aside) | about 41,000 planned; at most 82,000 | 81,919 (88,159 with buffers and ties), met | **missed**: 101,340 at 850d1ca (108,810 with buffers and ties; 91,554 at cfa948c), in signoff/pending | signoff --only size on layout 13's synthesis; runs/layout_13.rst |
-| logic cells, IHP | at most 115,000 | not read at 1.0's commit | 104,693 (118,992 with buffers and ties), met | signoff --only size, runs/repair_1.rst |
+| logic cells, IHP | at most 115,000 | not read at 1.0's commit | **missed**: 120,680 at d5801e2 (137,214 with buffers and ties; 104,693 before the page-bounded queue), in signoff/pending | make ihp-synth and signoff --only size, runs/repair_2.rst |
 | die area | at most 6.93e6 um2 | 6.8587e6 um2 (2073.68 x 3307.52 um, fixed at the freeze) | same outline | layout 6 sign-off |
 | utilization at the floorplan, (cells + macros) / core | 45% | 45.21% | **missed**: 50.80% at 850d1ca, in signoff/pending | scripts/check_floorplan.tcl on layout 6 and on layout 13's floorplan |
 | setup, func, ss_100C_1v60 | 0 or better | met, +0.055 ns (layout 5: -0.254 ns on 37 endpoints) | not routed | runs/layout_6.rst |
@@ -116,8 +116,8 @@ row names another run.
 | routing, DRC, LVS, IR drop, power grid, placement, macros | clean | pass; IR drop 0.171% on VDD, 0.154% on VSS (estimates) | not routed | layout 6 sign-off |
 | released views against the rebuilt ones | equal | 4 of 4 | not routed | layout 6 sign-off |
 | power, workload | at most 145 mW (release 1.1 goal) | 168.58 mW (estimate, typical-only SRAM views) | not routed | layout 6 sign-off |
-| frame strobe latency | at most 4 cycles, constant | 3 cycles at every bit offset and sync state, on the RTL and the final netlist | 3 cycles on the RTL | scripts/strobe_latency.sh |
-| no control output unknown after reset | four-state simulation | passes on the RTL as elaborated by Yosys | passes | scripts/fourstate_reset.sh |
+| frame strobe latency | at most 4 cycles, constant | 3 cycles at every bit offset and sync state, on the RTL and the final netlist | 3 cycles on the RTL at d5801e2 (224 strobes, offsets 0 to 31) | scripts/strobe_latency.sh |
+| no control output unknown after reset | four-state simulation | passes on the RTL as elaborated by Yosys | passes at d5801e2 | scripts/fourstate_reset.sh |
 | scan chains | 8, balanced within 10% | 8 chains of 1,625 or 1,626 flops, chain 7 into clk_cfg through one lock-up latch | not routed | runs/layout_6.rst |
 | scan shift through every chain, both clocks at 50 ns | all chains | pass on layout 6 | not routed | scripts/scan_shift.sh |
 | half-cycle SRAM reads | positive slack | 0.958 ns at ss, 4.022 ns at ff (estimates) | not routed | scripts/known_risks.tcl on layout 6 |
@@ -141,10 +141,10 @@ both modes, the flow from synthesis to GDS with a fixed outline, power grid,
 balanced scan chains and clock trees to a budget, three ECO rounds on the
 routed layout, the hand-off views, the IHP synthesis, and whole sign-off runs
 of six layouts, the last three from one `make signoff` on a clean checkout;
-layout 6 is signed off as release 1.0. signoff/pending holds three rows: the
+layout 6 is signed off as release 1.0. signoff/pending holds four rows: the
 IHP reference is synthesis only, so it has no final netlist for gatesim; main
-has 101,340 logic cells against 82,000; and main starts at 50.80% utilization
-against 45% in the fixed outline.
+has 101,340 logic cells against 82,000, and 120,680 on IHP against 115,000;
+and main starts at 50.80% utilization against 45% in the fixed outline.
 
 Open: the layout of the repaired RTL and its sign-off. No layout of it has
 a routed database yet (layouts 9 to 13, summarized above). Layout 14 is
