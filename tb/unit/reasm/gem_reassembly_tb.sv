@@ -177,6 +177,36 @@ module gem_reassembly_tb;
     end
   endtask
 
+  // PAGE ALLOCATOR
+  // The offered page and the spare are kept out of the free map, so each page is free in one place at most.
+  function automatic bit page_free(input logic [7:0] page);
+    return dut.u_allocator.free_map[page] ||
+           (dut.u_allocator.alloc_ready && dut.u_allocator.alloc_page == page) ||
+           (dut.u_allocator.spare_valid && dut.u_allocator.spare_page == page);
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (dut.u_allocator.alloc_ready && dut.u_allocator.free_map[dut.u_allocator.alloc_page]) begin
+        fail($sformatf("offered page %0d is also in the free map", dut.u_allocator.alloc_page));
+      end
+      if (dut.u_allocator.spare_valid && dut.u_allocator.free_map[dut.u_allocator.spare_page]) begin
+        fail($sformatf("spare page %0d is also in the free map", dut.u_allocator.spare_page));
+      end
+      if (dut.u_allocator.alloc_ready && dut.u_allocator.spare_valid &&
+          dut.u_allocator.alloc_page == dut.u_allocator.spare_page) begin
+        fail($sformatf("page %0d is both offered and spare", dut.u_allocator.alloc_page));
+      end
+      if (dut.u_allocator.spare_valid && !dut.u_allocator.alloc_ready) begin
+        fail($sformatf("spare page %0d held without an offer", dut.u_allocator.spare_page));
+      end
+      if (dut.u_allocator.alloc_take && !dut.u_allocator.alloc_ready) fail("page taken without an offer");
+      if (dut.u_allocator.release_valid && page_free(dut.u_allocator.release_page)) begin
+        fail($sformatf("page %0d released while free", dut.u_allocator.release_page));
+      end
+    end
+  end
+
   // LATENCY
   // Cycles from the ks_ word with a frame's last byte to the frame's first beat
   localparam int REASSEMBLY_LATENCY = 7;
