@@ -51,10 +51,9 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/supply_pins.tcl
 export MAX_ROUTING_LAYER = met4
 
 # PLACEMENT
-# At 0.50 the global placer spread the reassembly's allocator and queue over the strips in front of the pool's pins,
-# millimetres from their own logic, once the output queue had filled the east strip; 0.60 keeps each unit together
-# (runs/layout_13.rst).
-export PLACE_DENSITY = 0.60
+# At 0.60 each unit of the reassembly stays together, but layout 14's global route overflowed by 138,401 after the
+# tree (runs/layout_14.rst), so the density stays at 0.50, where layout 12 routed globally with 2,407.
+export PLACE_DENSITY = 0.50
 
 # Wire RC fitted to the sign-off extraction of layout 1 (runs/correlation.rst), in place of the platform's
 # met1 and met3 figures, which put the worst paths 1.2 ns short of the extraction.

@@ -66,11 +66,11 @@ module gem_frame_queue (
     end
   end
 
+  // The head loads on head_load alone, so that the late frame_take does not reach it through the rotation enable
+  // of the one-hot read pointer, whose net spans the queue. A load with nothing to take leaves the head invalid.
   always_ff @(posedge clk) begin
-    if (head_from_store) begin
-      head_word <= read_word;
-    end else if (head_direct) begin
-      head_word <= push_word;
+    if (head_load) begin
+      head_word <= stored != 8'd0 ? read_word : push_word;
     end
   end
 
