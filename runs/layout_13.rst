@@ -37,8 +37,8 @@ The 25 um regions went into 850d1ca.
 Synthesis and placement
 -----------------------
 
-``signoff run --only size`` on the run's synthesis: 101,340 logic cells
-(108,810 with buffers and ties), against 91,554 at cfa948c; the queue alone
+``signoff run --only size`` on the run's synthesis: 101,335 logic cells
+(108,806 with buffers and ties), against 91,554 at cfa948c; the queue alone
 is 11,735 cells. scripts/check_floorplan.tcl on 2_floorplan.odb: utilization
 50.80% against 45%. Both stay listed in signoff/pending.
 

@@ -85,13 +85,16 @@ passes on the mutant that the check draws, so it was not added.
 Cost
 ----
 
-Synthesis of main at 850d1ca (layout 13): 101,340 logic cells, buffers and ties
+Synthesis of main at 850d1ca (layout 13): 101,335 logic cells, buffers and ties
 aside, against 91,554 at cfa948c; the queue alone is 11,735 cells and
-0.19 mm2. On IHP, main at d5801e2 (make ihp-synth, signoff --only size) has
-120,680 logic cells against the ceiling of 115,000 (104,693 before this
-repair), a new miss listed in signoff/pending. An earlier version with enable flops in groups of 16 took 0.25 mm2,
-so each entry got its own clock gate. Utilization at the floorplan is 50.80%,
-against 48.48%. Both misses stay in signoff/pending.
+0.19 mm2, and utilization at the floorplan is 50.80% against 48.48%. An
+earlier version with enable flops in groups of 16 took 0.25 mm2, so each
+entry got its own clock gate. At d5801e2, with the timing changes of
+runs/layout_13.rst, layout 14's synthesis has 101,017 logic cells (108,513
+with buffers and ties; the queue 12,473) and 50.71% at the floorplan. On IHP,
+main at d5801e2 (make ihp-synth, signoff --only size) has 120,680 logic cells
+against the ceiling of 115,000 (104,693 before this repair), a new miss. All
+three misses are listed in signoff/pending.
 
 Separately, ``gem_boundary_bank`` moved into a file of its own, and the
 boundary table's clear at reset now comes from a flop of its own, so that the

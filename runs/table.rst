@@ -459,7 +459,7 @@ routing.
      - not run
      - not run
      - not measured
-     - layout_13.rst; 101,340 logic cells, 50.80% at the floorplan; allocator and queue spread
+     - layout_13.rst; 101,335 logic cells, 50.80% at the floorplan; allocator and queue spread
    * - trial 6, 94ead6f's RTL, global placement at density 0.50, 0.60 and 0.65
      - global placement
      - -16.81, -4.44, -4.60 (func view)
@@ -469,3 +469,12 @@ routing.
      - not run
      - not measured
      - layout_13.rst; density 0.60 taken
+   * - layout 14, density 0.60 (clean clone of main at d5801e2)
+     - global route (stopped)
+     - -14.15 at global placement (func view); -4.876 after placement repair; -0.582 after the tree
+     - -1,768 at global placement (func view); -197.6 after the tree
+     - met after the tree (5,909 hold buffers)
+     - 138,401 tracks
+     - not run
+     - not measured
+     - layout_14.rst; 101,017 logic cells, 50.71% at the floorplan; density 0.60 not routable

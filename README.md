@@ -38,12 +38,12 @@ output queue with an entry for each of the pool's 192 pages and hold only
 their pages (runs/repair_2.rst), and rejected fragments reach the reassembly
 and drop their Port-ID's open frame. At d5801e2 the testbench (17 cases in 12
 runs) and mutants pass at both levels, and coverage on sky130 (figures in the
-table below). The repairs take main to 101,340 logic cells against the
-ceiling of 82,000, and in the fixed outline to 50.80% utilization at the
+table below). The repairs take main to 101,017 logic cells against the
+ceiling of 82,000, and in the fixed outline to 50.71% utilization at the
 floorplan against 45%. Both misses stand in signoff/pending, so main cannot
 be signed off as it stands.
 
-Five layouts of the repaired RTL have not reached a routed database. Layout
+Six layouts of the repaired RTL have not reached a routed database. Layout
 9 (runs/layout_9.rst) showed the boundary table's single-cycle read at -8.8
 ns in placement, so the read takes two cycles. Layout 10 (runs/layout_10.rst)
 overflowed global routing by 30,133 in the block where the placer packed the
@@ -55,9 +55,11 @@ with the page-bounded queue and pin regions 25 um deep, placed the queue's
 6,528 flops in the east strip and spread the page allocator around it: -12.60
 ns at placement. Main now keeps a spare page in the allocator so that
 `alloc_take` no longer reaches the free map, writes the queue from registers
-and reads it by a one-hot pointer, and places at density 0.60, which gave
--4.44 ns on the global placement of trial 6. Layout 14, of d5801e2, is the
-run that follows.
+and keeps its head frame in registers, read by a one-hot pointer. Layout 14
+(runs/layout_14.rst) placed at density 0.60, which kept each unit together
+and reached -0.582 ns after the tree, but its global route overflowed by
+138,401, so main places at 0.50 again; layout 15, of c55bb80, is the run
+that follows.
 
 **Release 1.1 (power): deferred.** Its goal, at most 145 mW on the workload,
 stays in signoff/longclaw_gtc.toml, and main keeps every power lever
@@ -100,10 +102,10 @@ row names another run.
 | testbench on the IHP synthesized netlist | all pass | 12 of 12, from random starts and all ones | not run yet | layout 6 run, IHP checks |
 | line and branch coverage | 90% | 99.9% of lines, 99.6% of branches | 99.9% of lines, 99.6% of branches | layout 6 sign-off; runs/repair_2.rst |
 | mutants | 26 of 30, 14 of 20 in control | pass, 27 of 30 and 18 of 20 | pass, 27 of 30 and 18 of 20 at both levels; the five survivors cannot change an output (runs/bench.rst) | layout 6 sign-off; runs/repair_2.rst |
-| logic cells, sky130 (buffers and ties aside) | about 41,000 planned; at most 82,000 | 81,919 (88,159 with buffers and ties), met | **missed**: 101,340 at 850d1ca (108,810 with buffers and ties; 91,554 at cfa948c), in signoff/pending | signoff --only size on layout 13's synthesis; runs/layout_13.rst |
+| logic cells, sky130 (buffers and ties aside) | about 41,000 planned; at most 82,000 | 81,919 (88,159 with buffers and ties), met | **missed**: 101,017 at d5801e2 (108,513 with buffers and ties; 91,554 at cfa948c), in signoff/pending | signoff --only size on layout 14's synthesis; runs/layout_14.rst |
 | logic cells, IHP | at most 115,000 | not read at 1.0's commit | **missed**: 120,680 at d5801e2 (137,214 with buffers and ties; 104,693 before the page-bounded queue), in signoff/pending | make ihp-synth and signoff --only size, runs/repair_2.rst |
 | die area | at most 6.93e6 um2 | 6.8587e6 um2 (2073.68 x 3307.52 um, fixed at the freeze) | same outline | layout 6 sign-off |
-| utilization at the floorplan, (cells + macros) / core | 45% | 45.21% | **missed**: 50.80% at 850d1ca, in signoff/pending | scripts/check_floorplan.tcl on layout 6 and on layout 13's floorplan |
+| utilization at the floorplan, (cells + macros) / core | 45% | 45.21% | **missed**: 50.71% at d5801e2, in signoff/pending | scripts/check_floorplan.tcl on layout 6 and on layout 14's floorplan |
 | setup, func, ss_100C_1v60 | 0 or better | met, +0.055 ns (layout 5: -0.254 ns on 37 endpoints) | not routed | runs/layout_6.rst |
 | hold, func and shift, every corner | 0 or better | met, worst 0.124 ns | not routed | runs/layout_6.rst |
 | removal and hold of the resets, shift | 0 or better | met | not routed | runs/layout_6.rst |
@@ -143,12 +145,12 @@ routed layout, the hand-off views, the IHP synthesis, and whole sign-off runs
 of six layouts, the last three from one `make signoff` on a clean checkout;
 layout 6 is signed off as release 1.0. signoff/pending holds four rows: the
 IHP reference is synthesis only, so it has no final netlist for gatesim; main
-has 101,340 logic cells against 82,000, and 120,680 on IHP against 115,000;
-and main starts at 50.80% utilization against 45% in the fixed outline.
+has 101,017 logic cells against 82,000, and 120,680 on IHP against 115,000;
+and main starts at 50.71% utilization against 45% in the fixed outline.
 
 Open: the layout of the repaired RTL and its sign-off. No layout of it has
-a routed database yet (layouts 9 to 13, summarized above). Layout 14 is
-make signoff of d5801e2; how far it got before these records landed is in
+a routed database yet (layouts 9 to 14, summarized above). Layout 15 is
+make signoff of c55bb80; how far it got before these records landed is in
 runs/table.rst. Layout 8's last misses carry over, since
 the rest of the flow is unchanged: slew in
 the keystream ring's gated clock trees and round 3's trunk split, which cost
@@ -172,6 +174,15 @@ Seen and left alone:
   delivering a tail, and every older case lost frames to it.
 - A 12,288-byte frame fills every page, so a frame that starts within about
   22 cycles of its completion is dropped for pages.
+- The output queue is 6,528 flops. Its head load on layout 14's global
+  placement read -14.15 ns in the func view (flow/func_view.tcl), because the
+  late `frame_take` also enables the rotation of the 192-bit one-hot read
+  pointer, a net that repair_design strung as chains of wire buffers across
+  the queue; the flow's own repair took the placement to -4.88 ns, and after
+  the tree's repair the worst path lies in a round unit (-0.582 ns on 211
+  endpoints, layout 14). Giving the head load its own copy of that
+  enable, or chaining queued frames through the link of each frame's last
+  page (1,536 flops fewer), were not tried.
 - A single bit error on Ident bit 31 of an FEC-off frame makes codeword 0
   uncorrectable, so the raw indication (1) is taken and parity is removed from
   a frame that has none. A fragment then crosses a removed 16-byte block and
@@ -206,12 +217,15 @@ Seen and left alone:
   Port-ID table bench do not drive `scan_en`, and their run scripts do not
   list the clock-gate wrapper (tb/unit/front/run.sh: 4 passed, 2 failed;
   tb/unit/gem/run.sh: 5 passed, 2 failed).
-- The testbench's runs take about 70 to 84 s together, against the 40 s that
-  signoff asks for, which slows gate-level simulation and mutants.
+- The testbench's runs take about 70 s together on sky130 and 56 s on IHP
+  (sign-off's RTL checks at d5801e2), against the 40 s that signoff asks
+  for, which slows gate-level simulation and mutants.
 - The latencies in the specification were read at the ports before the
   repair (runs/repair_1.rst). The frame latency now adds the reassembly's
-  input stage (one cycle, checked by its unit bench); neither latency was read
-  at the ports again.
+  input stage (one cycle, checked by its unit bench). The output queue of
+  runs/repair_2.rst sends a frame that completes into an empty queue to the
+  head registers at once, so its first beat keeps the same cycle by design;
+  neither latency was read at the ports again on main.
 - Release 1.0 passes setup at ss by 0.055 ns, on the page allocator's
   free-page search (free_map to free_map). Main searches one-hot instead
   (16 to 8 cells on that path); on layout 7 the base layout's extraction read
