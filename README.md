@@ -174,15 +174,12 @@ Seen and left alone:
   delivering a tail, and every older case lost frames to it.
 - A 12,288-byte frame fills every page, so a frame that starts within about
   22 cycles of its completion is dropped for pages.
-- The output queue is 6,528 flops. Its head load on layout 14's global
-  placement read -14.15 ns in the func view (flow/func_view.tcl), because the
-  late `frame_take` also enables the rotation of the 192-bit one-hot read
-  pointer, a net that repair_design strung as chains of wire buffers across
-  the queue; the flow's own repair took the placement to -4.88 ns, and after
-  the tree's repair the worst path lies in a round unit (-0.582 ns on 211
-  endpoints, layout 14). Giving the head load its own copy of that
-  enable, or chaining queued frames through the link of each frame's last
-  page (1,536 flops fewer), were not tried.
+- The output queue is 6,528 flops, and with it the block is large for its
+  fixed outline: at a placement density of 0.50 the allocator spread into
+  the pool's pin strips (trial 6), and at 0.60 the global route overflowed by
+  138,401 (layout 14). Chaining queued frames through the link of each
+  frame's last page would save the head page of every entry (1,536 flops);
+  it was not tried.
 - A single bit error on Ident bit 31 of an FEC-off frame makes codeword 0
   uncorrectable, so the raw indication (1) is taken and parity is removed from
   a frame that has none. A fragment then crosses a removed 16-byte block and
