@@ -74,7 +74,10 @@ one-hot read pointer). At d5801e2, ``signoff run signoff/longclaw_gtc.toml
 of 16 items) pass, coverage 99.90% of lines and 99.62% of branches, mutants
 27 of 30 and 18 of 20 in control; ``signoff run signoff/longclaw_gtc_ihp.toml
 --only lock,design,bench,mutants -j 3``: all four pass, mutants 27 of 30 and
-18 of 20. 57ba055 gave the same mutant counts and 99.61% of branches. The control draw's two survivors,
+18 of 20. 57ba055 gave the same mutant counts and 99.61% of branches, and
+c55bb80 (the head load of runs/layout_14.rst) gave the same counts again:
+coverage 99.90% and 99.62%, mutants 27 of 30 and 18 of 20 on both
+levels. The control draw's two survivors,
 ``ks_error`` never reset and ``index[1]`` of the Chien and Forney pass cleared
 on a flush, are the two whose reasons runs/bench.rst gives: neither can reach
 a port. A case with a keystream error timed onto the edge at which the core
@@ -93,8 +96,10 @@ entry got its own clock gate. At d5801e2, with the timing changes of
 runs/layout_13.rst, layout 14's synthesis has 101,017 logic cells (108,513
 with buffers and ties; the queue 12,473) and 50.71% at the floorplan. On IHP,
 main at d5801e2 (make ihp-synth, signoff --only size) has 120,680 logic cells
-against the ceiling of 115,000 (104,693 before this repair), a new miss. All
-three misses are listed in signoff/pending.
+against the ceiling of 115,000 (104,693 before this repair), a new miss. At
+c55bb80: 100,813 logic cells (108,347; the queue 12,070), 50.72%, and
+120,063 on IHP (136,398 with buffers and ties). All three misses are listed
+in signoff/pending.
 
 Separately, ``gem_boundary_bank`` moved into a file of its own, and the
 boundary table's clear at reset now comes from a flop of its own, so that the

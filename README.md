@@ -36,11 +36,11 @@ window of a terminal miss, every Port-ID has a boundary bit so that no
 Port-ID delivers a frame it did not see begin, completed frames wait in an
 output queue with an entry for each of the pool's 192 pages and hold only
 their pages (runs/repair_2.rst), and rejected fragments reach the reassembly
-and drop their Port-ID's open frame. At d5801e2 the testbench (17 cases in 12
+and drop their Port-ID's open frame. At c55bb80 the testbench (17 cases in 12
 runs) and mutants pass at both levels, and coverage on sky130 (figures in the
-table below). The repairs take main to 101,017 logic cells against the
-ceiling of 82,000, and in the fixed outline to 50.71% utilization at the
-floorplan against 45%. Both misses stand in signoff/pending, so main cannot
+table below). The repairs take main to 100,813 logic cells against the
+ceiling of 82,000 (120,063 against 115,000 on IHP), and in the fixed outline
+to 50.72% utilization at the floorplan against 45%. Both misses stand in signoff/pending, so main cannot
 be signed off as it stands.
 
 Six layouts of the repaired RTL have not reached a routed database. Layout
@@ -92,7 +92,7 @@ than on the fec run.
 
 Release 1.0's layout figures are from the whole sign-off run of layout 6
 (runs/layout_6.rst, recorded in runs/signoff.csv), and main's from sign-off's
-RTL checks on a clean clone of main at d5801e2 (runs/repair_2.rst), unless the
+RTL checks on a clean clone of main at c55bb80 (runs/repair_2.rst), unless the
 row names another run.
 
 | target | specification | release 1.0 | main | run |
@@ -102,10 +102,10 @@ row names another run.
 | testbench on the IHP synthesized netlist | all pass | 12 of 12, from random starts and all ones | not run yet | layout 6 run, IHP checks |
 | line and branch coverage | 90% | 99.9% of lines, 99.6% of branches | 99.9% of lines, 99.6% of branches | layout 6 sign-off; runs/repair_2.rst |
 | mutants | 26 of 30, 14 of 20 in control | pass, 27 of 30 and 18 of 20 | pass, 27 of 30 and 18 of 20 at both levels; the five survivors cannot change an output (runs/bench.rst) | layout 6 sign-off; runs/repair_2.rst |
-| logic cells, sky130 (buffers and ties aside) | about 41,000 planned; at most 82,000 | 81,919 (88,159 with buffers and ties), met | **missed**: 101,017 at d5801e2 (108,513 with buffers and ties; 91,554 at cfa948c), in signoff/pending | signoff --only size on layout 14's synthesis; runs/layout_14.rst |
-| logic cells, IHP | at most 115,000 | not read at 1.0's commit | **missed**: 120,680 at d5801e2 (137,214 with buffers and ties; 104,693 before the page-bounded queue), in signoff/pending | make ihp-synth and signoff --only size, runs/repair_2.rst |
+| logic cells, sky130 (buffers and ties aside) | about 41,000 planned; at most 82,000 | 81,919 (88,159 with buffers and ties), met | **missed**: 100,813 at c55bb80 (108,347 with buffers and ties; 91,554 at cfa948c), in signoff/pending | signoff --only size on layout 15's synthesis; runs/repair_2.rst |
+| logic cells, IHP | at most 115,000 | not read at 1.0's commit | **missed**: 120,063 at c55bb80 (136,398 with buffers and ties; 104,693 before the page-bounded queue), in signoff/pending | make ihp-synth and signoff --only size, runs/repair_2.rst |
 | die area | at most 6.93e6 um2 | 6.8587e6 um2 (2073.68 x 3307.52 um, fixed at the freeze) | same outline | layout 6 sign-off |
-| utilization at the floorplan, (cells + macros) / core | 45% | 45.21% | **missed**: 50.71% at d5801e2, in signoff/pending | scripts/check_floorplan.tcl on layout 6 and on layout 14's floorplan |
+| utilization at the floorplan, (cells + macros) / core | 45% | 45.21% | **missed**: 50.72% at c55bb80, in signoff/pending | scripts/check_floorplan.tcl on layout 6 and on layout 15's floorplan |
 | setup, func, ss_100C_1v60 | 0 or better | met, +0.055 ns (layout 5: -0.254 ns on 37 endpoints) | not routed | runs/layout_6.rst |
 | hold, func and shift, every corner | 0 or better | met, worst 0.124 ns | not routed | runs/layout_6.rst |
 | removal and hold of the resets, shift | 0 or better | met | not routed | runs/layout_6.rst |
@@ -145,8 +145,8 @@ routed layout, the hand-off views, the IHP synthesis, and whole sign-off runs
 of six layouts, the last three from one `make signoff` on a clean checkout;
 layout 6 is signed off as release 1.0. signoff/pending holds four rows: the
 IHP reference is synthesis only, so it has no final netlist for gatesim; main
-has 101,017 logic cells against 82,000, and 120,680 on IHP against 115,000;
-and main starts at 50.71% utilization against 45% in the fixed outline.
+has 100,813 logic cells against 82,000, and 120,063 on IHP against 115,000;
+and main starts at 50.72% utilization against 45% in the fixed outline.
 
 Open: the layout of the repaired RTL and its sign-off. No layout of it has
 a routed database yet (layouts 9 to 14, summarized above). Layout 15 is
@@ -214,8 +214,8 @@ Seen and left alone:
   Port-ID table bench do not drive `scan_en`, and their run scripts do not
   list the clock-gate wrapper (tb/unit/front/run.sh: 4 passed, 2 failed;
   tb/unit/gem/run.sh: 5 passed, 2 failed).
-- The testbench's runs take about 70 s together on sky130 and 56 s on IHP
-  (sign-off's RTL checks at d5801e2), against the 40 s that signoff asks
+- The testbench's runs take about 70 to 106 s together on sky130 and 56 to
+  75 s on IHP (sign-off's RTL checks at d5801e2 and c55bb80, the machine busy), against the 40 s that signoff asks
   for, which slows gate-level simulation and mutants.
 - The latencies in the specification were read at the ports before the
   repair (runs/repair_1.rst). The frame latency now adds the reassembly's
