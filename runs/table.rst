@@ -478,3 +478,12 @@ routing.
      - not run
      - not measured
      - layout_14.rst; 101,017 logic cells, 50.71% at the floorplan; density 0.60 not routable
+   * - layout 15, density 0.50 (clean clone of main at c55bb80)
+     - tree stage, in its repair when the records landed
+     - -8.89 at global placement (func view); -5.610 after placement repair
+     - -1,779 at global placement (func view)
+     - not measured
+     - not run
+     - not run
+     - not measured
+     - layout_15.rst; 100,813 logic cells, 50.72% at the floorplan

@@ -1,0 +1,44 @@
+Layout 15: density 0.50 with the queue changes
+==============================================
+
+Layout 15 is ``make signoff NUM_CORES=8`` (pinned to eight cores, HOME unset)
+in a clean clone of main at c55bb80, with ``build`` linked to an empty cache
+folder, started at 06:41. Against layout 14 it places at density 0.50 again
+(layout 14's global route overflowed by 138,401 at 0.60) and loads the
+queue's head on ``head_load`` alone.
+
+Synthesis and floorplan
+-----------------------
+
+``signoff run --only size`` on its synthesis: 100,813 logic cells (108,347
+with buffers and ties; the queue 12,070). scripts/check_floorplan.tcl on
+2_floorplan.odb: 50.72%. Both stay listed in signoff/pending.
+
+Placement
+---------
+
+The func view of its global placement (flow/func_view.tcl on
+3_3_place_gp.odb, after repair_design) read WNS -8.89 ns, TNS -1,779 ns and
+1,072 failing endpoints:
+
+.. code-block:: text
+
+   u_reassembly/u_boundary                    32   -8.895  first_group[24]/D
+   u_reassembly/u_queue                      106   -7.984  pending_word[28]/DE
+   u_reassembly/write_a_data[*]                8   -7.293
+   u_reassembly/write_b_data[*]               13   -6.263
+   u_reassembly/g_context[*].held[11]         16   -4.431
+   u_reassembly/u_allocator                  128   -2.658  spare_page[5]/DE
+
+Against layout 14's global placement at 0.60 (-14.15 ns on the queue's head
+load), the head load is off the list and the allocator holds together better
+than in trial 6 at 0.50 (-2.66 against -16.81 ns), but the word stage's
+outputs (the table's first read cycle, the queue's pending write, the pool's
+write data) are again long: the placement at 0.50 stretches the reassembly
+between the pool's write pins in the south-west and the queue in the
+south-east (runs/layout_15_units.png, from flow/unit_map.tcl and unit_map.py
+on 3_3_place_gp.odb).
+
+The flow's repair at placement (scan_en free) went from -8.895 ns (the
+table's first read cycle) to -5.610 ns, worst on a pool bank's scan enable;
+3_place.odb was written at 07:33, 52 minutes after the start.

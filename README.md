@@ -118,8 +118,8 @@ row names another run.
 | routing, DRC, LVS, IR drop, power grid, placement, macros | clean | pass; IR drop 0.171% on VDD, 0.154% on VSS (estimates) | not routed | layout 6 sign-off |
 | released views against the rebuilt ones | equal | 4 of 4 | not routed | layout 6 sign-off |
 | power, workload | at most 145 mW (release 1.1 goal) | 168.58 mW (estimate, typical-only SRAM views) | not routed | layout 6 sign-off |
-| frame strobe latency | at most 4 cycles, constant | 3 cycles at every bit offset and sync state, on the RTL and the final netlist | 3 cycles on the RTL at d5801e2 (224 strobes, offsets 0 to 31) | scripts/strobe_latency.sh |
-| no control output unknown after reset | four-state simulation | passes on the RTL as elaborated by Yosys | passes at d5801e2 | scripts/fourstate_reset.sh |
+| frame strobe latency | at most 4 cycles, constant | 3 cycles at every bit offset and sync state, on the RTL and the final netlist | 3 cycles on the RTL at c55bb80 (224 strobes, offsets 0 to 31) | scripts/strobe_latency.sh |
+| no control output unknown after reset | four-state simulation | passes on the RTL as elaborated by Yosys | passes at c55bb80 | scripts/fourstate_reset.sh |
 | scan chains | 8, balanced within 10% | 8 chains of 1,625 or 1,626 flops, chain 7 into clk_cfg through one lock-up latch | not routed | runs/layout_6.rst |
 | scan shift through every chain, both clocks at 50 ns | all chains | pass on layout 6 | not routed | scripts/scan_shift.sh |
 | half-cycle SRAM reads | positive slack | 0.958 ns at ss, 4.022 ns at ff (estimates) | not routed | scripts/known_risks.tcl on layout 6 |
