@@ -42,3 +42,14 @@ on 3_3_place_gp.odb).
 The flow's repair at placement (scan_en free) went from -8.895 ns (the
 table's first read cycle) to -5.610 ns, worst on a pool bank's scan enable;
 3_place.odb was written at 07:33, 52 minutes after the start.
+
+Clock tree
+----------
+
+The tree was built by 07:45 and its setup repair began on 960 endpoints at
+-1.61 ns; at 07:58, when these records landed, it was in iteration 3,044 at
+-0.359 ns (TNS -203.5 ns, worst ``u_keystream/ks_data[16]``; layout 14 ended
+its repair at -0.582 ns). The hold repair, the global route and everything
+after it had not run. Whether density 0.50 routes with the 192-entry queue is
+therefore still open; layout 12 at 0.50, with 91,554 cells, overflowed by
+2,407.

@@ -480,8 +480,8 @@ routing.
      - layout_14.rst; 101,017 logic cells, 50.71% at the floorplan; density 0.60 not routable
    * - layout 15, density 0.50 (clean clone of main at c55bb80)
      - tree stage, in its repair when the records landed
-     - -8.89 at global placement (func view); -5.610 after placement repair
-     - -1,779 at global placement (func view)
+     - -8.89 at global placement (func view); -5.610 after placement repair; -0.359 in the tree's repair (iteration 3,044)
+     - -1,779 at global placement (func view); -203.5 in the tree's repair
      - not measured
      - not run
      - not run
