@@ -27,6 +27,7 @@
     "rtl/gem_stream_out.sv",
     "rtl/gem_boundary_bank.sv",
     "rtl/gem_boundary_table.sv",
+    "rtl/gem_queue_read.sv",
     "rtl/gem_frame_queue.sv",
     "rtl/gem_reassembly.sv",
     "rtl/cfg_axi_lite.sv",

@@ -27,6 +27,7 @@ module gem_frame_queue (
   localparam int WIDTH   = 34;
 
   wire  [GROUPS-1:0][15:0][WIDTH-1:0] entry;
+  logic [GROUPS-1:0][WIDTH-1:0] group_word;
   logic [WIDTH-1:0]             push_word;
   logic                         pending;          // a push on its way into the entries
   logic [WIDTH-1:0]             pending_word;
@@ -130,13 +131,24 @@ module gem_frame_queue (
 
   // READ
   // The entry is picked by a one-hot pointer kept beside the binary one, so that each select bit reaches only
-  // its own entry's word. The entry that moves to the head may still be the pending write.
+  // its own entry's word. Each group's select is a module of its own, so that synthesis keeps it within the group
+  // and the entries can be placed as a register file (flow/queue_array.tcl). The entries themselves stay in this
+  // module: behind a port of another, Verilator let them take the next pending word in the cycle it was loaded.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_read
+    gem_queue_read #(
+      .WIDTH (WIDTH)
+    ) u_read (
+      .entry       (entry[g]),
+      .read_select (read_select[16 * g +: 16]),
+      .read_word   (group_word[g])
+    );
+  end
+
+  // The entry that moves to the head may still be the pending write.
   always_comb begin
     read_word = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      for (int c = 0; c < 16; c++) begin
-        read_word = read_word | (entry[g][c] & {WIDTH{read_select[16 * g + c]}});
-      end
+      read_word = read_word | group_word[g];
     end
     if (pending && pending_group == read_group && pending_column == read_column) begin
       read_word = pending_word;

@@ -216,7 +216,7 @@ fi
 if [[ " $units " == *" reasm "* ]]; then
   directory=$out/reasm
   rtl="rtl/kit/sky130/mem_pool_bank.sv rtl/kit/sky130/clock_gate.sv rtl/page_allocator.sv rtl/gem_stream_out.sv
-    rtl/gem_boundary_bank.sv rtl/gem_boundary_table.sv rtl/gem_frame_queue.sv rtl/gem_reassembly.sv"
+    rtl/gem_boundary_bank.sv rtl/gem_boundary_table.sv rtl/gem_queue_read.sv rtl/gem_frame_queue.sv rtl/gem_reassembly.sv"
   yosys_read "$directory/gem_reassembly.v" gem_reassembly "" $rtl
   result $? "reasm gem_reassembly yosys read"
   bench_copy tb/unit/reasm/gem_reassembly_tb.sv "$directory/gem_reassembly_tb.sv"

@@ -9,7 +9,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVE
   --top-module gem_reassembly_tb -Mdir "$out/obj" -o gem_reassembly_tb \
   tb/unit/reasm/kit_models.sv rtl/kit/sky130/mem_pool_bank.sv rtl/kit/sky130/clock_gate.sv \
   rtl/page_allocator.sv rtl/gem_stream_out.sv rtl/gem_boundary_bank.sv rtl/gem_boundary_table.sv \
-  rtl/gem_frame_queue.sv rtl/gem_reassembly.sv \
+  rtl/gem_queue_read.sv rtl/gem_frame_queue.sv rtl/gem_reassembly.sv \
   tb/unit/reasm/gem_reassembly_tb.sv \
   > "$out/build.log" 2>&1 || { cat "$out/build.log"; echo "build failed"; exit 1; }
 
