@@ -61,7 +61,7 @@ synth: $(STAMPS)/synth.out
 # LATER STAGES
 FLOORPLAN_INPUTS = $(STAMPS)/synth.out $(STAMPS)/floorplan.settings constraints/longclaw_gtc.pins flow/outline.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl
-PLACE_INPUTS = $(STAMPS)/floorplan.out $(STAMPS)/place.settings flow/scan_stitch.tcl flow/place_repair.tcl flow/padding.tcl flow/wire_rc.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan.out $(STAMPS)/place.settings flow/queue_array.tcl flow/queue_release.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/padding.tcl flow/wire_rc.tcl
 CTS_INPUTS = $(STAMPS)/place.out $(STAMPS)/cts.settings flow/cts_pre.tcl flow/post_cts.tcl flow/clock_tree.tcl flow/padding.tcl \
   constraints/longclaw_gtc_func.sdc
 ROUTE_INPUTS = $(STAMPS)/cts.out $(STAMPS)/route.settings flow/global_route.tcl flow/route_setup.tcl flow/padding.tcl

@@ -69,7 +69,11 @@ export GPL_TIMING_DRIVEN = 0
 # the routed layout had 6,656 slew misses at ss (runs/layout_1.rst). The antenna diodes load the nets afterwards.
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# The output queue is placed as a register file before global placement and released after it, where the scan
+# chains are stitched (runs/layout_16.rst).
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/queue_array.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/queue_release.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/padding.tcl
 
