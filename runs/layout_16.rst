@@ -1,0 +1,129 @@
+Layout 16: the output queue placed as a register file
+=====================================================
+
+Layout 15 at density 0.50
+-------------------------
+
+Layout 15 (c55bb80) was resumed from its placed database in its own clone and
+cache. The tree's setup repair ended at -0.356 ns on 17 endpoints (worst
+``u_keystream/request_word[12]``), hold repair inserted 1,562 buffers, and the
+global route ended far over capacity:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            661685        353701           53.45%            12 /  2 / 10759
+   met2            788829        540980           68.58%             2 / 15 / 30136
+   met3            830847        332108           39.97%            12 /  3 / 16295
+   met4            535761        277443           51.78%             2 / 13 / 17552
+   Total          2817122       1504232           53.40%            28 / 33 / 74742
+
+The run was stopped there. A global route of its placed database
+(flow/congestion_map.tcl on 3_place.odb, no tree) already overflowed by
+20,420 tracks, almost all of it in the east strip beside the pool, where the
+placer had put the output queue.
+
+Cause
+-----
+
+The guides of that global route (``write_guides``), cut to the east strip
+(x 1,500 to 2,073 um, y 100 to 1,400 um) and summed by net on met3 and met4,
+name the queue's gated entry clocks:
+
+.. code-block:: text
+
+   1,243,804 um  61.6%  u_reassembly/u_queue/g_group[*].g_entry[*].entry_clock
+      44,411 um   2.2%  u_reassembly/g_context[*].context_clock
+      34,774 um   1.7%  u_reassembly/u_allocator/g_link[*].link_clock
+      30,810 um   1.5%  clk_core
+
+The placer gathered the 6,528 queue flops by bit, around each bit's write
+data and read tree, so the 34 flops of one entry lay in 34 clusters spread
+over the strip, and each of the 192 gated clocks (and each one-hot read
+select) ran across all of them.
+
+Fix
+---
+
+The flops are placed as a register file before global placement
+(flow/queue_array.tcl): two rows of 17 flops an entry, an empty row after
+every second entry, the 17 bit columns 27.6 um apart from x = 1,585 um, 480
+rows down from y = 1,560 um. They are FIRM for global placement and set back
+to PLACED after it (flow/queue_release.tcl), before the scan chains are
+stitched, so that repair and legalisation treat them like any other cell.
+
+Placed so with the RTL of c55bb80 (trial 7), the flops' read gates went far
+from them: synthesis had built each bit's 192-input read select with its
+entries paired at random (an a22o of entries 185 and 6, an a221oi of 141 and
+0), so the flops' output nets grew from 158 mm to 5,701 mm of half-perimeter
+wire length. 075dc9b therefore puts each group's sixteen-entry read select
+in a module of its own (gem_queue_read), which synthesis keeps, and ORs the
+twelve group words in the queue. The entry flops stay in gem_frame_queue:
+with them in the group module, behind a port, the unit bench under Verilator
+saw the entries take the next pending word in the cycle it was loaded (15
+of 16 tests failed), a scheduling effect of the simulator on the gated
+clocks, not a change of the logic.
+
+Global placement
+----------------
+
+At 57762f8 (075dc9b's RTL with the array), half-perimeter wire length of the
+global placement, against layout 15's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - layout 15 (mm)
+     - layout 16 (mm)
+   * - all
+     - 6,487
+     - 5,815
+   * - queue entry clocks
+     - 257
+     - 87
+   * - queue read selects
+     - 259
+     - 100
+   * - queue flop outputs
+     - 158
+     - 304
+   * - group words (new)
+     - 0
+     - 93
+
+A global route of the global placement (flow/congestion_map.tcl on
+3_3_place_gp.odb; the trial's database is byte for byte layout 16's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - global placement
+     - total overflow (tracks)
+     - gcells over capacity
+   * - layout 15 (c55bb80)
+     - 17,794
+     - 9,418
+   * - layout 16 (57762f8)
+     - 359
+     - 275
+
+The remaining overflow lies at the pool banks' edges (runs/trial_7_congestion.png);
+the queue's array is clear (runs/trial_7_units.png, queue in red).
+
+The func view of the global placement (flow/func_view.tcl after
+repair_design, ss, placement parasitics) read WNS -2.97 ns, TNS -385 ns and
+435 failing endpoints (layout 15: -8.89 ns, -1,779 ns, 1,072). Worst by group:
+
+.. code-block:: text
+
+   u_reassembly/write_b                 1   -2.966
+   u_reassembly/u_queue                61   -2.843  write_group[3]/D
+   u_reassembly/u_boundary             31   -2.782  first_group[2]/D
+   u_keystream/request_word[*]         32   -2.696
+   u_reassembly/link_address[*]         7   -2.669
+   u_fec/u_count                       27   -2.614
+
+The queue's worst path now runs from the reassembly's word stage through
+twelve wire buffers to the queue's write pointer, since the queue's control
+sits beside the array in the east strip.
