@@ -127,3 +127,49 @@ repair_design, ss, placement parasitics) read WNS -2.97 ns, TNS -385 ns and
 The queue's worst path now runs from the reassembly's word stage through
 twelve wire buffers to the queue's write pointer, since the queue's control
 sits beside the array in the east strip.
+
+Layout 16
+---------
+
+Layout 16 is ``make signoff NUM_CORES=8`` (pinned to eight cores, HOME unset)
+in a clean clone of main at 57762f8, with ``build`` linked to an empty cache
+folder, started at 10:07. Its synthesis has 101,182 logic cells and its
+floorplan 50.69% (both listed in signoff/pending).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - layout 15 (c55bb80)
+     - layout 16 (57762f8)
+   * - global placement, func view WNS
+     - -8.89 ns
+     - -2.97 ns
+   * - flow's placement repair, scan_en free
+     - -8.895 to -5.610 ns
+     - -7.087 to -4.882 ns (worst on a scan enable)
+   * - tree's setup repair
+     - -1.61 to -0.356 ns, 17 endpoints
+     - -3.991 to -0.090 ns, 4 endpoints
+   * - hold buffers
+     - 1,562
+     - 3,921
+   * - global route overflow
+     - 74,742
+     - 568
+   * - global route, worst setup and hold (flow's view)
+     - -1.360 and -1.054 ns
+     - -0.766 and -0.036 ns
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            660884        279904           42.35%             2 /  0 / 63
+   met2            788829        435063           55.15%             0 /  1 / 28
+   met3            830847        248020           29.85%             2 /  1 / 207
+   met4            535761        209190           39.05%             0 /  5 / 270
+   Total          2816321       1172177           41.62%             4 /  7 / 568
+
+Layout 8, which routed clean, started its detailed route with 254. The
+antenna repair after the global route went from 1,849 violations to 19
+(368 jumpers in its first round). Detailed routing started at about 11:50.
