@@ -172,4 +172,4 @@ floorplan 50.69% (both listed in signoff/pending).
 
 Layout 8, which routed clean, started its detailed route with 254. The
 antenna repair after the global route went from 1,849 violations to 19
-(368 jumpers in its first round). Detailed routing started at about 11:50.
+(368 jumpers in its first round). Detailed routing started at 11:22.
