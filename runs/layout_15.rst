@@ -53,3 +53,12 @@ its repair at -0.582 ns). The hold repair, the global route and everything
 after it had not run. Whether density 0.50 routes with the 192-entry queue is
 therefore still open; layout 12 at 0.50, with 91,554 cells, overflowed by
 2,407.
+
+Resumed and stopped
+-------------------
+
+The run was resumed from 3_place.odb in its clone and cache. The tree's
+setup repair ended at -0.356 ns on 17 endpoints, hold repair inserted 1,562
+buffers, and the global route overflowed by 74,742 tracks, so the run was
+stopped before detailed routing. The cause (the queue's gated entry clocks
+across the east strip) and its fix are in runs/layout_16.rst.

@@ -64,6 +64,31 @@ saw the entries take the next pending word in the cycle it was loaded (15
 of 16 tests failed), a scheduling effect of the simulator on the gated
 clocks, not a change of the logic.
 
+RTL checks
+----------
+
+075dc9b changes only how the read select is grouped, so the RTL was checked
+again before the layout, each on a clean clone with an empty ``build``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result at 075dc9b
+   * - unit bench of the reassembly (tb/unit/reasm/run.sh)
+     - 16 of 16
+   * - sign-off lock, design, bench, coverage, mutants (sky130)
+     - pass; bench 16 of 16, 99.90% of lines and 99.62% of branches, mutants
+       27 of 30 and 18 of 20 (survivors as in runs/bench.rst)
+   * - sign-off lock, design, bench, mutants (IHP)
+     - pass; mutants 27 of 30 (one set aside) and 18 of 20
+   * - strobe latency (scripts/strobe_latency.sh)
+     - pass, 224 strobes at 3 cycles, 0 errors
+   * - four-state reset (scripts/fourstate_reset.sh --yosys)
+     - pass
+   * - logic cells, IHP (make ihp-synth, signoff --only size)
+     - 120,799 (137,122 with buffers and ties), listed
+
 Global placement
 ----------------
 

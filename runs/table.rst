@@ -478,12 +478,30 @@ routing.
      - not run
      - not measured
      - layout_14.rst; 101,017 logic cells, 50.71% at the floorplan; density 0.60 not routable
-   * - layout 15, density 0.50 (clean clone of main at c55bb80)
-     - tree stage, in its repair when the records landed
-     - -8.89 at global placement (func view); -5.610 after placement repair; -0.359 in the tree's repair (iteration 3,044)
-     - -1,779 at global placement (func view); -203.5 in the tree's repair
-     - not measured
+   * - layout 15, density 0.50 (clean clone of main at c55bb80, resumed from its placement)
+     - global route (stopped)
+     - -8.89 at global placement (func view); -5.610 after placement repair; -0.356 after the tree (17 endpoints)
+     - -1,779 at global placement (func view); -129.4 after the tree
+     - met after the tree (1,562 hold buffers)
+     - 74,742 tracks
      - not run
+     - not measured
+     - layout_15.rst, layout_16.rst; 100,813 logic cells, 50.72% at the floorplan; the queue's entry clocks across the east strip
+   * - trial 7, the queue as a register file (c55bb80's RTL, then 075dc9b's)
+     - global placement
+     - -2.97 with 075dc9b's RTL (func view)
+     - -385 (func view)
+     - not measured
+     - 359 tracks with 075dc9b's RTL (global route of the global placement; layout 15's: 17,794)
      - not run
      - not measured
-     - layout_15.rst; 100,813 logic cells, 50.72% at the floorplan
+     - layout_16.rst; with c55bb80's randomly paired read select the flops' output nets grew to 5,701 mm
+   * - layout 16, queue array and grouped read select (clean clone of main at 57762f8)
+     - detailed route, running when the records landed
+     - -2.97 at global placement (func view); -4.882 after placement repair (scan enable); -0.090 after the tree (4 endpoints); -0.766 at global route (flow's view)
+     - -385 at global placement (func view); -101.9 after the tree
+     - met after the tree (3,921 hold buffers); -0.036 at global route (flow's view)
+     - 568 tracks
+     - running
+     - not measured
+     - layout_16.rst; 101,182 logic cells, 50.69% at the floorplan

@@ -36,11 +36,11 @@ window of a terminal miss, every Port-ID has a boundary bit so that no
 Port-ID delivers a frame it did not see begin, completed frames wait in an
 output queue with an entry for each of the pool's 192 pages and hold only
 their pages (runs/repair_2.rst), and rejected fragments reach the reassembly
-and drop their Port-ID's open frame. At c55bb80 the testbench (17 cases in 12
+and drop their Port-ID's open frame. At 075dc9b the testbench (17 cases in 12
 runs) and mutants pass at both levels, and coverage on sky130 (figures in the
-table below). The repairs take main to 100,813 logic cells against the
-ceiling of 82,000 (120,063 against 115,000 on IHP), and in the fixed outline
-to 50.72% utilization at the floorplan against 45%. Both misses stand in signoff/pending, so main cannot
+table below). The repairs take main to 101,182 logic cells against the
+ceiling of 82,000 (120,799 against 115,000 on IHP), and in the fixed outline
+to 50.69% utilization at the floorplan against 45%. Both misses stand in signoff/pending, so main cannot
 be signed off as it stands.
 
 Six layouts of the repaired RTL have not reached a routed database. Layout
@@ -58,8 +58,17 @@ ns at placement. Main now keeps a spare page in the allocator so that
 and keeps its head frame in registers, read by a one-hot pointer. Layout 14
 (runs/layout_14.rst) placed at density 0.60, which kept each unit together
 and reached -0.582 ns after the tree, but its global route overflowed by
-138,401, so main places at 0.50 again; layout 15, of c55bb80, is the run
-that follows.
+138,401, so main places at 0.50 again. Layout 15 (runs/layout_15.rst,
+runs/layout_16.rst), of c55bb80, reached -0.356 ns after the tree, but its
+global route overflowed by 74,742: the placer had gathered the queue's flops
+by bit, so each of the 192 gated entry clocks crossed the whole east strip.
+Main now places the queue's flops as a register file before global placement
+(flow/queue_array.tcl) and keeps each group's read select in a module of its
+own (gem_queue_read), so that synthesis pairs only entries that lie together.
+Layout 16 (runs/layout_16.rst), one `make signoff` of main at 57762f8, ended
+the tree's repair at -0.090 ns and its global route with an overflow of 568
+(layout 8, which routed clean, had 254); how far it got is in
+runs/table.rst.
 
 **Release 1.1 (power): deferred.** Its goal, at most 145 mW on the workload,
 stays in signoff/longclaw_gtc.toml, and main keeps every power lever
@@ -92,7 +101,7 @@ than on the fec run.
 
 Release 1.0's layout figures are from the whole sign-off run of layout 6
 (runs/layout_6.rst, recorded in runs/signoff.csv), and main's from sign-off's
-RTL checks on a clean clone of main at c55bb80 (runs/repair_2.rst), unless the
+RTL checks on a clean clone of main at 075dc9b (runs/layout_16.rst), unless the
 row names another run.
 
 | target | specification | release 1.0 | main | run |
@@ -102,10 +111,10 @@ row names another run.
 | testbench on the IHP synthesized netlist | all pass | 12 of 12, from random starts and all ones | not run yet | layout 6 run, IHP checks |
 | line and branch coverage | 90% | 99.9% of lines, 99.6% of branches | 99.9% of lines, 99.6% of branches | layout 6 sign-off; runs/repair_2.rst |
 | mutants | 26 of 30, 14 of 20 in control | pass, 27 of 30 and 18 of 20 | pass, 27 of 30 and 18 of 20 at both levels; the five survivors cannot change an output (runs/bench.rst) | layout 6 sign-off; runs/repair_2.rst |
-| logic cells, sky130 (buffers and ties aside) | about 41,000 planned; at most 82,000 | 81,919 (88,159 with buffers and ties), met | **missed**: 100,813 at c55bb80 (108,347 with buffers and ties; 91,554 at cfa948c), in signoff/pending | signoff --only size on layout 15's synthesis; runs/repair_2.rst |
-| logic cells, IHP | at most 115,000 | not read at 1.0's commit | **missed**: 120,063 at c55bb80 (136,398 with buffers and ties; 104,693 before the page-bounded queue), in signoff/pending | make ihp-synth and signoff --only size, runs/repair_2.rst |
+| logic cells, sky130 (buffers and ties aside) | about 41,000 planned; at most 82,000 | 81,919 (88,159 with buffers and ties), met | **missed**: 101,182 at 57762f8 (108,748 with buffers and ties; 100,813 at c55bb80, 91,554 at cfa948c), in signoff/pending | signoff --only size on layout 16's synthesis; runs/layout_16.rst |
+| logic cells, IHP | at most 115,000 | not read at 1.0's commit | **missed**: 120,799 at 075dc9b (137,122 with buffers and ties; 120,063 at c55bb80, 104,693 before the page-bounded queue), in signoff/pending | make ihp-synth and signoff --only size, runs/layout_16.rst |
 | die area | at most 6.93e6 um2 | 6.8587e6 um2 (2073.68 x 3307.52 um, fixed at the freeze) | same outline | layout 6 sign-off |
-| utilization at the floorplan, (cells + macros) / core | 45% | 45.21% | **missed**: 50.72% at c55bb80, in signoff/pending | scripts/check_floorplan.tcl on layout 6 and on layout 15's floorplan |
+| utilization at the floorplan, (cells + macros) / core | 45% | 45.21% | **missed**: 50.69% at 57762f8, in signoff/pending | scripts/check_floorplan.tcl on layout 6 and on layout 16's floorplan |
 | setup, func, ss_100C_1v60 | 0 or better | met, +0.055 ns (layout 5: -0.254 ns on 37 endpoints) | not routed | runs/layout_6.rst |
 | hold, func and shift, every corner | 0 or better | met, worst 0.124 ns | not routed | runs/layout_6.rst |
 | removal and hold of the resets, shift | 0 or better | met | not routed | runs/layout_6.rst |
@@ -118,8 +127,8 @@ row names another run.
 | routing, DRC, LVS, IR drop, power grid, placement, macros | clean | pass; IR drop 0.171% on VDD, 0.154% on VSS (estimates) | not routed | layout 6 sign-off |
 | released views against the rebuilt ones | equal | 4 of 4 | not routed | layout 6 sign-off |
 | power, workload | at most 145 mW (release 1.1 goal) | 168.58 mW (estimate, typical-only SRAM views) | not routed | layout 6 sign-off |
-| frame strobe latency | at most 4 cycles, constant | 3 cycles at every bit offset and sync state, on the RTL and the final netlist | 3 cycles on the RTL at c55bb80 (224 strobes, offsets 0 to 31) | scripts/strobe_latency.sh |
-| no control output unknown after reset | four-state simulation | passes on the RTL as elaborated by Yosys | passes at c55bb80 | scripts/fourstate_reset.sh |
+| frame strobe latency | at most 4 cycles, constant | 3 cycles at every bit offset and sync state, on the RTL and the final netlist | 3 cycles on the RTL at 075dc9b (224 strobes, offsets 0 to 31) | scripts/strobe_latency.sh |
+| no control output unknown after reset | four-state simulation | passes on the RTL as elaborated by Yosys | passes at 075dc9b | scripts/fourstate_reset.sh |
 | scan chains | 8, balanced within 10% | 8 chains of 1,625 or 1,626 flops, chain 7 into clk_cfg through one lock-up latch | not routed | runs/layout_6.rst |
 | scan shift through every chain, both clocks at 50 ns | all chains | pass on layout 6 | not routed | scripts/scan_shift.sh |
 | half-cycle SRAM reads | positive slack | 0.958 ns at ss, 4.022 ns at ff (estimates) | not routed | scripts/known_risks.tcl on layout 6 |
@@ -145,12 +154,12 @@ routed layout, the hand-off views, the IHP synthesis, and whole sign-off runs
 of six layouts, the last three from one `make signoff` on a clean checkout;
 layout 6 is signed off as release 1.0. signoff/pending holds four rows: the
 IHP reference is synthesis only, so it has no final netlist for gatesim; main
-has 100,813 logic cells against 82,000, and 120,063 on IHP against 115,000;
-and main starts at 50.72% utilization against 45% in the fixed outline.
+has 101,182 logic cells against 82,000, and 120,799 on IHP against 115,000;
+and main starts at 50.69% utilization against 45% in the fixed outline.
 
 Open: the layout of the repaired RTL and its sign-off. No layout of it has
-a routed database yet (layouts 9 to 14, summarized above). Layout 15 is
-make signoff of c55bb80; how far it got before these records landed is in
+a routed database yet (layouts 9 to 15, summarized above). Layout 16 is
+make signoff of 57762f8; how far it got before these records landed is in
 runs/table.rst. Layout 8's last misses carry over, since
 the rest of the flow is unchanged: slew in
 the keystream ring's gated clock trees and round 3's trunk split, which cost
@@ -175,11 +184,18 @@ Seen and left alone:
 - A 12,288-byte frame fills every page, so a frame that starts within about
   22 cycles of its completion is dropped for pages.
 - The output queue is 6,528 flops, and with it the block is large for its
-  fixed outline: at a placement density of 0.50 the allocator spread into
-  the pool's pin strips (trial 6), and at 0.60 the global route overflowed by
-  138,401 (layout 14). Chaining queued frames through the link of each
-  frame's last page would save the head page of every entry (1,536 flops);
-  it was not tried.
+  fixed outline: at 0.60 the global route overflowed by 138,401 (layout 14),
+  and at 0.50 the queue's entry clocks overflowed it by 74,742 (layout 15)
+  until the queue was placed as a register file (layout 16). Chaining queued
+  frames through the link of each frame's last page would save the head page
+  of every entry (1,536 flops); it was not tried.
+- The page allocator's 192 links sit behind 12 gated clocks in the same way
+  as the queue's entries did, and took 1.7% of the east strip's met3 and
+  met4 on layout 15; they are left to the placer.
+- The queue's entry flops stay in gem_frame_queue. Moved into the group
+  module behind a port, they took the next pending word under Verilator
+  in the cycle it was loaded (runs/layout_16.rst); the cause in the
+  simulator's scheduling was not traced further.
 - A single bit error on Ident bit 31 of an FEC-off frame makes codeword 0
   uncorrectable, so the raw indication (1) is taken and parity is removed from
   a frame that has none. A fragment then crosses a removed 16-byte block and
