@@ -198,3 +198,29 @@ floorplan 50.69% (both listed in signoff/pending).
 Layout 8, which routed clean, started its detailed route with 254. The
 antenna repair after the global route went from 1,849 violations to 19
 (368 jumpers in its first round). Detailed routing started at 11:22.
+
+Detailed route
+--------------
+
+The detailed route took 55 minutes on eight threads. Violations after each
+iteration went 64,453, 22,497, 20,224, 2,234, 658, 415 and so on to 4 after
+the 64th (layout 11's stalled near 3,600). The three antenna rounds that
+follow, each with a detailed route, left one antenna net and 14 violations,
+all shorts inside pool bank 5's obstruction near its south-west corner
+(x 813 to 876 um, y 1,109 to 1,183 um), on two nets:
+
+.. code-block:: text
+
+   8  u_reassembly/g_bank[1].u_bank/u_write_gate/clkbuf_sram_net_2334815 (met1)
+   6  u_reassembly/u_stream/net13706 (met2)
+
+The second runs from a buf_8 that repair placed in the row channel under
+bank 5 (x 1,081 um, y 1,099 um) to an o22ai above it (y 1,543 um). Both pass
+the crossing of the middle channel and the row channel, where the pin
+regions of four banks meet, and the router cut the bank's corner on met1 and
+met2 instead. The flow's picture of the routed base layout
+(runs/layout_16_base_routed.png, the flow's final report) marks them. The
+ECO rounds route the whole layout again; whether that clears the shorts is
+not known yet.
+
+.. image:: layout_16_base_routed.png
