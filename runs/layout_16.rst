@@ -224,3 +224,21 @@ ECO rounds route the whole layout again; whether that clears the shorts is
 not known yet.
 
 .. image:: layout_16_base_routed.png
+
+ECO round 1
+-----------
+
+Sign-off's extraction of the routed base layout read WNS -0.689 ns, TNS
+-4.641 ns, worst hold +0.008 ns, 749 slew and 2 capacitance violations (the
+ECO repair's first report). Round 1 (flow/eco_repair.tcl) buffered 17 long
+routes at their middle, among them the stream net that feeds the one that
+cuts bank 5's corner, isolated 9 nets for slew and the keystream's mux4
+stages, and ended on placement estimates of the changed nets at +0.110 ns
+setup and +0.150 ns hold with 2 slew violations; 6,755 nets were routed
+again. Its detailed route began with 23,938 violations after its first
+iteration and was running when these records landed.
+
+Checks of the routed base layout (``signoff run -D variant=base --only
+drc,antenna,routing`` beside the run): routing passed (6 of 6); antenna
+failed on one net (``u_reassembly/u_stream/net31143`` on met1, ratio 1,437
+against 400), which the ECO rounds' antenna repair will meet again.

@@ -497,11 +497,11 @@ routing.
      - not measured
      - layout_16.rst; with c55bb80's randomly paired read select the flops' output nets grew to 5,701 mm
    * - layout 16, queue array and grouped read select (clean clone of main at 57762f8)
-     - detailed route, running when the records landed
-     - -2.97 at global placement (func view); -4.882 after placement repair (scan enable); -0.090 after the tree (4 endpoints); -0.766 at global route (flow's view)
-     - -385 at global placement (func view); -101.9 after the tree
-     - met after the tree (3,921 hold buffers); -0.036 at global route (flow's view)
+     - ECO round 1's detailed route, running when the records landed
+     - -2.97 at global placement (func view); -4.882 after placement repair (scan enable); -0.090 after the tree (4 endpoints); -0.766 at global route (flow's view); -0.689 on the routed base (sign-off extraction)
+     - -385 at global placement (func view); -101.9 after the tree; -4.641 on the routed base
+     - met after the tree (3,921 hold buffers); +0.008 on the routed base
      - 568 tracks
-     - running
+     - routed base: 14 shorts at pool bank 5's corner (router), routing check pass, one antenna net
      - not measured
      - layout_16.rst; 101,182 logic cells, 50.69% at the floorplan
