@@ -67,8 +67,10 @@ Main now places the queue's flops as a register file before global placement
 own (gem_queue_read), so that synthesis pairs only entries that lie together.
 Layout 16 (runs/layout_16.rst), one `make signoff` of main at 57762f8, ended
 the tree's repair at -0.090 ns and its global route with an overflow of 568
-(layout 8, which routed clean, had 254); how far it got is in
-runs/table.rst.
+(layout 8, which routed clean, had 254), and its detailed route converged in
+55 minutes, leaving 14 shorts on two nets that cut pool bank 5's corner. The
+routed base read -0.689 ns on sign-off's extraction; how far its ECO rounds
+got is in runs/table.rst.
 
 **Release 1.1 (power): deferred.** Its goal, at most 145 mW on the workload,
 stays in signoff/longclaw_gtc.toml, and main keeps every power lever
@@ -157,10 +159,11 @@ IHP reference is synthesis only, so it has no final netlist for gatesim; main
 has 101,182 logic cells against 82,000, and 120,799 on IHP against 115,000;
 and main starts at 50.69% utilization against 45% in the fixed outline.
 
-Open: the layout of the repaired RTL and its sign-off. No layout of it has
-a routed database yet (layouts 9 to 15, summarized above). Layout 16 is
-make signoff of 57762f8; how far it got before these records landed is in
-runs/table.rst. Layout 8's last misses carry over, since
+Open: the layout of the repaired RTL and its sign-off. Layout 16, make
+signoff of 57762f8, is the first of it with a routed database (layouts 9 to
+15 did not get there, summarized above); 14 shorts at pool bank 5's corner
+remain after its detailed route, and how far its ECO rounds got before these
+records landed is in runs/table.rst. Layout 8's last misses carry over, since
 the rest of the flow is unchanged: slew in
 the keystream ring's gated clock trees and round 3's trunk split, which cost
 the keystream round units their setup margin (-0.017 ns). Then power is
