@@ -239,6 +239,10 @@ again. Its detailed route began with 23,938 violations after its first
 iteration and was running when these records landed.
 
 Checks of the routed base layout (``signoff run -D variant=base --only
-drc,antenna,routing`` beside the run): routing passed (6 of 6); antenna
-failed on one net (``u_reassembly/u_stream/net31143`` on met1, ratio 1,437
-against 400), which the ECO rounds' antenna repair will meet again.
+drc,antenna,routing`` beside the run): routing passed (6 of 6) and drc
+passed (3 of 3, 44 minutes), so the 14 shorts lie against the bank's
+abstract obstruction, not against metal of its layout; LVS was not run on
+it. Antenna failed on one net (``u_reassembly/u_stream/net31143`` on met1,
+ratio 1,437 against 400), which the ECO rounds' antenna repair will meet
+again. The ECO route's violations after its first 21 iterations: 23,938,
+3,691, 2,930, 650, 530 and so on to 307.

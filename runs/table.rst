@@ -502,6 +502,6 @@ routing.
      - -385 at global placement (func view); -101.9 after the tree; -4.641 on the routed base
      - met after the tree (3,921 hold buffers); +0.008 on the routed base
      - 568 tracks
-     - routed base: 14 shorts at pool bank 5's corner (router), routing check pass, one antenna net
+     - routed base: 14 shorts against pool bank 5's abstract (router); signoff drc and routing pass, one antenna net
      - not measured
      - layout_16.rst; 101,182 logic cells, 50.69% at the floorplan
