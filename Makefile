@@ -125,6 +125,8 @@ $(STAMPS)/final.done: $(STAMPS)/final.in
 # extraction; round 2 (flow variant eco2) reads round 1's layout and its extraction, since the resizer's estimates of
 # the nets that round 1 changed drift from what the router made of them; round 3 (flow variant eco3) reads round 2's.
 # A route that the router stops with DRT-1231 runs again from the repair's database (scripts/eco_route_attempts.sh).
+# In rounds 2 and 3, flow/eco_antenna.tcl follows the repair and buffers each gate pin that the previous round's
+# diodes left over its antenna ratio.
 # ECO_ROUND tells the repair which round it is in. Round 3 is the last stage of make final and make signoff, and the
 # layout that signoff judges. The thread count is fixed, so that a rerun routes alike.
 ECO_THREADS = 8
@@ -172,11 +174,12 @@ $(ECO2_SPEF) &: $(STAMPS)/eco.out
 $(STAMPS)/eco2_repair.in: FORCE $(STAMPS)/eco.out $(ECO2_SPEF)
 	@mkdir -p $(STAMPS)
 	@echo "ECO_THREADS = $(ECO_THREADS)" > $(STAMPS)/eco.settings
-	$(call hash,$@,$(STAMPS)/eco.out $(ECO2_SPEF) $(STAMPS)/eco.settings flow/eco_repair.tcl flow/padding.tcl)
+	$(call hash,$@,$(STAMPS)/eco.out $(ECO2_SPEF) $(STAMPS)/eco.settings flow/eco_repair.tcl flow/padding.tcl flow/eco_antenna.tcl)
 $(STAMPS)/eco2_repair.done: $(STAMPS)/eco2_repair.in
 	mkdir -p $(ECO2_RESULTS)
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc $(ECO2_RESULTS)/
 	$(ORFS_ECO2) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_repair
+	$(ORFS_ECO2) run RUN_SCRIPT=$(CURDIR)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=6_eco_antenna
 	@touch $@
 $(STAMPS)/eco2_repair.out: $(STAMPS)/eco2_repair.done
 	$(call hash,$@,$(ECO2_RESULTS)/6_eco_grt.odb)
@@ -204,11 +207,12 @@ $(ECO3_SPEF) &: $(STAMPS)/eco2.out
 $(STAMPS)/eco3_repair.in: FORCE $(STAMPS)/eco2.out $(ECO3_SPEF)
 	@mkdir -p $(STAMPS)
 	@echo "ECO_THREADS = $(ECO_THREADS)" > $(STAMPS)/eco.settings
-	$(call hash,$@,$(STAMPS)/eco2.out $(ECO3_SPEF) $(STAMPS)/eco.settings flow/eco_repair.tcl flow/padding.tcl)
+	$(call hash,$@,$(STAMPS)/eco2.out $(ECO3_SPEF) $(STAMPS)/eco.settings flow/eco_repair.tcl flow/padding.tcl flow/eco_antenna.tcl)
 $(STAMPS)/eco3_repair.done: $(STAMPS)/eco3_repair.in
 	mkdir -p $(ECO3_RESULTS)
 	cp $(ECO2_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_final.sdc $(ECO2_RESULTS)/5_route.sdc $(ECO3_RESULTS)/
 	$(ORFS_ECO3) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_repair
+	$(ORFS_ECO3) run RUN_SCRIPT=$(CURDIR)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=6_eco_antenna
 	@touch $@
 $(STAMPS)/eco3_repair.out: $(STAMPS)/eco3_repair.done
 	$(call hash,$@,$(ECO3_RESULTS)/6_eco_grt.odb)
