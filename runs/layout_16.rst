@@ -246,3 +246,121 @@ it. Antenna failed on one net (``u_reassembly/u_stream/net31143`` on met1,
 ratio 1,437 against 400), which the ECO rounds' antenna repair will meet
 again. The ECO route's violations after its first 21 iterations: 23,938,
 3,691, 2,930, 650, 530 and so on to 307.
+
+Layout 16 again, from an empty cache
+------------------------------------
+
+The first run's cache was gone when work resumed, so layout 16 was built
+again: ``make signoff NUM_CORES=8`` (cores 4 to 11, HOME unset) in a clean
+clone of main at 0e8de28, whose flow inputs equal 57762f8's, with ``build``
+linked to an empty cache folder, started at 15:48. Every figure that both
+runs printed is equal, so the flow repeats at eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - first run
+     - second run
+   * - placement repair, worst slack
+     - -4.882 ns
+     - -4.88 ns
+   * - global route overflow (met1 to met4)
+     - 63, 28, 207, 270; 568
+     - 63, 28, 207, 270; 568
+   * - detailed route
+     - 64,453 to 4 in 64 iterations
+     - 4 after 64 iterations
+   * - sign-off antenna on the routed base
+     - net31143, met1 ratio 1,437.33
+     - net31143, met1 ratio 1,437.33
+   * - ECO round 1 repair, on estimates
+     - +0.110 ns setup, +0.150 ns hold, 2 slew
+     - +0.110 ns setup, +0.150 ns hold, 2 slew
+   * - ECO round 1 route, first 21 iterations
+     - 23,938, 3,691, 2,930, 650, 530 ... 307
+     - 23,938, 3,691, 2,930, 650, 530 ... 307
+
+The base layout was done at 18:25, 2 h 37 min after the start. Sign-off's
+LVS on it (``signoff -D variant=base --only lvs,antenna``, four threads,
+beside the run) passed, 12 of 12 items in 1,133 s, with the SRAMs as black
+boxes. Together with the drc pass of the first run, the router's 14 shorts
+therefore lie only against bank 5's abstract obstruction, where the macro's
+layout has no metal.
+
+ECO round 1
+-----------
+
+Round 1's route stopped once with DRT-1231 (``context_pages[9]``'s
+RESET_B, net28543), as the ECO's route script expects, and ran again from the
+repair's database at 18:45. It took all 64 iterations (38 violations left)
+and then three antenna rounds, each with a detailed route, until 20:16; the
+final report and GDS followed at 20:21. The round took 1 h 51 min in all.
+
+.. code-block:: text
+
+   route       23,938  3,691  2,930  650 ... 60  54  42  38 after 64 iterations
+   antennas    45 nets after the route, then 1, 4 and 2 after the three rounds
+
+The router's report after the last antenna round holds 42 shorts, all against
+the abstracts of pool banks 5 (32) and 3 (12) near their west corners, on six
+nets: wire-buffer nets that run from above bank 5 (y about 1,550 um) round its
+west side to the row channel below it (y about 1,100 um), and one gated
+context clock. Sign-off's checks of round 1's layout beside the run
+(``signoff -D variant=eco --only drc,lvs,antenna,routing``) are in the table
+below.
+
+Round 1 on sign-off's extraction
+--------------------------------
+
+Round 2's repair reads sign-off's extraction of round 1's layout first:
+
+.. code-block:: text
+
+   eco: before
+   worst slack max -1.350
+   worst slack min 0.047
+   tns max -23.032
+   eco: 418 slew and 3 capacitance violations
+
+Round 1 therefore lost 0.66 ns against the base layout (-0.689 ns, 749 slew
+pins), although its repair ended at +0.110 ns on estimates. The estimates
+follow each changed net's Steiner tree, while the incremental global route
+detoured many of the 6,755 nets that round 1 routed again round the pool
+banks. Round 1's own guide count named 194 nets whose guides reached over
+100 um beyond their pins' box and 107 over 300 um (up to 1,348 um), and round
+2 found 53 single-load nets of 1,190 to 2,878 um routed. One of them,
+``net3320``, joins a buf_12 above bank 5 (1,110, 1,531 um) to a buf_6 in the
+row channel below it (1,060, 1,099 um): 1,207 um in the base layout, round
+the bank's west side, and 2,878 um after round 1, by the die's west edge
+(x = 61 um). Round 2 buffers such nets at the middle of their routes, which
+keeps the detour. Whether rounds 2 and 3 recover the setup slack is not known
+yet.
+
+Antenna pins
+------------
+
+Sign-off's antenna check on round 1's layout failed on two nets:
+
+.. code-block:: text
+
+   u_reassembly/u_stream/net31143 on met1 at u_reassembly/u_stream/_583_/A2 (ratio 1438.83, at most 400.00)
+   net29007 on met1 at u_reassembly/_3360_/A1 (ratio 402.42, at most 400.00)
+
+The first is the base layout's net. Its driver, a buf_8 at x = 745 um, reaches
+the mux4_2 at x = 1,073 um by a 325 um met1 run in the row channel under bank
+5. The antenna repair of the base route and of round 1 added a diode in each
+round, three on the net in all, but the router joined them to the pin through
+met2, so they do not count for the met1 ratio.
+
+flow/eco_antenna.tcl (c904753) now follows the repair in rounds 2 and 3. It
+reads check_antennas on the repaired database, puts a buf_12 beside each gate
+pin over its ratio (input gate area 0.99 um2, against 0.159 for a mux4_2
+input), legalizes it with every other cell locked and routes the two nets
+again through the incremental global route. On round 1's repaired database it
+found the one pin and placed the buffer 13 um from it, in about a minute. It
+is not part of round 1, which had run when the script was written; adding it
+there would make round 1's inputs differ and rerun all three rounds. This run
+was stopped after round 1's extraction and started again with c904753, so
+that rounds 2 and 3 run with it; the stage hashes of everything before round
+2 were unchanged and nothing earlier ran again.

@@ -497,7 +497,7 @@ routing.
      - not measured
      - layout_16.rst; with c55bb80's randomly paired read select the flops' output nets grew to 5,701 mm
    * - layout 16, queue array and grouped read select (clean clone of main at 57762f8)
-     - ECO round 1's detailed route, running when the records landed
+     - ECO round 1's detailed route; the cache was lost, and the second run below repeats it
      - -2.97 at global placement (func view); -4.882 after placement repair (scan enable); -0.090 after the tree (4 endpoints); -0.766 at global route (flow's view); -0.689 on the routed base (sign-off extraction)
      - -385 at global placement (func view); -101.9 after the tree; -4.641 on the routed base
      - met after the tree (3,921 hold buffers); +0.008 on the routed base
@@ -505,3 +505,12 @@ routing.
      - routed base: 14 shorts against pool bank 5's abstract (router); signoff drc and routing pass, one antenna net
      - not measured
      - layout_16.rst; 101,182 logic cells, 50.69% at the floorplan
+   * - layout 16, second run (clean clone of main at 0e8de28, flow inputs of 57762f8; rounds 2 and 3 with c904753)
+     - ECO round 2, running when the records landed
+     - equal to the first run up to round 1's route; -1.350 after ECO round 1 (sign-off extraction)
+     - -23.03 after ECO round 1
+     - +0.047 after ECO round 1
+     - 568 tracks
+     - routed base: LVS pass; round 1: 42 shorts against the abstracts of banks 5 and 3 (router), signoff routing pass, antenna fail on 2 nets
+     - not measured
+     - layout_16.rst; 418 slew and 3 capacitance violations after round 1; 107 of its 6,755 rerouted nets detoured over 300 um

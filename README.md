@@ -69,8 +69,15 @@ Layout 16 (runs/layout_16.rst), one `make signoff` of main at 57762f8, ended
 the tree's repair at -0.090 ns and its global route with an overflow of 568
 (layout 8, which routed clean, had 254), and its detailed route converged in
 55 minutes, leaving 14 shorts on two nets that cut pool bank 5's corner. The
-routed base read -0.689 ns on sign-off's extraction; how far its ECO rounds
-got is in runs/table.rst.
+routed base read -0.689 ns on sign-off's extraction. A second run from an
+empty cache, at 0e8de28 with the same flow inputs, repeated every figure of
+the first; its routed base passed LVS, so the 14 shorts lie only against the
+bank's abstract. Its first ECO round ended at -1.350 ns on sign-off's
+extraction, because the incremental global route took many rerouted nets
+round the pool banks, and left two nets over the met1 antenna ratio, which
+diodes joined through met2 could not mend. From the second round on, a gate
+pin over its ratio gets a buffer beside it (flow/eco_antenna.tcl). How far
+rounds 2 and 3 got is in runs/table.rst.
 
 **Release 1.1 (power): deferred.** Its goal, at most 145 mW on the workload,
 stays in signoff/longclaw_gtc.toml, and main keeps every power lever
@@ -161,9 +168,13 @@ and main starts at 50.69% utilization against 45% in the fixed outline.
 
 Open: the layout of the repaired RTL and its sign-off. Layout 16, make
 signoff of 57762f8, is the first of it with a routed database (layouts 9 to
-15 did not get there, summarized above); 14 shorts at pool bank 5's corner
-remain after its detailed route, and how far its ECO rounds got before these
-records landed is in runs/table.rst. Layout 8's last misses carry over, since
+15 did not get there, summarized above); 14 shorts against pool bank 5's
+abstract remain after its detailed route (sign-off drc and LVS pass on them),
+and its first ECO round lost 0.66 ns of setup to detoured global routes. How
+far its later ECO rounds got before these records landed is in
+runs/table.rst. A whole run of this layout takes longer than a working
+session (the base layout in 2 h 37 min, each ECO round about 1 h 50 min), so
+a run is resumed from its cache, whose stage hashes follow content. Layout 8's last misses carry over, since
 the rest of the flow is unchanged: slew in
 the keystream ring's gated clock trees and round 3's trunk split, which cost
 the keystream round units their setup margin (-0.017 ns). Then power is
