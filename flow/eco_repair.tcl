@@ -747,14 +747,37 @@ if {$open > 0} {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Wires of every net on a new, moved or resized cell, or on a pin that changed nets, are taken off, so that the
-# router joins the pins again.
+# Wires of every net on a new, moved or resized cell are taken off, so that the router joins the pins again. A cell
+# that kept its place and master loses only the wires of pins that changed nets, old net and new. On layout 16's
+# first round, about 1,350 flops that had only a hold buffer on SCD or D, or a split clock, sent all their nets to
+# the router again, 6,755 nets were routed in all, and the incremental global route took 107 of them more than
+# 300 um out of their way.
 set touched {}
 foreach inst $changed {
+  set name [$inst getName]
+  set kept 0
+  set old_nets {}
+  if {[dict exists $before $name]} {
+    set old_state [dict get $before $name]
+    set kept [expr {[lrange $old_state 0 2] eq [lrange [cell_state $inst] 0 2]}]
+    set old_nets [lindex $old_state 3]
+  }
+  set index 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
+    set old_name [lindex $old_nets $index]
+    incr index
+    if {$kept && $net ne "NULL" && [$net getName] eq $old_name} {
+      continue
+    }
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
+    }
+    if {$kept && $old_name ne ""} {
+      set old_net [$block findNet $old_name]
+      if {$old_net ne "NULL" && ![$old_net isSpecial]} {
+        dict set touched $old_name $old_net
+      }
     }
   }
 }
