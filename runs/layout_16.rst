@@ -364,3 +364,30 @@ there would make round 1's inputs differ and rerun all three rounds. This run
 was stopped after round 1's extraction and started again with c904753, so
 that rounds 2 and 3 run with it; the stage hashes of everything before round
 2 were unchanged and nothing earlier ran again.
+
+Rerouted nets
+-------------
+
+Round 1's repair had taken off the wires of 6,755 nets. Compared with the
+base layout, its database held 949 new hold buffers (dlygate4sd3_1) and 106
+clock driver copies, and about 1,350 flops that kept their place and master
+but had a new net on one pin: SCD (about 730, a hold buffer on the scan
+path), D (about 380) or CLK (about 290, a split leaf). The script took off
+every net of such a flop, D, Q, SCD, SCE and CLK, although only one pin had
+changed, which is not what its comment said.
+
+9a31767 takes off, on a cell that kept its place and master, only the old and
+the new net of each pin that changed; new, moved and resized cells lose all
+their wires as before. The run was stopped again in round 2's repair, at
+20:39, and started again with 9a31767: round 1 runs again from the base
+layout, and everything before it was kept. Its repair gave the same report
+(+0.110 ns setup, +0.150 ns hold, 2 slew, 3,150 new or changed cells) and now
+routes 2,850 nets again. The detours did not go with them: 126 of the 2,850
+have guides that reach more than 300 um beyond their pins' box (first
+round: 107 of 6,755), led by the same wire-buffer nets round bank 5
+(``net7156`` 1,407 um, ``u_reassembly/net8822`` 1,384 um). They are nets that
+the repair changed, and the incremental global route finds the channels
+beside the bank full with the routed nets it keeps.
+
+The first round 1's logs, reports and layout were kept beside the run for
+this record; round 2 of the first attempt was stopped before its route.

@@ -505,12 +505,12 @@ routing.
      - routed base: 14 shorts against pool bank 5's abstract (router); signoff drc and routing pass, one antenna net
      - not measured
      - layout_16.rst; 101,182 logic cells, 50.69% at the floorplan
-   * - layout 16, second run (clean clone of main at 0e8de28, flow inputs of 57762f8; rounds 2 and 3 with c904753)
-     - ECO round 2, running when the records landed
-     - equal to the first run up to round 1's route; -1.350 after ECO round 1 (sign-off extraction)
-     - -23.03 after ECO round 1
-     - +0.047 after ECO round 1
+   * - layout 16, second run (clean clone of main at 0e8de28, flow inputs of 57762f8; ECO rounds again with 9a31767)
+     - ECO round 1 again (9a31767), running when the records landed
+     - equal to the first run up to round 1's route; -1.350 after the first ECO round 1 (sign-off extraction)
+     - -23.03 after the first ECO round 1
+     - +0.047 after the first ECO round 1
      - 568 tracks
-     - routed base: LVS pass; round 1: 42 shorts against the abstracts of banks 5 and 3 (router), signoff routing pass, antenna fail on 2 nets
+     - routed base: LVS pass; first round 1: 42 shorts against the abstracts of banks 5 and 3 (router), signoff routing pass, antenna fail on 2 nets
      - not measured
-     - layout_16.rst; 418 slew and 3 capacitance violations after round 1; 107 of its 6,755 rerouted nets detoured over 300 um
+     - layout_16.rst; 418 slew and 3 capacitance violations after the first round 1; 107 of its 6,755 rerouted nets detoured over 300 um (2,850 and 126 with 9a31767)

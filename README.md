@@ -76,8 +76,9 @@ bank's abstract. Its first ECO round ended at -1.350 ns on sign-off's
 extraction, because the incremental global route took many rerouted nets
 round the pool banks, and left two nets over the met1 antenna ratio, which
 diodes joined through met2 could not mend. From the second round on, a gate
-pin over its ratio gets a buffer beside it (flow/eco_antenna.tcl). How far
-rounds 2 and 3 got is in runs/table.rst.
+pin over its ratio gets a buffer beside it (flow/eco_antenna.tcl), and a cell
+that only changed a pin's net now reroutes only that net, so the rounds run
+again from the base layout. How far they got is in runs/table.rst.
 
 **Release 1.1 (power): deferred.** Its goal, at most 145 mW on the workload,
 stays in signoff/longclaw_gtc.toml, and main keeps every power lever
