@@ -307,8 +307,25 @@ the abstracts of pool banks 5 (32) and 3 (12) near their west corners, on six
 nets: wire-buffer nets that run from above bank 5 (y about 1,550 um) round its
 west side to the row channel below it (y about 1,100 um), and one gated
 context clock. Sign-off's checks of round 1's layout beside the run
-(``signoff -D variant=eco --only drc,lvs,antenna,routing``) are in the table
-below.
+(``signoff -D variant=eco --only drc,lvs,antenna,routing``, four threads,
+20:22 to 21:07):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on round 1's layout
+   * - drc
+     - pass, 3 of 3 (2,701 s)
+   * - lvs
+     - pass, 12 of 12 (1,548 s), SRAMs as black boxes
+   * - routing
+     - pass, 6 of 6 (909 s)
+   * - antenna
+     - fail, 2 nets (below)
+
+So the router's 42 shorts, like the base layout's 14, lie against the
+abstracts only.
 
 Round 1 on sign-off's extraction
 --------------------------------
@@ -359,8 +376,9 @@ pin over its ratio (input gate area 0.99 um2, against 0.159 for a mux4_2
 input), legalizes it with every other cell locked and routes the two nets
 again through the incremental global route. On round 1's repaired database it
 found the one pin and placed the buffer 13 um from it, in about a minute. It
-is not part of round 1, which had run when the script was written; adding it
-there would make round 1's inputs differ and rerun all three rounds. This run
+is not part of round 1: it was written for rounds 2 and 3 while round 1's
+results stood, and round 1 was later run again for the change below
+(9a31767) without it. This run
 was stopped after round 1's extraction and started again with c904753, so
 that rounds 2 and 3 run with it; the stage hashes of everything before round
 2 were unchanged and nothing earlier ran again.
