@@ -407,5 +407,15 @@ round: 107 of 6,755), led by the same wire-buffer nets round bank 5
 the repair changed, and the incremental global route finds the channels
 beside the bank full with the routed nets it keeps.
 
+The ten nets with the largest excess, compared between the base layout and
+round 1's repaired database, are all of one kind: a wire buffer just above
+bank 5 (y 1,529 to 1,559 um, x 1,129 to 1,221 um) that drives a wire buffer
+or gate in the row channel just below it (y 1,080 to 1,102 um), around the
+bank. The repair sized the upper buffer from buf_6 or buf_8 to buf_12 (or
+added a slew buffer), legalization moved it by up to 28 um, and so the net
+lost its wire and was routed again from scratch, now with the channel beside
+the bank full. The reassembly's stream and write logic lies on both sides of
+bank 5, so such crossings are part of the placement, not of the ECO.
+
 The first round 1's logs, reports and layout were kept beside the run for
 this record; round 2 of the first attempt was stopped before its route.
