@@ -142,7 +142,7 @@ row names another run.
 | scan chains | 8, balanced within 10% | 8 chains of 1,625 or 1,626 flops, chain 7 into clk_cfg through one lock-up latch | not routed | runs/layout_6.rst |
 | scan shift through every chain, both clocks at 50 ns | all chains | pass on layout 6 | not routed | scripts/scan_shift.sh |
 | half-cycle SRAM reads | positive slack | 0.958 ns at ss, 4.022 ns at ff (estimates) | not routed | scripts/known_risks.tcl on layout 6 |
-| CI | about 20 minutes | 17 minutes on 4 threads at 5ec5e2e and 24 minutes at 7747217, both with the machine busy with layout and sign-off runs | pass at 5e6c7e5, about 32 minutes on 4 cores beside a layout run (empty HOME, clean clone); later commits change only records | .ci/run |
+| CI | about 20 minutes | 17 minutes on 4 threads at 5ec5e2e and 24 minutes at 7747217, both with the machine busy with layout and sign-off runs | pass at 9a31767, about 48 minutes on 3 cores beside a layout run (empty HOME, clean clone); later commits change only records | .ci/run |
 
 Figures that rest on the SRAMs' typical-only Liberty views (with a 10% derate)
 are estimates.
