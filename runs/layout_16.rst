@@ -417,5 +417,14 @@ lost its wire and was routed again from scratch, now with the channel beside
 the bank full. The reassembly's stream and write logic lies on both sides of
 bank 5, so such crossings are part of the placement, not of the ECO.
 
+The cells of the routed base layout by unit (flow/unit_map.tcl and
+flow/unit_map.py on the base 6_final.odb; reassembly blue, its stream logic
+magenta, queue red, allocator green, boundary table orange, keystream grey,
+FEC light blue, the rest dark grey) show the six pool banks as white blocks
+with the reassembly's cells thinly along their channels, and the keystream's
+block directly above the bank array, where the crossings start:
+
+.. image:: layout_16_units.png
+
 The first round 1's logs, reports and layout were kept beside the run for
 this record; round 2 of the first attempt was stopped before its route.
