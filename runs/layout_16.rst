@@ -428,3 +428,20 @@ block directly above the bank array, where the crossings start:
 
 The first round 1's logs, reports and layout were kept beside the run for
 this record; round 2 of the first attempt was stopped before its route.
+
+Round 1 with 9a31767 stopped once with DRT-1231 on the same pin as before
+(``context_pages[9]``'s RESET_B) and routed again from 20:55. Fewer nets did
+not make the route shorter: it again took all 64 iterations, until 22:27,
+and ended with 52 violations, all shorts against the abstracts of bank 5
+(50) and bank 3 (2), and 50 antenna nets, against 38 and 45 in the first
+round 1:
+
+.. code-block:: text
+
+   route   13,417  2,642  2,292  1,020 ... 85  72  68  68  121 ... 56  52 after 64 iterations
+
+Since the router cannot mend a short against an obstruction, every detailed
+route of an ECO round, and every antenna round's route, runs to its
+iteration limit while such a crossing remains. Its first antenna round was
+still routing at 22:54, when these records landed; the round's layout,
+sign-off's extraction of it and rounds 2 and 3 were not reached.

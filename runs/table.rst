@@ -506,7 +506,7 @@ routing.
      - not measured
      - layout_16.rst; 101,182 logic cells, 50.69% at the floorplan
    * - layout 16, second run (clean clone of main at 0e8de28, flow inputs of 57762f8; ECO rounds again with 9a31767)
-     - ECO round 1 again (9a31767), running when the records landed
+     - ECO round 1 again (9a31767): route at 52 shorts against the abstracts after 64 iterations, 50 antenna nets; antenna rounds running when the records landed
      - equal to the first run up to round 1's route; -1.350 after the first ECO round 1 (sign-off extraction)
      - -23.03 after the first ECO round 1
      - +0.047 after the first ECO round 1

@@ -78,7 +78,10 @@ round the pool banks, and left two nets over the met1 antenna ratio, which
 diodes joined through met2 could not mend. From the second round on, a gate
 pin over its ratio gets a buffer beside it (flow/eco_antenna.tcl), and a cell
 that only changed a pin's net now reroutes only that net, so the rounds run
-again from the base layout. How far they got is in runs/table.rst.
+again from the base layout. The repeated first round routed 2,850 nets
+instead of 6,755 but kept the detours, which come from nets that cross pool
+bank 5; its antenna rounds were running when these records landed
+(runs/table.rst).
 
 **Release 1.1 (power): deferred.** Its goal, at most 145 mW on the workload,
 stays in signoff/longclaw_gtc.toml, and main keeps every power lever
