@@ -514,3 +514,12 @@ routing.
      - routed base: LVS pass; first round 1: 42 shorts against the abstracts of banks 5 and 3 (router), signoff routing pass, antenna fail on 2 nets
      - not measured
      - layout_16.rst; 418 slew and 3 capacitance violations after the first round 1; 107 of its 6,755 rerouted nets detoured over 300 um (2,850 and 126 with 9a31767)
+   * - layout 17 (bfa4157, repair on the global routes)
+     - detailed route running
+     - -0.479 (global routes, after three repair passes)
+     - -35.9 (global routes)
+     - +0.043 (global routes)
+     - 568 before the repair
+     - 314 after 6 iterations (running)
+     - not recorded
+     - layout_17.rst

@@ -43,45 +43,19 @@ ceiling of 82,000 (120,799 against 115,000 on IHP), and in the fixed outline
 to 50.69% utilization at the floorplan against 45%. Both misses stand in signoff/pending, so main cannot
 be signed off as it stands.
 
-Six layouts of the repaired RTL have not reached a routed database. Layout
-9 (runs/layout_9.rst) showed the boundary table's single-cycle read at -8.8
-ns in placement, so the read takes two cycles. Layout 10 (runs/layout_10.rst)
-overflowed global routing by 30,133 in the block where the placer packed the
-4,096 boundary flops; layout 11 (runs/layout_11.rst) put them on enable flops
-and was stopped in a detailed route that no longer converged; layout 12
-(runs/layout_12.rst) banked the table and left 719 overflowing tracks in a
-row channel whose pin regions met across it. Layout 13 (runs/layout_13.rst),
-with the page-bounded queue and pin regions 25 um deep, placed the queue's
-6,528 flops in the east strip and spread the page allocator around it: -12.60
-ns at placement. Main now keeps a spare page in the allocator so that
-`alloc_take` no longer reaches the free map, writes the queue from registers
-and keeps its head frame in registers, read by a one-hot pointer. Layout 14
-(runs/layout_14.rst) placed at density 0.60, which kept each unit together
-and reached -0.582 ns after the tree, but its global route overflowed by
-138,401, so main places at 0.50 again. Layout 15 (runs/layout_15.rst,
-runs/layout_16.rst), of c55bb80, reached -0.356 ns after the tree, but its
-global route overflowed by 74,742: the placer had gathered the queue's flops
-by bit, so each of the 192 gated entry clocks crossed the whole east strip.
-Main now places the queue's flops as a register file before global placement
-(flow/queue_array.tcl) and keeps each group's read select in a module of its
-own (gem_queue_read), so that synthesis pairs only entries that lie together.
-Layout 16 (runs/layout_16.rst), one `make signoff` of main at 57762f8, ended
-the tree's repair at -0.090 ns and its global route with an overflow of 568
-(layout 8, which routed clean, had 254), and its detailed route converged in
-55 minutes, leaving 14 shorts on two nets that cut pool bank 5's corner. The
-routed base read -0.689 ns on sign-off's extraction. A second run from an
-empty cache, at 0e8de28 with the same flow inputs, repeated every figure of
-the first; its routed base passed LVS, so the 14 shorts lie only against the
-bank's abstract. Its first ECO round ended at -1.350 ns on sign-off's
-extraction, because the incremental global route took many rerouted nets
-round the pool banks, and left two nets over the met1 antenna ratio, which
-diodes joined through met2 could not mend. From the second round on, a gate
-pin over its ratio gets a buffer beside it (flow/eco_antenna.tcl), and a cell
-that only changed a pin's net now reroutes only that net, so the rounds run
-again from the base layout. The repeated first round routed 2,850 nets
-instead of 6,755 but kept the detours, which come from nets that cross pool
-bank 5; its antenna rounds were running when these records landed
-(runs/table.rst).
+No layout of main is signed off. Layouts 9 to 17 of the repaired RTL and
+what stopped each are in runs/table.rst. Layout 16 (runs/layout_16.rst) was
+the first to reach a routed database: -0.689 ns of setup on sign-off's
+extraction before its ECO rounds, and -1.350 ns after its first round, whose
+incremental global route detoured rerouted nets round the pool banks. Main now
+repairs slew, capacitance, setup and hold on the global routes in three passes
+before detailed routing (bfa4157): on layout 17 (runs/layout_17.rst) setup on
+the global routes went from -0.766 to -0.479 ns and slew misses from 260 to 63.
+Layout 17, one `make signoff` of main at bfa4157, was in its base detailed
+route when these records landed; its ECO rounds and sign-off run were not
+reached. A whole run takes longer than one working session (layout 16's base
+layout 2 h 37 min, each ECO round about 1 h 50 min), so a run resumes from its
+cache, whose stage hashes follow content.
 
 **Release 1.1 (power): deferred.** Its goal, at most 145 mW on the workload,
 stays in signoff/longclaw_gtc.toml, and main keeps every power lever
