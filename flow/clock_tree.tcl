@@ -367,7 +367,17 @@ proc ::clock_balance {{step_cell sky130_fd_sc_hd__clkbuf_2} {rounds 10}} {
     set ::clock_balance_before {}
     set previous {}
     set inserted_round 0
+    # A clock's free tree is delayed at its root, above its clock gates and SRAM branches, so that delay moves
+    # every group of the clock alike. Free trees come first; a clock whose root gets buffers in a round leaves its
+    # other groups to the next round, measured with the root's delay in place. Balanced in the same round, the
+    # gated groups of clk_cfg got their own chains and the root's as well, and ended 1.4 to 1.7 ns after the target
+    # (layout 17's tree, placement estimates at ss).
+    set ordered {}
     dict for {key value} $means {
+      if {[lindex $key 1] eq "free"} { set ordered [linsert $ordered 0 $key $value] } else { lappend ordered $key $value }
+    }
+    set root_moved {}
+    foreach {key value} $ordered {
       lassign $key clock group
       lassign $value mean sinks
       dict set ::clock_balance_before $key $mean
@@ -375,6 +385,11 @@ proc ::clock_balance {{step_cell sky130_fd_sc_hd__clkbuf_2} {rounds 10}} {
       set deficit [expr {$target - $sram * $::sram_clock_lead - $mean}]
       puts [format "clock_balance: round %d %s %-55s %5d sinks mean %.3f ns, %.3f ns behind" $round $clock $group $sinks $mean $deficit]
       if {$deficit <= 0.1} continue
+      if {$group ne "free" && [dict exists $root_moved $clock]} {
+        puts "clock_balance: round $round $clock $group waits for its clock's root"
+        continue
+      }
+      if {$group eq "free"} { dict set root_moved $clock 1 }
       # insertion point: the SRAM clock pin, the clock gate's CLK pin, or the input of the free tree's root
       if {$sram} {
         set pin_iterm [[$block findInst [file dirname $group]] findITerm [file tail $group]]
