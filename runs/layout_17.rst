@@ -55,3 +55,10 @@ Violations after the first six iterations: 63,633, 22,257, 20,023, 2,116,
 the base layout, its extraction, the ECO rounds and the sign-off run were not
 reached when these records landed; the stages that finish are kept in the
 run's cache by their content hashes.
+
+Sign-off
+--------
+
+``make signoff`` on a clean checkout of 897f288 carried layout 17 through
+its ECO rounds to the sign-off run, which failed; its failing items and the
+causes traced are in runs/layout_18.rst.

@@ -514,12 +514,21 @@ routing.
      - routed base: LVS pass; first round 1: 42 shorts against the abstracts of banks 5 and 3 (router), signoff routing pass, antenna fail on 2 nets
      - not measured
      - layout_16.rst; 418 slew and 3 capacitance violations after the first round 1; 107 of its 6,755 rerouted nets detoured over 300 um (2,850 and 126 with 9a31767)
-   * - layout 17 (bfa4157, repair on the global routes)
-     - detailed route running
-     - -0.479 (global routes, after three repair passes)
-     - -35.9 (global routes)
-     - +0.043 (global routes)
+   * - layout 17 (bfa4157, repair on the global routes; make signoff on a clean checkout of 897f288)
+     - sign-off run: SIGNOFF FAIL on slew, setup, port skew, clock-pin slew and power beside the listed rows (runs/layout_18.rst)
+     - -0.479 (global routes, after three repair passes); -0.415 at sign-off (40 endpoints)
+     - -35.9 (global routes); -5.815 at sign-off
+     - +0.043 (global routes); not among the sign-off failures
      - 568 before the repair
-     - 314 after 6 iterations (running)
+     - 314 after 6 iterations; not among the sign-off failures
      - not recorded
-     - layout_17.rst
+     - layout_17.rst, layout_18.rst; power 151.19 mW; port skew clk_core 0.659 ns, clk_cfg 1.152 ns; clock-pin slew 558.8 ps at tt; slew 2.684 ns at ss
+   * - layout 18 (67c863a, clock balance mended; cache seeded with layout 17's placement)
+     - running (see runs/layout_18.rst)
+     - not measured yet
+     - not measured yet
+     - not measured yet
+     - not measured yet
+     - not measured yet
+     - not recorded
+     - layout_18.rst; clk_cfg groups at 6.095 to 6.268 ns after the balance (target 6.191), 184 balance buffers

@@ -1,0 +1,126 @@
+Layout 18: the clock balance mended
+===================================
+
+What layout 17's sign-off failed
+--------------------------------
+
+``make signoff`` on a clean checkout of 897f288 (layout 17: the flow of
+bfa4157, three ECO rounds) ended in SIGNOFF FAIL on these items beside the
+listed ones; its summary named them as follows and counted three further
+electrical items and one further clocks item without naming them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure (limit)
+     - worst
+   * - electrical slew, func, ss / tt / ff
+     - 36 / 3 / 1 pins over (0.75 ns)
+     - ``u_reassembly/wire28875/A`` 2.684 / 1.823 / 1.267 ns;
+       ``u_reassembly/wire41316/A`` 1.193 ns at ss
+   * - setup, func, ss
+     - -0.415 ns (0); 40 of 55,617 endpoints, -5.815 ns in all
+     - ``u_reassembly/word_source[7]`` to the enable of
+       ``u_reassembly/g_context[7].u_gate``
+   * - port skew, func, ss, clk_core
+     - 0.659 ns (0.5); 2 of 306 port registers
+     - ``u_reassembly/u_queue/g_group[5].g_entry[3].word[0]`` at 7.113 ns,
+       mean 6.455 ns
+   * - port skew, func, ss, clk_cfg
+     - 1.152 ns (0.772); 101 of 102 port registers
+     - ``u_axi/w_data[20]`` at 6.103 ns, mean 7.255 ns
+   * - clock-pin slew, func, tt
+     - 558.8 ps (150); 69 of 23,689 pins
+     - ``u_reassembly/g_context[13].head[2]``
+   * - power, workload
+     - 151.19 mW (release 1.1 goal 145)
+     -
+
+Each stands in signoff/pending with its figure. The unnamed items are taken
+there to be the same pins in shift (electrical slew at three corners, clock
+slew at tt), since both modes read one layout and the count matches; that is
+not confirmed. Layout 17's run is deterministic at eight threads, so its
+clock-tree database was rebuilt here to trace the causes (make signoff in a
+clean clone of 897f288, cores 4 to 11, HOME unset, from 14:27; the tree's log
+and figures below are from that run).
+
+clk_cfg: the balance delayed the gated groups twice
+---------------------------------------------------
+
+clk_cfg has 696 registers: 232 on its free tree, which holds the AXI port
+registers, and 464 behind 24 clock gates in the register file (``g_alloc``,
+13 each, and ``g_key_word``, 32 each). ``::clock_balance``
+(flow/clock_tree.tcl) delays each group to the clk_core free mean, the gated
+groups by buffers in front of their gates and the free tree by buffers in
+front of its root. The root lies above the gates, so its buffers delay every
+group of the clock; in the same round, the gated groups also got chains of
+their own for the deficit measured before the root moved:
+
+.. code-block:: text
+
+   round   clk_cfg free   clk_cfg gated groups   target
+   0       3.045          2.84 to 2.95           6.191
+   1       4.052          4.70 to 5.11
+   2       6.076          7.41 to 7.86
+   3       6.255          7.57 to 7.86           (386 buffers in all)
+
+On that tree, read at ss on placement estimates with the func constraints
+(derates included), the clk_cfg mean was 7.586 ns against 6.530 ns for
+clk_core. The port budgets count from the mean, so the AXI registers, on the
+free tree, stood about 1.3 ns before it.
+
+67c863a balances each clock's free tree first: a clock whose root gets
+buffers in a round leaves its other groups to the next round. From the same
+placed database (layout 18, below):
+
+.. code-block:: text
+
+   round   buffers   clk_cfg
+   0       67        free 3.045 ns, 3.146 behind; gated groups wait
+   1-5     82, 15, 14, 5, 1
+   6       0         25 groups (free and gated) at 6.095 to 6.268 ns
+
+184 balance buffers in six rounds, against 386 in three. The clk_core
+groups are as before: 42 of the output queue's 192 entry groups end 0.25
+to 0.57 ns after the target, which inserted delay cannot mend.
+
+Traced on the tree, not mended
+------------------------------
+
+- clk_core port skew: ``g_group[5].g_entry[3]``'s group ends within 0.03 ns
+  of the target after the tree, so the 0.66 ns that layout 17's sign-off read
+  at that entry comes from routing or the ECO rounds. Not traced further: no
+  routed layout of this stop reached sign-off.
+- Clock-pin slew: the registers of each reassembly context lie spread over
+  about 600 by 600 um, so the tree builder's leaves of a context's gated clock
+  span up to 354 um (``g_context[12]``, five sinks) and already read up to
+  0.216 ns at tt on placement estimates. The ECO's leaf splits (span 250 um)
+  act on the layout before each round's route; after the third round's route
+  nothing repairs them.
+- Setup: the worst path ends at a clock gate's enable, which is timed against
+  the gate's clock pin. At tt on placement estimates, that pin is reached
+  1.16 ns before the launching register's (the gate and three levels of its
+  gated tree lie below it), and the worst such path there (from
+  ``word_source[15]`` to ``g_context[7]``'s gate) passes seventeen wire, load
+  and capacitance buffers, four of them in front of the gate.
+- Slew at ``wire28875`` and ``wire41316``: not traced; the ECO's last step is
+  the third round's route, whose rerouted nets the repair saw only as
+  estimates.
+- Power: not traced. The mend removes 202 clkbuf_2 from clk_cfg's tree.
+
+Found on the way
+----------------
+
+The stage hashes of the Makefile list absolute paths (``sha256sum`` of
+``$(CURDIR)/...``), so a clone at another path reruns every stage from
+synthesis even where the content is equal. Layout 18's cache was seeded from
+the rebuilt layout 17's by rewriting the paths in its stamps; not mended.
+
+Layout 18
+---------
+
+``make signoff NUM_CORES=8`` in a clean clone of main at 67c863a (cores 0 to 3
+and 12 to 14, HOME unset), its cache seeded with the synthesis, floorplan and
+placement of the rebuilt layout 17 (same inputs, byte for byte equal
+results), from the clock tree on at 16:05.

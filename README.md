@@ -30,7 +30,7 @@ frames; completed frames hold the 16 contexts while a long frame leaves, so
 short frames are dropped with `gem_tready` high; and a rejected fragment
 leaves a hole in, or joins an old part to, a frame on its Port-ID.
 
-**Main: the repaired RTL, not routed and not signed off.** Main mends the
+**Main: the repaired RTL, routed but not signed off.** Main mends the
 four faults (runs/repair_1.rst): the frame sync takes the PSync found in the
 window of a terminal miss, every Port-ID has a boundary bit so that no
 Port-ID delivers a frame it did not see begin, completed frames wait in an
@@ -43,19 +43,25 @@ ceiling of 82,000 (120,799 against 115,000 on IHP), and in the fixed outline
 to 50.69% utilization at the floorplan against 45%. Both misses stand in signoff/pending, so main cannot
 be signed off as it stands.
 
-No layout of main is signed off. Layouts 9 to 17 of the repaired RTL and
-what stopped each are in runs/table.rst. Layout 16 (runs/layout_16.rst) was
-the first to reach a routed database: -0.689 ns of setup on sign-off's
-extraction before its ECO rounds, and -1.350 ns after its first round, whose
-incremental global route detoured rerouted nets round the pool banks. Main now
-repairs slew, capacitance, setup and hold on the global routes in three passes
-before detailed routing (bfa4157): on layout 17 (runs/layout_17.rst) setup on
-the global routes went from -0.766 to -0.479 ns and slew misses from 260 to 63.
-Layout 17, one `make signoff` of main at bfa4157, was in its base detailed
-route when these records landed; its ECO rounds and sign-off run were not
-reached. A whole run takes longer than one working session (layout 16's base
-layout 2 h 37 min, each ECO round about 1 h 50 min), so a run resumes from its
-cache, whose stage hashes follow content.
+No layout of main is signed off. Layout 17, one `make signoff` on a clean
+checkout of 897f288, is the first layout of the repaired RTL to reach the
+sign-off run. Beside the listed size and utilization misses it failed on
+clk_core and clk_cfg port skew, clock-pin slew at tt, slew at two wire
+buffers of the reassembly, setup at ss (-0.415 ns, on a clock gate's enable)
+and the power goal (151.19 mW against 145); each stands in signoff/pending
+with its figure (runs/layout_18.rst). The clk_cfg port skew came from the
+clock tree's balance, which delayed clk_cfg's gated groups twice; 67c863a
+mends that (on the same placement, every clk_cfg group ends within 0.1 ns of
+the target). The other causes are traced only as far as the clock tree.
+Layout 18, one `make signoff` of main, runs with the mend and had not
+reached its sign-off run when these records landed, so main's layout is not
+known to give SIGNOFF OPEN: the pending rows hold layout 17's figures, and a
+row under which nothing fails on layout 18 must then be removed, since
+signoff fails on such a row. Layouts 9 to 18 and what stopped each are in
+runs/table.rst. A whole run takes longer than one working session (layout
+16's base layout 2 h 37 min, each ECO round about 1 h 50 min), so a run
+resumes from its cache, whose stage hashes follow content and the checkout's
+path.
 
 **Release 1.1 (power): deferred.** Its goal, at most 145 mW on the workload,
 stays in signoff/longclaw_gtc.toml, and main keeps every power lever
@@ -89,7 +95,11 @@ than on the fec run.
 Release 1.0's layout figures are from the whole sign-off run of layout 6
 (runs/layout_6.rst, recorded in runs/signoff.csv), and main's from sign-off's
 RTL checks on a clean clone of main at 075dc9b (runs/layout_16.rst), unless the
-row names another run.
+row names another run. Main's layout figures are those of layout 17's `make
+signoff` (897f288), of which only the failing items were read; a row that
+says "not among layout 17's failures" was not read in figures, and none of
+them stands for main's flow since 67c863a, whose layout 18 has not reached
+sign-off.
 
 | target | specification | release 1.0 | main | run |
 |---|---|---|---|---|
@@ -102,23 +112,24 @@ row names another run.
 | logic cells, IHP | at most 115,000 | not read at 1.0's commit | **missed**: 120,799 at 075dc9b (137,122 with buffers and ties; 120,063 at c55bb80, 104,693 before the page-bounded queue), in signoff/pending | make ihp-synth and signoff --only size, runs/layout_16.rst |
 | die area | at most 6.93e6 um2 | 6.8587e6 um2 (2073.68 x 3307.52 um, fixed at the freeze) | same outline | layout 6 sign-off |
 | utilization at the floorplan, (cells + macros) / core | 45% | 45.21% | **missed**: 50.69% at 57762f8, in signoff/pending | scripts/check_floorplan.tcl on layout 6 and on layout 16's floorplan |
-| setup, func, ss_100C_1v60 | 0 or better | met, +0.055 ns (layout 5: -0.254 ns on 37 endpoints) | not routed | runs/layout_6.rst |
-| hold, func and shift, every corner | 0 or better | met, worst 0.124 ns | not routed | runs/layout_6.rst |
-| removal and hold of the resets, shift | 0 or better | met | not routed | runs/layout_6.rst |
-| clock-pin slew at tt | at most 150 ps | met, worst 131.2 ps | not routed | runs/layout_6.rst |
-| slew and capacitance | Liberty and 0.75 ns | met (layout 5: 11 slew pins on one clock-tree net) | not routed | runs/layout_6.rst |
-| antenna | no violation | met | not routed | runs/layout_6.rst |
-| RTL against netlist from a random start | equal | pass | not routed | runs/layout_6.rst |
-| equivalence, final against synthesized netlist | proved | pass | not routed | layout 6 sign-off |
+| setup, func, ss_100C_1v60 | 0 or better | met, +0.055 ns (layout 5: -0.254 ns on 37 endpoints) | **missed** on layout 17: -0.415 ns, 40 endpoints, in signoff/pending | runs/layout_6.rst |
+| hold, func and shift, every corner | 0 or better | met, worst 0.124 ns | not among layout 17's failures | runs/layout_6.rst |
+| removal and hold of the resets, shift | 0 or better | met | not among layout 17's failures | runs/layout_6.rst |
+| clock-pin slew at tt | at most 150 ps | met, worst 131.2 ps | **missed** on layout 17: 558.8 ps, 69 pins, in signoff/pending | runs/layout_6.rst |
+| port registers' clock arrival, every corner | within 2% of the period or 300 ps of the mean (3% or 500 ps with macros) | met | **missed** on layout 17 at ss: clk_core 0.659 ns (limit 0.5), clk_cfg 1.152 ns (limit 0.772), in signoff/pending; clk_cfg's cause mended at 67c863a, not measured routed | layout 17 sign-off; runs/layout_18.rst |
+| slew and capacitance | Liberty and 0.75 ns | met (layout 5: 11 slew pins on one clock-tree net) | **missed** on layout 17: slew 2.684 ns at ss, 36 pins, in signoff/pending | runs/layout_6.rst |
+| antenna | no violation | met | not among layout 17's failures | runs/layout_6.rst |
+| RTL against netlist from a random start | equal | pass | not among layout 17's failures | runs/layout_6.rst |
+| equivalence, final against synthesized netlist | proved | pass | not among layout 17's failures | layout 6 sign-off |
 | clock-domain crossings | listed schemes | pass | not run yet | layout 6 sign-off |
-| routing, DRC, LVS, IR drop, power grid, placement, macros | clean | pass; IR drop 0.171% on VDD, 0.154% on VSS (estimates) | not routed | layout 6 sign-off |
-| released views against the rebuilt ones | equal | 4 of 4 | not routed | layout 6 sign-off |
-| power, workload | at most 145 mW (release 1.1 goal) | 168.58 mW (estimate, typical-only SRAM views) | not routed | layout 6 sign-off |
+| routing, DRC, LVS, IR drop, power grid, placement, macros | clean | pass; IR drop 0.171% on VDD, 0.154% on VSS (estimates) | not among layout 17's failures | layout 6 sign-off |
+| released views against the rebuilt ones | equal | 4 of 4 | not among layout 17's failures | layout 6 sign-off |
+| power, workload | at most 145 mW (release 1.1 goal) | 168.58 mW (estimate, typical-only SRAM views) | **missed** on layout 17: 151.19 mW, in signoff/pending | layout 6 sign-off |
 | frame strobe latency | at most 4 cycles, constant | 3 cycles at every bit offset and sync state, on the RTL and the final netlist | 3 cycles on the RTL at 075dc9b (224 strobes, offsets 0 to 31) | scripts/strobe_latency.sh |
 | no control output unknown after reset | four-state simulation | passes on the RTL as elaborated by Yosys | passes at 075dc9b | scripts/fourstate_reset.sh |
-| scan chains | 8, balanced within 10% | 8 chains of 1,625 or 1,626 flops, chain 7 into clk_cfg through one lock-up latch | not routed | runs/layout_6.rst |
-| scan shift through every chain, both clocks at 50 ns | all chains | pass on layout 6 | not routed | scripts/scan_shift.sh |
-| half-cycle SRAM reads | positive slack | 0.958 ns at ss, 4.022 ns at ff (estimates) | not routed | scripts/known_risks.tcl on layout 6 |
+| scan chains | 8, balanced within 10% | 8 chains of 1,625 or 1,626 flops, chain 7 into clk_cfg through one lock-up latch | layout 17's own checks not read | runs/layout_6.rst |
+| scan shift through every chain, both clocks at 50 ns | all chains | pass on layout 6 | layout 17's own checks not read | scripts/scan_shift.sh |
+| half-cycle SRAM reads | positive slack | 0.958 ns at ss, 4.022 ns at ff (estimates) | layout 17's own checks not read | scripts/known_risks.tcl on layout 6 |
 | CI | about 20 minutes | 17 minutes on 4 threads at 5ec5e2e and 24 minutes at 7747217, both with the machine busy with layout and sign-off runs | pass at 9a31767, about 48 minutes on 3 cores beside a layout run (empty HOME, clean clone); later commits change only records | .ci/run |
 
 Figures that rest on the SRAMs' typical-only Liberty views (with a 10% derate)
@@ -139,24 +150,24 @@ both modes, the flow from synthesis to GDS with a fixed outline, power grid,
 balanced scan chains and clock trees to a budget, three ECO rounds on the
 routed layout, the hand-off views, the IHP synthesis, and whole sign-off runs
 of six layouts, the last three from one `make signoff` on a clean checkout;
-layout 6 is signed off as release 1.0. signoff/pending holds four rows: the
+layout 6 is signed off as release 1.0. signoff/pending holds nine rows: the
 IHP reference is synthesis only, so it has no final netlist for gatesim; main
 has 101,182 logic cells against 82,000, and 120,799 on IHP against 115,000;
-and main starts at 50.69% utilization against 45% in the fixed outline.
+main starts at 50.69% utilization against 45% in the fixed outline; and five
+rows carry layout 17's sign-off misses (slew, setup, port skew, clock-pin
+slew, power).
 
-Open: the layout of the repaired RTL and its sign-off. Layout 16, make
-signoff of 57762f8, is the first of it with a routed database (layouts 9 to
-15 did not get there, summarized above); 14 shorts against pool bank 5's
-abstract remain after its detailed route (sign-off drc and LVS pass on them),
-and its first ECO round lost 0.66 ns of setup to detoured global routes. How
-far its later ECO rounds got before these records landed is in
-runs/table.rst. A whole run of this layout takes longer than a working
-session (the base layout in 2 h 37 min, each ECO round about 1 h 50 min), so
-a run is resumed from its cache, whose stage hashes follow content. Layout 8's last misses carry over, since
-the rest of the flow is unchanged: slew in
-the keystream ring's gated clock trees and round 3's trunk split, which cost
-the keystream round units their setup margin (-0.017 ns). Then power is
-judged on the new layout against the 145 mW goal, and a release follows.
+Open: the layout of the repaired RTL and its sign-off. Layout 17 reached the
+sign-off run and missed the items above (runs/layout_18.rst). What is traced
+of their causes: clk_cfg's port skew came from the clock balance (mended at
+67c863a); the reassembly contexts' registers lie spread over about 600 by 600
+um, so their gated clocks' leaves are long before any route; the worst setup
+path ends at a clock gate's enable, which the clock reaches 1.16 ns (tt)
+before the launching register; and nothing repairs the nets that the third
+ECO round routes again. The clk_core port skew at a queue entry, the two wire
+buffers' slew and the power are not traced. Layout 18 (67c863a) runs; the
+pending rows are to be set to what its sign-off fails, and no more. A whole
+run takes longer than a working session, so a run is resumed from its cache.
 Layout 7's ECO rounds did not converge (-0.255 ns after round 1, -0.317 ns
 after round 2): the rounds had isolated a weak a222oi_1 of the FEC solver
 behind a buffer twice, which put 0.84 ns on the solver's paths, and a pool
@@ -169,6 +180,10 @@ route that stops with DRT-1231 again from the repair's database
 
 Seen and left alone:
 
+- The Makefile's stage hashes list each input by its absolute path, so a
+  clone at another path reruns every stage from synthesis even where every
+  input is equal (layout 18's cache was seeded by rewriting the paths in a
+  copy of the stamps; runs/layout_18.rst).
 - After the core reset and after every loss, each Port-ID throws away what
   it carries up to and including its first last fragment, because the block
   cannot tell whether that fragment begins a frame. This is the cost of never
