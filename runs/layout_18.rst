@@ -81,7 +81,29 @@ placed database (layout 18, below):
    1-5     82, 15, 14, 5, 1
    6       0         25 groups (free and gated) at 6.095 to 6.268 ns
 
-184 balance buffers in six rounds, against 386 in three. The clk_core
+184 balance buffers in six rounds, against 386 in three. Read as sign-off
+reads port skew (ss, func constraints with their derates, propagated clocks;
+placement estimates, scratch script on each tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - clk_cfg mean
+     - u_axi clock pins (149)
+     - clk_core mean
+   * - layout 17
+     - 7.586 ns
+     - 6.488 to 6.622 ns (0.96 to 1.10 ns before the mean)
+     - 6.530 ns
+   * - layout 18
+     - 6.517 ns
+     - 6.488 to 6.622 ns (within 0.11 ns of the mean)
+     - 6.530 ns
+
+With clk_cfg no longer late, the tree's hold repair inserted 3,187 buffers
+against 3,921; its setup repair ended at -0.090 ns on 4 endpoints, as on
+layout 17 (TNS -94.8 ns against -101.9). The clk_core
 groups are as before: 42 of the output queue's 192 entry groups end 0.25
 to 0.57 ns after the target, which inserted delay cannot mend.
 
@@ -120,7 +142,32 @@ the rebuilt layout 17's by rewriting the paths in its stamps; not mended.
 Layout 18
 ---------
 
-``make signoff NUM_CORES=8`` in a clean clone of main at 67c863a (cores 0 to 3
-and 12 to 14, HOME unset), its cache seeded with the synthesis, floorplan and
-placement of the rebuilt layout 17 (same inputs, byte for byte equal
-results), from the clock tree on at 16:05.
+``make signoff NUM_CORES=8`` in a clone of main with the flow of 67c863a
+(cores 0 to 3 and 12 to 14, HOME unset; the clone was brought to f309b8f,
+which changes only records and pending rows, while it ran), its cache seeded
+with the synthesis, floorplan and placement of the rebuilt layout 17 (same
+inputs, byte for byte equal results), from the clock tree on at 16:05.
+
+Global route of layout 18 against layout 17's (flow's view, ss, global-route
+parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout 17
+     - layout 18
+   * - overflow (tracks)
+     - 568
+     - 527
+   * - setup before the repair passes, WNS / TNS
+     - -0.766 / -95.9 ns
+     - -0.712 / -92.5 ns
+   * - hold before the repair passes
+     - -0.036 ns
+     - -0.017 ns
+   * - after three repair passes, WNS / TNS / slew pins / hold
+     - -0.479 / -35.9 ns / 63 / +0.043 ns
+     - -0.529 / -34.9 ns / 72 / +0.042 ns
+
+Its detailed route started at about 17:05.
