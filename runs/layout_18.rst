@@ -119,16 +119,28 @@ Traced on the tree, not mended
   span up to 354 um (``g_context[12]``, five sinks) and already read up to
   0.216 ns at tt on placement estimates. The ECO's leaf splits (span 250 um)
   act on the layout before each round's route; after the third round's route
-  nothing repairs them.
+  nothing repairs them. On the tree, ``g_context[13].head[2]`` is one of nine
+  sinks of a clkbuf_16 leaf that spans 216 by 163 um at x 1,595 to 1,811 um,
+  y 984 to 1,148 um, east of banks 3 and 5 and among the output queue's
+  register array; how its net reached 558.8 ps on the final layout was not
+  read (no final database of layout 17 here).
 - Setup: the worst path ends at a clock gate's enable, which is timed against
   the gate's clock pin. At tt on placement estimates, that pin is reached
   1.16 ns before the launching register's (the gate and three levels of its
   gated tree lie below it), and the worst such path there (from
   ``word_source[15]`` to ``g_context[7]``'s gate) passes seventeen wire, load
   and capacitance buffers, four of them in front of the gate.
-- Slew at ``wire28875`` and ``wire41316``: not traced; the ECO's last step is
-  the third round's route, whose rerouted nets the repair saw only as
-  estimates.
+- Slew at ``wire28875``: that buf_16 exists from the placement repair on.
+  Its input net (``u_reassembly/net28874``) comes from ``wire28876``, a buf_8
+  at (1067.7, 1528.6) um, just above pool bank 5's top edge (1525.2), and
+  ``wire28875`` sits at (1069.0, 1098.9), just below its bottom edge
+  (1108.7): 430 um straight across the bank on the placed database, the same
+  on the global-route database. The banks' obstructions cover met1 to met4,
+  the top routing layer, so the route goes round the bank (255 um to its
+  west edge), while the placement's repair and estimates take the straight
+  line. The ECO's long-route step buffers such nets on the layout before each
+  round, and nothing after the third round's route. ``wire41316`` is not in
+  the tree's or the global route's database (an ECO buffer); not traced.
 - Power: not traced. The mend removes 202 clkbuf_2 from clk_cfg's tree.
 
 Found on the way
