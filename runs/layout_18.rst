@@ -141,6 +141,11 @@ Traced on the tree, not mended
   line. The ECO's long-route step buffers such nets on the layout before each
   round, and nothing after the third round's route. ``wire41316`` is not in
   the tree's or the global route's database (an ECO buffer); not traced.
+  Such nets are many: on layout 17's global-route database, 252 driver-load
+  pairs on 239 nets (antenna diodes aside) have both L-shaped routes across a
+  macro, 97 of them over bank 5, 79 over bank 3, 33 over bank 1, 16 each over
+  banks 0 and 2, and 11 over the Port-ID table's SRAM (scratch script on the
+  pin positions).
 - Power: not traced. The mend removes 202 clkbuf_2 from clk_cfg's tree.
 
 Found on the way
