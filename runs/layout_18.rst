@@ -39,8 +39,9 @@ electrical items and one further clocks item without naming them:
 
 Each stands in signoff/pending with its figure. The unnamed items are taken
 there to be the same pins in shift (electrical slew at three corners, clock
-slew at tt), since both modes read one layout and the count matches; that is
-not confirmed. Layout 17's run is deterministic at eight threads, so its
+slew at tt), since both modes read one layout and the count matches; the
+final run's shift items were not read, but on the base layout (below) every
+slew item fails alike in both modes. Layout 17's run is deterministic at eight threads, so its
 clock-tree database was rebuilt here to trace the causes (make signoff in a
 clean clone of 897f288, cores 4 to 11, HOME unset, from 14:27; the tree's log
 and figures below are from that run).
@@ -106,6 +107,35 @@ against 3,921; its setup repair ended at -0.090 ns on 4 endpoints, as on
 layout 17 (TNS -94.8 ns against -101.9). The clk_core
 groups are as before: 42 of the output queue's 192 entry groups end 0.25
 to 0.57 ns after the target, which inserted delay cannot mend.
+
+Layout 17's base layout at sign-off
+-----------------------------------
+
+The rebuilt layout 17 repeated the earlier run's detailed route (violations
+314 after six iterations, as before) and was carried to its base layout
+(``6_final.odb`` of the flow variant base, before the ECO rounds). ``signoff
+run signoff/longclaw_gtc.toml -D variant=base -j 8 --only
+slack,clocks,electrical`` on it (18:24 to 18:46):
+
+.. code-block:: text
+
+   electrical  slew/func and slew/shift at ss, tt, ff: 488, 149, 45 pins over in each mode,
+               worst ANTENNA_3675/DIODE 1.636 ns at ss
+   slack       setup/func/ss_100C_1v60 -0.258 ns, 7 endpoints, -0.809 ns in all
+               (u_keystream/g_unit[3].u_round/inverted[109] to u_keystream/ks_data[2]); hold +0.051 ns
+   clocks      port_skew/func/ss_100C_1v60/clk_cfg 1.150 ns (u_axi/w_data[20] at 6.103, mean 7.253)
+               slew/func and slew/shift at tt: 742.56 ps, 261 of 23,689 pins over in each mode
+               (u_reassembly/g_bank[0].u_bank/rd_data[11])
+
+Every electrical and clock-slew item fails alike in func and shift, with the
+same pins, which supports the pending rows' reading of the final run's
+unnamed items as the shift twins of the named ones. clk_cfg's port skew is
+already 1.150 ns on the base (1.152 ns after the ECO rounds), so it comes
+from the tree; clk_core's port skew passes on the base and fails only after
+the ECO rounds. The worst clock pin on the base is on
+``clknet_leaf_847_clk_core_regs``: a clkbuf_16 in the middle channel at
+(755, 794) um drives two registers on opposite sides of pool bank 2, at
+(575, 571) and (575, 1017) um, and its route needed 22 antenna diodes.
 
 Traced on the tree, not mended
 ------------------------------
