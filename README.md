@@ -163,9 +163,12 @@ of their causes: clk_cfg's port skew came from the clock balance (mended at
 67c863a); the reassembly contexts' registers lie spread over about 600 by 600
 um, so their gated clocks' leaves are long before any route; the worst setup
 path ends at a clock gate's enable, which the clock reaches 1.16 ns (tt)
-before the launching register; and nothing repairs the nets that the third
-ECO round routes again. The clk_core port skew at a queue entry, the two wire
-buffers' slew and the power are not traced. Layout 18 (67c863a) runs; the
+before the launching register; on layout 17's global route, 252 driver-load pairs must route round a
+pool bank or SRAM, among them the worst slew pin's net, which crosses bank 5
+edge to edge; and nothing repairs the nets that the third
+ECO round routes again. The clk_core port skew at a queue entry passes on
+layout 17's base layout and fails only after its ECO rounds; that, the
+second wire buffer's slew and the power are not traced. Layout 18 (67c863a) runs; the
 pending rows are to be set to what its sign-off fails, and no more. A whole
 run takes longer than a working session, so a run is resumed from its cache.
 Layout 7's ECO rounds did not converge (-0.255 ns after round 1, -0.317 ns
