@@ -217,4 +217,48 @@ parasitics):
      - -0.479 / -35.9 ns / 63 / +0.043 ns
      - -0.529 / -34.9 ns / 72 / +0.042 ns
 
-Its detailed route started at about 17:05.
+Its base layout was written at 18:31 and its first ECO round's repair
+(on the base's sign-off extraction: -0.373 ns before, -0.005 ns on the
+changed nets' estimates after) ended at 18:48; round 1's route was running
+when these records landed, and rounds 2 and 3 and the whole sign-off run
+were not reached.
+
+Layout 18's base layout against layout 17's, each by ``signoff run
+signoff/longclaw_gtc.toml -D variant=base --only slack,clocks,electrical``
+(layout 18: -j 4, 19:08 to 19:30):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item (base layouts, before the ECO rounds)
+     - layout 17
+     - layout 18
+   * - port skew, func, ss, clk_cfg (at most 0.772 ns)
+     - 1.150 ns, 101 of 102 over (mean 7.253 ns)
+     - 0.065 ns, none over (mean 6.175 ns)
+   * - port skew, func, ss, clk_core (at most 0.5 ns)
+     - 0.352 ns
+     - 0.354 ns
+   * - clock-pin slew at tt, func and shift (at most 150 ps)
+     - 742.56 ps, 261 pins
+     - 475.1 ps, 234 pins
+   * - setup, func, ss
+     - -0.258 ns, 7 endpoints, -0.809 ns in all
+     - -0.373 ns, 7 endpoints, -1.63 ns in all (keystream ks_data)
+   * - hold
+     - +0.051 ns
+     - +0.056 ns
+   * - slew at ss / tt / ff, func and shift alike
+     - 488 / 149 / 45 pins
+     - 526 / 150 / 12 pins
+   * - capacitance
+     - none over
+     - 1 pin at ss and tt, func and shift: pool bank 3's ``dout1[2]``,
+       29.62 fF at ss against 27.56
+
+Every port-skew item of layout 18's base passes, so that run also failed on
+the pending row for port skew (signoff fails on a row under which nothing
+fails). The row stays for the final layout: layout 17's clk_core port skew
+passed on its base too (0.352 ns) and failed only after its ECO rounds
+(0.659 ns). Whether it fails on layout 18's final layout is not known yet;
+if it passes, the row is to be removed.

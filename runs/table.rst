@@ -524,11 +524,11 @@ routing.
      - not recorded
      - layout_17.rst, layout_18.rst; power 151.19 mW; port skew clk_core 0.659 ns, clk_cfg 1.152 ns; clock-pin slew 558.8 ps at tt; slew 2.684 ns at ss
    * - layout 18 (67c863a, clock balance mended; cache seeded with layout 17's placement)
-     - base detailed route running when the records landed
-     - -0.090 after the tree (4 endpoints); -0.712 at global route, -0.529 after its three repair passes (flow's view)
-     - -94.8 after the tree; -34.9 after the global-route repair
-     - met after the tree (3,187 hold buffers); +0.042 after the global-route repair
+     - base layout (18:31) and ECO round 1's repair; round 1's route running when the records landed
+     - -0.090 after the tree (4 endpoints); -0.529 after the global-route repair (flow's view); -0.373 on the routed base (sign-off extraction, 7 endpoints)
+     - -94.8 after the tree; -34.9 after the global-route repair; -1.63 on the routed base
+     - met after the tree (3,187 hold buffers); +0.056 on the routed base
      - 527 tracks
-     - not measured yet
      - not recorded
-     - layout_18.rst; clk_cfg groups at 6.095 to 6.268 ns after the balance (target 6.191), 184 balance buffers
+     - not recorded
+     - layout_18.rst; routed base: port skew clk_cfg 0.065 ns (layout 17: 1.150), clock-pin slew 475.1 ps at tt (742.56), 526 slew pins at ss, 1 capacitance pin

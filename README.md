@@ -51,8 +51,9 @@ buffers of the reassembly, setup at ss (-0.415 ns, on a clock gate's enable)
 and the power goal (151.19 mW against 145); each stands in signoff/pending
 with its figure (runs/layout_18.rst). The clk_cfg port skew came from the
 clock tree's balance, which delayed clk_cfg's gated groups twice; 67c863a
-mends that (on the same placement, every clk_cfg group ends within 0.1 ns of
-the target). The other causes are traced only as far as the clock tree.
+mends that: layout 18, the same placement with the mend, reads clk_cfg's port
+skew at 0.065 ns on its routed base layout, against 1.150 ns on layout
+17's. The other causes are traced in part (below, and runs/layout_18.rst).
 Layout 18, one `make signoff` of main, runs with the mend and had not
 reached its sign-off run when these records landed, so main's layout is not
 known to give SIGNOFF OPEN: the pending rows hold layout 17's figures, and a
@@ -116,7 +117,7 @@ sign-off.
 | hold, func and shift, every corner | 0 or better | met, worst 0.124 ns | not among layout 17's failures | runs/layout_6.rst |
 | removal and hold of the resets, shift | 0 or better | met | not among layout 17's failures | runs/layout_6.rst |
 | clock-pin slew at tt | at most 150 ps | met, worst 131.2 ps | **missed** on layout 17: 558.8 ps, 69 pins, in signoff/pending | runs/layout_6.rst |
-| port registers' clock arrival, every corner | within 2% of the period or 300 ps of the mean (3% or 500 ps with macros) | met | **missed** on layout 17 at ss: clk_core 0.659 ns (limit 0.5), clk_cfg 1.152 ns (limit 0.772), in signoff/pending; clk_cfg's cause mended at 67c863a, not measured routed | layout 17 sign-off; runs/layout_18.rst |
+| port registers' clock arrival, every corner | within 2% of the period or 300 ps of the mean (3% or 500 ps with macros) | met | **missed** on layout 17 at ss: clk_core 0.659 ns (limit 0.5), clk_cfg 1.152 ns (limit 0.772), in signoff/pending; clk_cfg's cause mended at 67c863a: 0.065 ns on layout 18's routed base (layout 17's base: 1.150 ns) | layout 17 sign-off; runs/layout_18.rst |
 | slew and capacitance | Liberty and 0.75 ns | met (layout 5: 11 slew pins on one clock-tree net) | **missed** on layout 17: slew 2.684 ns at ss, 36 pins, in signoff/pending | runs/layout_6.rst |
 | antenna | no violation | met | not among layout 17's failures | runs/layout_6.rst |
 | RTL against netlist from a random start | equal | pass | not among layout 17's failures | runs/layout_6.rst |
@@ -168,8 +169,9 @@ pool bank or SRAM, among them the worst slew pin's net, which crosses bank 5
 edge to edge; and nothing repairs the nets that the third
 ECO round routes again. The clk_core port skew at a queue entry passes on
 layout 17's base layout and fails only after its ECO rounds; that, the
-second wire buffer's slew and the power are not traced. Layout 18 (67c863a) runs; the
-pending rows are to be set to what its sign-off fails, and no more. A whole
+second wire buffer's slew and the power are not traced. Layout 18 (67c863a) reached its
+base layout and its first ECO round; the pending rows are to be set to what
+its sign-off fails, and no more. A whole
 run takes longer than a working session, so a run is resumed from its cache.
 Layout 7's ECO rounds did not converge (-0.255 ns after round 1, -0.317 ns
 after round 2): the rounds had isolated a weak a222oi_1 of the FEC solver
