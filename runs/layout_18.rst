@@ -256,9 +256,180 @@ signoff/longclaw_gtc.toml -D variant=base --only slack,clocks,electrical``
      - 1 pin at ss and tt, func and shift: pool bank 3's ``dout1[2]``,
        29.62 fF at ss against 27.56
 
-Every port-skew item of layout 18's base passes, so that run also failed on
-the pending row for port skew (signoff fails on a row under which nothing
-fails). The row stays for the final layout: layout 17's clk_core port skew
-passed on its base too (0.352 ns) and failed only after its ECO rounds
-(0.659 ns). Whether it fails on layout 18's final layout is not known yet;
-if it passes, the row is to be removed.
+Every port-skew item of layout 18's base passes, so that partial run also
+failed on the pending row for port skew (signoff fails on a row under which
+nothing fails). On the final layout clk_core's port skew fails again (below).
+
+The ECO rounds
+--------------
+
+The run stopped during round 1's route. Started again,
+``make signoff NUM_CORES=8`` in a clone of cfbfa68 at the same path
+(cores 0 to 7, HOME unset) found every stage up to round 1's repair current
+by its hashes and went on from round 1's route at 21:48. Round 1's route,
+with two antenna rounds, ended at 23:49 (58 router violations, no antenna
+violation); round 2 ran from 23:55 to 00:54 (2 router violations, no antenna
+violation), round 3 from 00:54.
+
+Each round's repair reads the sign-off extraction of the layout before it,
+and its view of that layout equals sign-off's: before round 2 it read
+-0.338 ns setup and -0.638 ns hold, before round 3 -0.659 ns setup, as the
+sign-off checks below. On its estimates each repair ended with no miss
+(round 2: +0.080 ns setup, +0.150 ns hold; round 3: +0.138 and +0.150 ns).
+The misses come back with each round's route.
+
+Each round's layout at sign-off, by ``signoff run signoff/longclaw_gtc.toml
+-D variant=eco -j 6 --only slack,clocks,electrical`` (round 1, 00:06 to
+00:29) and the same with ``variant=eco2`` (round 2, 01:10 to 01:34), cores 8
+to 14 beside the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base layout
+     - round 1
+     - round 2
+   * - slew at ss / tt / ff (func and shift alike)
+     - 526 / 150 / 12 pins
+     - 218 / 57 / 51 pins, worst ``u_reassembly/eco_route_2340270/A``
+       3.99 ns at ss
+     - 72 / 20 / 9 pins, worst ``u_reassembly/wire4363/A`` 2.82 ns at ss
+   * - setup, func, ss
+     - -0.373 ns, 7 endpoints
+     - -0.338 ns, 30 endpoints, -3.633 ns in all
+     - -0.659 ns, 15 endpoints, -2.061 ns in all
+       (``word_source[10]`` to ``write_a_data[27]``)
+   * - hold, func and shift
+     - +0.056 ns
+     - -0.638 / -0.400 / -0.248 ns at ss / tt / ff
+       (``g_context[12].head[0]`` to ``g_context[1].head[0]``'s scan input)
+     - +0.087 ns
+   * - clock-pin slew at tt (func and shift alike)
+     - 475.1 ps, 234 pins
+     - 737.05 ps, 55 pins (``g_context[5].head[1]``)
+     - 734.6 ps, 55 pins (the same pin)
+   * - port skew, clk_core and clk_cfg
+     - pass
+     - pass
+     - pass
+
+Why the routes undo the repairs
+-------------------------------
+
+Signals route on met1 to met4 only, and the SRAM banks' obstructions cover
+all four, so a net between two channels of the pool's bank array has to go
+round a bank, through channels that the base layout already fills (global
+route overflow 527). Each round's repair buffers long routes at their middle
+and resizes on the extraction, and its incremental global route then puts the
+new nets where capacity is left. Round 1's repair logged guide excess (the half
+perimeter of the box round a net's guides over that of the box round its pins) above 300 um on 77 of the 2,476
+nets it routed again, up to 1,655 um; round 2's on 29 of 698, round 3's on 3
+of 704. Read on round 1's database:
+
+- ``u_reassembly/eco_route_net_2340268`` runs from ``wire28907`` (buf_12 at
+  1,020.3, 1,011.8 um, in the channel between banks 3 and 5) to the buffer
+  that round 1 put at the middle of the old route (``eco_route_2340270`` at
+  1,513.9, 802.4 um, east of bank 3). Its route spans x 32 to 1,608 um, nearly
+  the die's width, and sign-off's extraction gives it 0.71 pF at ss, hence
+  the 3.99 ns at that buffer's input.
+- The worst clock pin's leaf net (``clknet_3_2__leaf`` of
+  ``g_context[5].context_clock``, one of three parts that round 1's leaf split
+  made of it) has five registers within 200 um of its clkbuf_16, but its route
+  spans x 1,528 to 2,025 um and y 797 to 1,160 um: 0.367 pF and 2.07 kohm at
+  tt. The leaf splits act on the sinks' spread, which is small here, so
+  rounds 2 and 3 split nothing on it, and it kept 734.6 ps after round 2.
+
+Round 3 ran from 00:54 to 01:50 (its route: no router violation, no antenna
+violation after one antenna round).
+
+- The worst slew pins of the final layout are the inputs of eight clk_core
+  leaf buffers on one trunk net, ``clknet_3_1_0_clk_core``: its clkbuf_16
+  stands at (1,299.0, 1,534.1) um, just above pool bank 5, and its loads at
+  x 1,813 to 1,821 um, y 456 to 981 um, east of banks 1 and 3. Round 3's
+  repair read that trunk at 0.734 ns on round 2's extraction, moved one of its
+  nine loads to a copy of the driver and put a clkbuf_1 in front of both; the
+  trunk kept the other eight loads and reads 1.162 ns at ss after the route.
+
+Layout 18's sign-off
+--------------------
+
+``make signoff`` went on from round 3 to the sign-off extraction, the
+hand-off views (done 02:11) and scripts/signoff.sh, whose whole sign-off run
+(``signoff run signoff/longclaw_gtc.toml -j 8 --record``) ran from 02:11 to
+03:13 with the pending rows of cfbfa68:
+
+.. code-block:: text
+
+   SIGNOFF FAIL longclaw_gtc (not signed off): 24 passed; failed: slack, rebuilt;
+   open: size, clocks, electrical, goals; not applicable: frozen, levels, faults, record
+   figures: setup_slack_ns=0.16686 hold_slack_ns=0.026264 power_mw=150.38
+            synth_cells=1.0875e+05 (buffers and ties included) wire_length_um=8.4033e+06
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - layout 17 (897f288)
+     - layout 18 (cfbfa68)
+   * - setup, func, ss
+     - -0.415 ns, 40 endpoints
+     - +0.167 ns (met); slack failed only on the pending setup row, under
+       which nothing fails
+   * - hold, func and shift, every corner
+     - not among the failures
+     - +0.026 ns (met)
+   * - slew (0.75 ns), func and shift alike
+     - 36 / 3 / 1 pins at ss / tt / ff, worst ``u_reassembly/wire28875/A``
+       2.684 ns
+     - 34 / 6 / 0 pins, worst ``clkbuf_leaf_55_clk_core/A`` 1.162 ns at
+       ss, 0.782 ns at tt; then ``g_context[5].head[*]`` (1.10 ns) and
+       ``u_reassembly/wire41406/A`` (1.08 ns)
+   * - port skew, func, ss, clk_core (0.5 ns)
+     - 0.659 ns, 2 of 306
+     - 0.683 ns, 2 of 306 (``u_queue/g_group[9].g_entry[5].word[7]`` at
+       7.138 ns, mean 6.455 ns)
+   * - port skew, func, ss, clk_cfg (0.772 ns)
+     - 1.152 ns, 101 of 102
+     - passes
+   * - clock-pin slew at tt (150 ps), func and shift alike
+     - 558.8 ps, 69 pins
+     - 735.55 ps, 55 pins, at ``u_reassembly/g_context[5].head[1]``
+   * - power on the workload (release 1.1 goal 145 mW)
+     - 151.19 mW
+     - 150.38 mW
+   * - released views against the rebuilt ones
+     - not among the failures reported from that run
+     - 0 of 4: views/ hold release 1.0's views (Liberty area 3,545,218.25
+       against 4,085,539.5 um2; 1,337 to 1,373 entries differ a corner;
+       the LEF differs)
+
+Every other check passed: lock, design, size (1 of 2; cells stand in
+signoff/pending), structure, bench (16 of 16), coverage, equiv, antenna,
+placement, grid, gatesim (24 of 24), crossings, power (4 of 4), macros,
+parasitics, mutants, corners, rtl, exceptions, constrained, sdc, lvs (12 of
+12, SRAMs as black boxes), ir, routing and drc (3 of 3). In the same script (scripts/signoff.sh, ended 03:27) the IHP
+checks (``--only lock,design,bench,coverage,mutants,gatesim,size``: SIGNOFF
+PARTIAL, open on gatesim and size, both in signoff/pending; the early run on
+the IHP netlist: 4 passed) and every own check passed: scan shift (8 chains),
+four-state reset, strobe latency on the RTL and on the final netlist (224
+strobes, 0 errors), floorplan, placed, the clock-tree reports at three
+corners in both modes (clk_core at ss: insertion 6.033 to 7.676 ns, mean
+6.777 ns), and the known risks (half-cycle SRAM reads 1.424 ns at ss and
+4.201 ns at ff; the delineation loop 5.042 ns at ss). The script ended with
+``OWN CHECKS FAIL: 1 steps``, that step being the sign-off run's SIGNOFF
+FAIL. signoff/pending now has a row for each of that run's failures
+(checked against its report, and the rebuilt row by ``signoff run --only
+rebuilt,design`` on the same build: OPEN); the whole run was not repeated
+with the new rows.
+
+signoff/pending now holds layout 18's figures: the setup row is gone, since
+nothing fails under it; the port-skew row names clk_core only, since clk_cfg
+passes; and a row for the released views stands, since no layout of main is
+signed off and so none has views released from it. The views of layout 17's
+run were compared with the same views/ (unchanged since 5ec5e2e), but the
+failures reported from that run do not name this check, and that run's
+report was not read here.
+
+The routed picture of layout 18's final layout is runs/layout_18_routed.png
+(make final's picture).

@@ -523,12 +523,12 @@ routing.
      - 314 after 6 iterations; not among the sign-off failures
      - not recorded
      - layout_17.rst, layout_18.rst; power 151.19 mW; port skew clk_core 0.659 ns, clk_cfg 1.152 ns; clock-pin slew 558.8 ps at tt; slew 2.684 ns at ss
-   * - layout 18 (67c863a, clock balance mended; cache seeded with layout 17's placement)
-     - base layout (18:31) and ECO round 1's repair; round 1's route running when the records landed
-     - -0.090 after the tree (4 endpoints); -0.529 after the global-route repair (flow's view); -0.373 on the routed base (sign-off extraction, 7 endpoints)
-     - -94.8 after the tree; -34.9 after the global-route repair; -1.63 on the routed base
-     - met after the tree (3,187 hold buffers); +0.056 on the routed base
+   * - layout 18 (67c863a, clock balance mended; cache seeded with layout 17's placement; make signoff of main at cfbfa68)
+     - sign-off run: SIGNOFF FAIL on the pending setup row (nothing failed under it) and on the released views (0 of 4), open on slew, clk_core port skew, clock-pin slew, power and size (runs/layout_18.rst)
+     - -0.090 after the tree (4 endpoints); -0.529 after the global-route repair (flow's view); -0.373 on the routed base, -0.338, -0.659 after rounds 1 and 2; +0.167 at sign-off
+     - -94.8 after the tree; -34.9 after the global-route repair; -1.63 on the routed base; met at sign-off
+     - met after the tree (3,187 hold buffers); +0.056 on the routed base, -0.638 after round 1, +0.087 after round 2; +0.026 at sign-off
      - 527 tracks
-     - not recorded
-     - not recorded
-     - layout_18.rst; routed base: port skew clk_cfg 0.065 ns (layout 17: 1.150), clock-pin slew 475.1 ps at tt (742.56), 526 slew pins at ss, 1 capacitance pin
+     - rounds 1, 2, 3: 58, 2, 0 router violations; signoff drc, lvs, antenna and routing pass
+     - 1,985,940 (sign-off figure)
+     - layout_18.rst; power 150.38 mW; port skew clk_core 0.683 ns, clk_cfg passes; clock-pin slew 735.55 ps at tt (55 pins); slew 34 / 6 / 0 pins at ss / tt / ff, 1.162 ns at ss

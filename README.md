@@ -43,26 +43,27 @@ ceiling of 82,000 (120,799 against 115,000 on IHP), and in the fixed outline
 to 50.69% utilization at the floorplan against 45%. Both misses stand in signoff/pending, so main cannot
 be signed off as it stands.
 
-No layout of main is signed off. Layout 17, one `make signoff` on a clean
-checkout of 897f288, is the first layout of the repaired RTL to reach the
-sign-off run. Beside the listed size and utilization misses it failed on
-clk_core and clk_cfg port skew, clock-pin slew at tt, slew at two wire
-buffers of the reassembly, setup at ss (-0.415 ns, on a clock gate's enable)
-and the power goal (151.19 mW against 145); each stands in signoff/pending
-with its figure (runs/layout_18.rst). The clk_cfg port skew came from the
-clock tree's balance, which delayed clk_cfg's gated groups twice; 67c863a
-mends that: layout 18, the same placement with the mend, reads clk_cfg's port
-skew at 0.065 ns on its routed base layout, against 1.150 ns on layout
-17's. The other causes are traced in part (below, and runs/layout_18.rst).
-Layout 18, one `make signoff` of main, runs with the mend and had not
-reached its sign-off run when these records landed, so main's layout is not
-known to give SIGNOFF OPEN: the pending rows hold layout 17's figures, and a
-row under which nothing fails on layout 18 must then be removed, since
-signoff fails on such a row. Layouts 9 to 18 and what stopped each are in
-runs/table.rst. A whole run takes longer than one working session (layout
-16's base layout 2 h 37 min, each ECO round about 1 h 50 min), so a run
-resumes from its cache, whose stage hashes follow content and the checkout's
-path.
+No layout of main is signed off. Layout 18 (runs/layout_18.rst), `make
+signoff` of main at cfbfa68 (the flow of 67c863a, three ECO rounds), is
+main's latest layout at sign-off. Its whole sign-off run meets setup (+0.167
+ns) and hold (+0.026 ns), and passes drc, lvs, antenna, routing, equivalence,
+gatesim, crossings and the rest, but misses beside the size rows: slew at 34
+pins at ss and 6 at tt (worst 1.162 ns, the inputs of the clk_core leaf
+buffers on one trunk net), clk_core port skew (0.683 ns against 0.5),
+clock-pin slew at tt (735.55 ps against 150, 55 pins of a few reassembly
+context leaves), the power goal (150.38 mW against 145), and the released
+views, which are release 1.0's. Each stands in signoff/pending with that run's
+figure; the pending rows were set to that run's failures and checked by
+`signoff --only rebuilt` on its build, but the whole run was not repeated
+with them. The slew and clock-slew misses come from routes: signals route on
+met1 to met4, which the SRAM banks' obstructions cover, and each ECO round's
+incremental route places the nets it changes where the channels between the
+banks have room left, some of them far longer than their pins' box; nothing
+repairs slew after the third round's route. Layouts 9 to 18 and what stopped
+each are in runs/table.rst. A whole run takes longer than one working session
+(layout 18: base layout 2 h 26 min from the clock tree, ECO rounds 2 h 24 min,
+59 min and 56 min, sign-off run 1 h 2 min), so a run resumes from its cache,
+whose stage hashes follow content and the checkout's path.
 
 **Release 1.1 (power): deferred.** Its goal, at most 145 mW on the workload,
 stays in signoff/longclaw_gtc.toml, and main keeps every power lever
@@ -96,41 +97,38 @@ than on the fec run.
 Release 1.0's layout figures are from the whole sign-off run of layout 6
 (runs/layout_6.rst, recorded in runs/signoff.csv), and main's from sign-off's
 RTL checks on a clean clone of main at 075dc9b (runs/layout_16.rst), unless the
-row names another run. Main's layout figures are those of layout 17's `make
-signoff` (897f288), of which only the failing items were read; a row that
-says "not among layout 17's failures" was not read in figures, and none of
-them stands for main's flow since 67c863a, whose layout 18 has not reached
-sign-off.
+row names another run. Main's layout figures are those of layout 18's `make
+signoff` (cfbfa68, whole sign-off run of 30 December, runs/layout_18.rst).
 
 | target | specification | release 1.0 | main | run |
 |---|---|---|---|---|
 | line rate, workload run | at least 2.488 Gbps | 2.4883 Gbps | 2.4883 Gbps (bench) | layout 6 sign-off; runs/repair_1.rst |
-| testbench on the RTL, the synthesized and the final netlist | all pass | bench 16 of 16, gatesim 24 of 24 (both netlists, random starts and all ones) | RTL: all 17 cases pass in 12 runs; netlists not simulated yet | layout 6 sign-off; runs/repair_2.rst |
-| testbench on the IHP synthesized netlist | all pass | 12 of 12, from random starts and all ones | not run yet | layout 6 run, IHP checks |
+| testbench on the RTL, the synthesized and the final netlist | all pass | bench 16 of 16, gatesim 24 of 24 (both netlists, random starts and all ones) | bench 16 of 16, gatesim 24 of 24 on layout 18 | layout 6 and layout 18 sign-off |
+| testbench on the IHP synthesized netlist | all pass | 12 of 12, from random starts and all ones | not run: the IHP gatesim item stands in signoff/pending (synthesis only, no final netlist); the IHP checks passed as far as they ran, in layout 18's signoff script | layout 6 run, IHP checks |
 | line and branch coverage | 90% | 99.9% of lines, 99.6% of branches | 99.9% of lines, 99.6% of branches | layout 6 sign-off; runs/repair_2.rst |
 | mutants | 26 of 30, 14 of 20 in control | pass, 27 of 30 and 18 of 20 | pass, 27 of 30 and 18 of 20 at both levels; the five survivors cannot change an output (runs/bench.rst) | layout 6 sign-off; runs/repair_2.rst |
 | logic cells, sky130 (buffers and ties aside) | about 41,000 planned; at most 82,000 | 81,919 (88,159 with buffers and ties), met | **missed**: 101,182 at 57762f8 (108,748 with buffers and ties; 100,813 at c55bb80, 91,554 at cfa948c), in signoff/pending | signoff --only size on layout 16's synthesis; runs/layout_16.rst |
 | logic cells, IHP | at most 115,000 | not read at 1.0's commit | **missed**: 120,799 at 075dc9b (137,122 with buffers and ties; 120,063 at c55bb80, 104,693 before the page-bounded queue), in signoff/pending | make ihp-synth and signoff --only size, runs/layout_16.rst |
 | die area | at most 6.93e6 um2 | 6.8587e6 um2 (2073.68 x 3307.52 um, fixed at the freeze) | same outline | layout 6 sign-off |
 | utilization at the floorplan, (cells + macros) / core | 45% | 45.21% | **missed**: 50.69% at 57762f8, in signoff/pending | scripts/check_floorplan.tcl on layout 6 and on layout 16's floorplan |
-| setup, func, ss_100C_1v60 | 0 or better | met, +0.055 ns (layout 5: -0.254 ns on 37 endpoints) | **missed** on layout 17: -0.415 ns, 40 endpoints, in signoff/pending | runs/layout_6.rst |
-| hold, func and shift, every corner | 0 or better | met, worst 0.124 ns | not among layout 17's failures | runs/layout_6.rst |
-| removal and hold of the resets, shift | 0 or better | met | not among layout 17's failures | runs/layout_6.rst |
-| clock-pin slew at tt | at most 150 ps | met, worst 131.2 ps | **missed** on layout 17: 558.8 ps, 69 pins, in signoff/pending | runs/layout_6.rst |
-| port registers' clock arrival, every corner | within 2% of the period or 300 ps of the mean (3% or 500 ps with macros) | met | **missed** on layout 17 at ss: clk_core 0.659 ns (limit 0.5), clk_cfg 1.152 ns (limit 0.772), in signoff/pending; clk_cfg's cause mended at 67c863a: 0.065 ns on layout 18's routed base (layout 17's base: 1.150 ns) | layout 17 sign-off; runs/layout_18.rst |
-| slew and capacitance | Liberty and 0.75 ns | met (layout 5: 11 slew pins on one clock-tree net) | **missed** on layout 17: slew 2.684 ns at ss, 36 pins, in signoff/pending | runs/layout_6.rst |
-| antenna | no violation | met | not among layout 17's failures | runs/layout_6.rst |
-| RTL against netlist from a random start | equal | pass | not among layout 17's failures | runs/layout_6.rst |
-| equivalence, final against synthesized netlist | proved | pass | not among layout 17's failures | layout 6 sign-off |
-| clock-domain crossings | listed schemes | pass | not run yet | layout 6 sign-off |
-| routing, DRC, LVS, IR drop, power grid, placement, macros | clean | pass; IR drop 0.171% on VDD, 0.154% on VSS (estimates) | not among layout 17's failures | layout 6 sign-off |
-| released views against the rebuilt ones | equal | 4 of 4 | not among layout 17's failures | layout 6 sign-off |
-| power, workload | at most 145 mW (release 1.1 goal) | 168.58 mW (estimate, typical-only SRAM views) | **missed** on layout 17: 151.19 mW, in signoff/pending | layout 6 sign-off |
-| frame strobe latency | at most 4 cycles, constant | 3 cycles at every bit offset and sync state, on the RTL and the final netlist | 3 cycles on the RTL at 075dc9b (224 strobes, offsets 0 to 31) | scripts/strobe_latency.sh |
-| no control output unknown after reset | four-state simulation | passes on the RTL as elaborated by Yosys | passes at 075dc9b | scripts/fourstate_reset.sh |
-| scan chains | 8, balanced within 10% | 8 chains of 1,625 or 1,626 flops, chain 7 into clk_cfg through one lock-up latch | layout 17's own checks not read | runs/layout_6.rst |
-| scan shift through every chain, both clocks at 50 ns | all chains | pass on layout 6 | layout 17's own checks not read | scripts/scan_shift.sh |
-| half-cycle SRAM reads | positive slack | 0.958 ns at ss, 4.022 ns at ff (estimates) | layout 17's own checks not read | scripts/known_risks.tcl on layout 6 |
+| setup, func, ss_100C_1v60 | 0 or better | met, +0.055 ns (layout 5: -0.254 ns on 37 endpoints) | met, +0.167 ns (layout 17: -0.415 ns) | layout 6 and layout 18 sign-off |
+| hold, func and shift, every corner | 0 or better | met, worst 0.124 ns | met, worst 0.026 ns | layout 6 and layout 18 sign-off |
+| removal and hold of the resets, shift | 0 or better | met | met (slack check) | layout 6 and layout 18 sign-off |
+| clock-pin slew at tt | at most 150 ps | met, worst 131.2 ps | **missed**: 735.55 ps, 55 pins, in signoff/pending | layout 6 and layout 18 sign-off |
+| port registers' clock arrival, every corner | within 2% of the period or 300 ps of the mean (3% or 500 ps with macros) | met | **missed** at ss for clk_core: 0.683 ns (limit 0.5), 2 of 306 registers, in signoff/pending; clk_cfg met | layout 18 sign-off |
+| slew and capacitance | Liberty and 0.75 ns | met (layout 5: 11 slew pins on one clock-tree net) | **missed**: slew 1.162 ns at ss, 34 pins at ss and 6 at tt, in signoff/pending; capacitance met | layout 6 and layout 18 sign-off |
+| antenna | no violation | met | met | layout 6 and layout 18 sign-off |
+| RTL against netlist from a random start | equal | pass | pass | layout 6 and layout 18 sign-off |
+| equivalence, final against synthesized netlist | proved | pass | pass (6 of 6) | layout 6 and layout 18 sign-off |
+| clock-domain crossings | listed schemes | pass | pass | layout 6 and layout 18 sign-off |
+| routing, DRC, LVS, IR drop, power grid, placement, macros | clean | pass; IR drop 0.171% on VDD, 0.154% on VSS (estimates) | pass | layout 6 and layout 18 sign-off |
+| released views against the rebuilt ones | equal | 4 of 4 | **missed**: 0 of 4, views/ hold release 1.0's views, in signoff/pending | layout 6 and layout 18 sign-off |
+| power, workload | at most 145 mW (release 1.1 goal) | 168.58 mW (estimate, typical-only SRAM views) | **missed**: 150.38 mW (estimate), in signoff/pending | layout 6 and layout 18 sign-off |
+| frame strobe latency | at most 4 cycles, constant | 3 cycles at every bit offset and sync state, on the RTL and the final netlist | 3 cycles on the RTL and on layout 18's final netlist (224 strobes, offsets 0 to 31, 0 errors) | scripts/strobe_latency.sh in layout 18's signoff script |
+| no control output unknown after reset | four-state simulation | passes on the RTL as elaborated by Yosys | passes (layout 18's signoff script, cfbfa68) | scripts/fourstate_reset.sh |
+| scan chains | 8, balanced within 10% | 8 chains of 1,625 or 1,626 flops, chain 7 into clk_cfg through one lock-up latch | the floorplan check with scan required passes on layout 18; chain lengths not read | runs/layout_6.rst; layout 18's own checks |
+| scan shift through every chain, both clocks at 50 ns | all chains | pass on layout 6 | pass on layout 18 (8 chains, 200 bits each) | scripts/scan_shift.sh in layout 18's signoff script |
+| half-cycle SRAM reads | positive slack | 0.958 ns at ss, 4.022 ns at ff (estimates) | 1.424 ns at ss, 4.201 ns at ff on layout 18 (estimates) | scripts/known_risks.tcl on layout 6 and in layout 18's signoff script |
 | CI | about 20 minutes | 17 minutes on 4 threads at 5ec5e2e and 24 minutes at 7747217, both with the machine busy with layout and sign-off runs | pass at 9a31767, about 48 minutes on 3 cores beside a layout run (empty HOME, clean clone); later commits change only records | .ci/run |
 
 Figures that rest on the SRAMs' typical-only Liberty views (with a 10% derate)
@@ -154,25 +152,29 @@ of six layouts, the last three from one `make signoff` on a clean checkout;
 layout 6 is signed off as release 1.0. signoff/pending holds nine rows: the
 IHP reference is synthesis only, so it has no final netlist for gatesim; main
 has 101,182 logic cells against 82,000, and 120,799 on IHP against 115,000;
-main starts at 50.69% utilization against 45% in the fixed outline; and five
-rows carry layout 17's sign-off misses (slew, setup, port skew, clock-pin
-slew, power).
+main starts at 50.69% utilization against 45% in the fixed outline; views/
+hold release 1.0's views, not those of main's layout; and four rows carry
+layout 18's sign-off misses (slew, clk_core port skew, clock-pin slew,
+power).
 
-Open: the layout of the repaired RTL and its sign-off. Layout 17 reached the
+Open: the layout of the repaired RTL and its sign-off. Layout 18 reached the
 sign-off run and missed the items above (runs/layout_18.rst). What is traced
-of their causes: clk_cfg's port skew came from the clock balance (mended at
-67c863a); the reassembly contexts' registers lie spread over about 600 by 600
-um, so their gated clocks' leaves are long before any route; the worst setup
-path ends at a clock gate's enable, which the clock reaches 1.16 ns (tt)
-before the launching register; on layout 17's global route, 252 driver-load pairs must route round a
-pool bank or SRAM, among them the worst slew pin's net, which crosses bank 5
-edge to edge; and nothing repairs the nets that the third
-ECO round routes again. The clk_core port skew at a queue entry passes on
-layout 17's base layout and fails only after its ECO rounds; that, the
-second wire buffer's slew and the power are not traced. Layout 18 (67c863a) reached its
-base layout and its first ECO round; the pending rows are to be set to what
-its sign-off fails, and no more. A whole
-run takes longer than a working session, so a run is resumed from its cache.
+of their causes: signals route on met1 to met4, which the SRAM banks'
+obstructions cover, so every net between the channels of the pool's bank
+array goes round a bank through channels that the base layout already fills
+(global route overflow 527); each ECO round's repair meets timing and slew on
+its estimates, and its incremental route then puts the changed nets where room
+is left, some far longer than their pins' box (round 1: 77 of 2,476 nets more
+than 300 um over it). The worst slew pins sit on one clk_core trunk net whose
+driver stands about 500 um west of and up to 1,080 um north of its eight leaf
+buffers; the worst clock pins on a context leaf that round 1's route took
+over about 500 by 360 um for five registers within 200 um; the reassembly
+contexts' registers lie spread over about 600 by 600 um, so their gated
+clocks' leaves are long before any route. Nothing repairs the nets that the
+third ECO round routes again. The clk_core port skew at a queue entry passes
+on the base layout (0.354 ns) and fails only after the ECO rounds (0.683
+ns); that and the power are not traced. A whole run takes longer than a
+working session, so a run is resumed from its cache.
 Layout 7's ECO rounds did not converge (-0.255 ns after round 1, -0.317 ns
 after round 2): the rounds had isolated a weak a222oi_1 of the FEC solver
 behind a buffer twice, which put 0.84 ns on the solver's paths, and a pool
